@@ -75,7 +75,9 @@ Global stall. When the cells of a cell time could overflow one of the descriptor
 Buffer banks
 ~~~~~~~~~~~~
 
-The buffer has eight banks of 64 cells. A cell accepted in cell time k is written in cell time k+1, one bank for each cell. A bank can take a cell in cell time k when it has a free slot, is not the bank read in cell time k+1, and was not given to a lower stream in the same c3. The bank and slot that a cell takes are not visible at the ports. A cell is therefore dropped by bank only when at most four banks have a free slot, which needs at least four full banks. With fewer than 4 x 64 = 256 cells held no cell is dropped by bank. Verification predicts limit drops exactly and accepts a bank drop only while the buffer holds 256 cells or more.
+The buffer has eight banks of 64 cells. A cell accepted in cell time k is written in cell time k+1, one bank for each cell. A bank can take a cell in cell time k when it has a free slot, is not the bank read in cell time k+1, was not given to a lower stream in the same c3, and its descriptor macro starts the cell time with at most three queued link writes (see the protocol document). At most one macro, serving two banks, fails the last condition. The bank and slot that a cell takes are not visible at the ports.
+
+A cell is therefore dropped by bank only when at most five banks can be used and every one of them left to it is full, which needs at least two full banks. With fewer than 2 x 64 = 128 cells held no cell is dropped by bank. Verification predicts limit drops exactly and accepts a bank drop only while the buffer holds 128 cells or more.
 
 Stamps
 ~~~~~~
@@ -115,26 +117,26 @@ APB registers
 
 The APB follows the AMBA APB protocol with wait states and error response. Addresses are byte addresses of 32-bit registers, and bits 1 and 0 of ``apb_paddr`` are ignored. Unused bits read as 0. Every access is served by the core across the clock-domain crossing, so ``apb_pready`` stays low for several ``pclk`` cycles of each access.
 
-========================  ======  ======  ============  =====================================================
-address                   name    access  reset         contents
-========================  ======  ======  ============  =====================================================
-0x000                     ID      RO      0x0045514D    block identifier
-0x004                     CONFIG  RO      NFLOWS        bits 5:0 NFLOWS
-0x008                     NOW     RO      0             bits 19:0 the link time ``now``
-0x00C                     CELLS   RO      0             bits 9:0 cells held in the buffer
-0x010                     ENQUEUED RO     0             cells accepted, 32-bit count
-0x014                     SENT    RO      0             cells dequeued for sending, 32-bit count
-0x018                     DROP_INDEX RO   0             drops by flow index, 32-bit count
-0x01C                     DROP_LIMIT RO   0             drops by limit, 32-bit count
-0x020                     DROP_BANK RO    0             drops by bank, 32-bit count
-0x024                     DROP_SHORT RO   0             short cells, 32-bit count
-0x028                     DROP_CREDIT RO  0             cells sent without credit, 32-bit count
-0x02C                     STALLS  RO      0             cell times held by the global stall, 32-bit count
-0x100 + 16f               RATE    RW      0x0200        bits 15:0 rate increment of flow f
-0x104 + 16f               LIMIT   RW      0x010         bits 9:0 cell limit of flow f
-0x108 + 16f               DROPS   RO      0             bits 15:0 drops of flow f by limit or bank
-0x10C + 16f               COUNT   RO      0             bits 9:0 cells held by flow f
-========================  ======  ======  ============  =====================================================
+============  ============  =======  ===========  ==================================================
+address       name          access   reset        contents
+============  ============  =======  ===========  ==================================================
+0x000         ID            RO       0x0045514D   block identifier
+0x004         CONFIG        RO       NFLOWS       bits 5:0 NFLOWS
+0x008         NOW           RO       0            bits 19:0 the link time ``now``
+0x00C         CELLS         RO       0            bits 9:0 cells held in the buffer
+0x010         ENQUEUED      RO       0            cells accepted, 32-bit count
+0x014         SENT          RO       0            cells dequeued for sending, 32-bit count
+0x018         DROP_INDEX    RO       0            drops by flow index, 32-bit count
+0x01C         DROP_LIMIT    RO       0            drops by limit, 32-bit count
+0x020         DROP_BANK     RO       0            drops by bank, 32-bit count
+0x024         DROP_SHORT    RO       0            short cells, 32-bit count
+0x028         DROP_CREDIT   RO       0            cells sent without credit, 32-bit count
+0x02C         STALLS        RO       0            cell times held by the global stall, 32-bit count
+0x100 + 16f   RATE          RW       0x0200       bits 15:0 rate increment of flow f
+0x104 + 16f   LIMIT         RW       0x010        bits 9:0 cell limit of flow f
+0x108 + 16f   DROPS         RO       0            bits 15:0 drops of flow f by limit or bank
+0x10C + 16f   COUNT         RO       0            bits 9:0 cells held by flow f
+============  ============  =======  ===========  ==================================================
 
 All counters wrap. A core reset clears every register above to its reset value, RATE and LIMIT included, because they are part of the flow state. An APB reset alone changes none of them.
 

@@ -1,0 +1,76 @@
+Design review
+=============
+
+The plan was reviewed in one round, before any design work, by reviewers given only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show. The plan was then fixed, and the specification is the fixed plan. Every later change to the architecture is reviewed in the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A flow at rate 1/32 with a limit of 2 sends faster than its rate on an idle link. Each cell gains (increment - 16) on ``now``, and after 1,057 cells its stamps are more than 2^19 ahead. They then compare as earlier than a fresh stamp and win out of order. A rule on limit x increment neither prevented this nor allowed legal settings (increment 65,535 with limit 8 was refused).
+     - high
+     - Every new finishing time is clamped to now + 516,095. The error response on limit x increment is dropped.
+     - bench runs test=clamp and test=wrap
+   * - R2
+     - ``eg_ready`` is held low for 32,768 cell times with a backlog. ``now`` moves past the queued heads by 2^19, and new cells overtake the backlog.
+     - high
+     - ``now`` is link time and advances only in a cell time with a dequeue or an empty buffer, so no stamp lags it by more than 8,192.
+     - bench run test=backpressure
+   * - R3
+     - Words 0 to 2 of a cell arrive and ``xb_valid`` falls on word 3 in phase c3. The cell had already been committed and is sent with the previous cell's word 3.
+     - high
+     - A cell is committed only after its word 3 is registered. Latency becomes 12 to 15 cycles.
+     - bench run test=short_cells
+   * - R4
+     - A core reset alone after an odd number of APB transfers clears the acknowledge toggle, and the last write is done again. An APB reset alone makes a phantom transfer. After a core reset alone the crossbar keeps its old credits, and legal cells are dropped.
+     - high
+     - Either reset clears both ends of every crossing. An access pending across a core reset ends with ``apb_pslverr``. The crossbar clears its credits for the slice with ``rst_n``, an integration rule in the interface document.
+     - bench runs test=core_reset and test=apb_reset
+   * - R5
+     - Cells A and B of one flow arrive in one cell time and the macro that A must link into is full. A is held while B links into entry A, so the entry of the old tail is never written and the list breaks or reorders.
+     - high
+     - When any link-write queue could overflow, no cell of that cell time is committed. Held cells are stamped and allocated again in the next cell time.
+     - model checks list_protocol and flow_pipeline, directed test list_stall_four_tails, bench run test=queue_stall
+   * - R6
+     - A read of bank 2 meets three sources at the single 2-to-1 multiplexer of channel 1. A chain of four 2-to-1 multiplexers cannot select among eight banks.
+     - medium
+     - The read chain is an AND-OR chain with one-hot bank selects, one AND-OR term per channel and four OR levels. A register on the chain, if timing needs it, makes the latency 13 to 16.
+     - placed timing at SS, bank to egress paths
+   * - R7
+     - Eight backlogged flows with tails in macro 0 receive four cells in each of two cell times. With c0 reserved for the refill in every macro, the queue overflows and only three cells are accepted, in the normal state of 32 backlogged flows.
+     - medium
+     - Only the refill macro reserves c0, and the other macros take link writes in all four phases. The allocator keeps new cells away from a macro with a non-empty queue. The stall stays as the last resort, and the specification states its worst-case rate.
+     - bench runs test=workload (4.0 accepted per cell time) and test=queue_stall (worst-pattern rate), directed tests list_refill_slot and list_stall_four_tails_empty_queue
+   * - R8
+     - The refill read the new second cell's entry, but the pointer and stamp needed are in the new head's own entry.
+     - low
+     - The refill reads the new head's entry, addressed by the old second pointer registered in c3.
+     - model checks list_protocol and flow_pipeline, directed test list_refill_from_queue, bench run test=consecutive_wins
+   * - R9
+     - A macro clock offset of 40 ps built from buffers at SS is about 22 ps at FF. Hold at a bank input is then -3.5 ps with 5% OCV, 8 ps uncertainty and the 10% macro derate.
+     - medium
+     - The offset is specified at FF, at least 35 ps, which is about 65 ps at SS.
+     - hold at FF after clock tree, with the count of hold buffers on macro inputs
+   * - R10
+     - A synchronous reset on every datapath flip-flop adds 5,900 to 8,000 gates that the unit table leaves out. With 12,600 flip-flops, 7,500 um² of standard cells leaves 0.074 um² for each other cell, smaller than any gate.
+     - medium
+     - Only control state is reset. The standard-cell area is derived from the flip-flop count, about 9,000 um².
+     - first synthesis, cell, flip-flop and area counts against the unit table
+   * - R11
+     - With 10 um channels the bank row ends at x = 193.8 um, and the eastmost bank covers 11.8 x 43 um of the keep-out. The stated core of 225 x 173 um gives 54.4% utilization, not 53%.
+     - medium
+     - The outline is derived from 9,000 um² of cells (about 236 x 182 um, keep-out 45.5 um). The east end of the row is placed 2 um west of the keep-out.
+     - floorplan check in CI (utilization, keep-out, bank positions)
+   * - R12
+     - A min-find stage of two levels of 20-bit compare and select takes about 1,230 ps at SS in LVT and closes only with SLVT.
+     - medium
+     - The min-find is a tree of four-input nodes with six parallel compares, one level per cycle (32 to 8 to 2 to 1).
+     - placed timing at SS, scheduler stages, and the SLVT share check
+
+One further report was not a fault. It held that the kit has no view of fakeram7_128x64. The kit has its LEF and Liberty views but only an empty simulation stub, so the project supplies the simulation model.

@@ -1,0 +1,498 @@
+Specification
+=============
+
+The egress queue manager (EQM) is the output buffer of one fabric output link. Up to four 64-byte cells arrive in each cell time on four crossbar streams, and one cell leaves on a 128-bit stream to the link PCS. A cell is four 128-bit words, so a cell time is four cycles of the 1.0 GHz core clock and the link runs at 128 Gb/s. Cells wait in a shared buffer of 512 cells. The cells of each flow form a singly-linked list, and the scheduler sends the head cell with the earliest virtual-clock finishing time. The chip has 64 slices of this block.
+
+The block is one flat level, and its top module is ``eqm``. It holds about 52,000 placed cells and 12 SRAM macros. No unit is hardened separately, because a partition boundary would cut either the scheduler loop (flow state, min-find, descriptor macros, flow state) or the crossbar buses, which run from the west edge over the SRAM field to the egress at the east edge.
+
+The behavior at the ports and registers is given in the interface document. This document gives the design that produces it. The list protocol between the flow state and the descriptor macros, with its model checks, is given in the protocol document.
+
+NFLOWS is 32 as planned and may be set from 24 to 36. After the first synthesis it is set to the value in that range whose predicted placed count is nearest 52,000. If no value in range comes near, the planned size is corrected and the design is neither padded nor cut.
+
+Units
+-----
+
+=====================  ==============  ==========================================================  ==============
+unit                   module          contents                                                    planned cells
+=====================  ==============  ==========================================================  ==============
+ingress (four)         eqm_ingress     input flip-flops at the pins, three staging slots,          9,500
+                                       alignment to the cell time, header decode, credit return
+stamping               eqm_stamp       finishing times and limit checks of up to four cells        9,000
+                                       in a cell time
+allocator              eqm_alloc       eight 64-bit free-cell bitmaps, bank choice                 3,000
+buffer                 eqm_buffer      eight banks, write crossbar, read AND-OR chain              4,500
+descriptors            eqm_desc        four macros, link-write queues, refill reads                2,000
+flow state             eqm_flows       NFLOWS flow records, four enqueue ports, one dequeue        17,500
+                                       port, background sweep
+scheduler              eqm_sched       min-find over NFLOWS head stamps                            5,000
+egress                 eqm_egress      output FIFO of two cells, two-entry output slice            2,200
+control                eqm_apb         APB registers, counters, clock-domain crossings             3,500
+=====================  ==============  ==========================================================  ==============
+
+The planned counts are for NFLOWS 32 and add up to about 56,000 cells before clock tree and repair. About 12,600 of them are flip-flops, which take about 4,600 um² as scan flip-flops. The standard-cell area is therefore near 9,000 um², and this figure sizes the floorplan below. Stamping is part of the ingress unit of the requirements, and egress and control serve the whole block.
+
+Memories, clock gates and synchronizers are instantiated only through wrappers.
+
+================  =========================================================================
+wrapper           contents
+================  =========================================================================
+eqm_sram_bank     one fakeram_256x128 bank, chip enable forced low while ``scan_en`` is 1
+eqm_sram_desc     one fakeram7_128x64 descriptor macro, same chip-enable rule
+eqm_clock_gate    one LVT integrated clock gate (ICGx1_ASAP7_75t_L) with a test enable
+eqm_sync          two-flip-flop synchronizer
+================  =========================================================================
+
+Cell time
+---------
+
+Every bank access starts on a cell-time boundary. The four cycles of a cell time are phases c0 to c3, and all units keep to this schedule.
+
+=====  ======================  ===================================  ===============================  ===============================================
+phase  scheduler               flow state                           descriptor macros                allocator and buffer
+=====  ======================  ===================================  ===============================  ===============================================
+c0     min-find level 1                                             refill read (refill macro)       word 0 written and read
+c1     min-find level 2                                             link writes, refill data out     word 1 written and read
+c2     min-find level 3,       refill data merged                   link writes                      word 2 written and read
+       winner known
+c3                             dequeue of the winner, enqueue of    link writes                      word 3 written and read, allocation for the
+                               up to four cells, sweep                                               next cell time selected
+=====  ======================  ===================================  ===============================  ===============================================
+
+In normal operation a cell moves through the block as follows. Its words enter the input flip-flops of its stream and are kept in a staging slot. In the first c3 after its word 3 has been registered the cell is committed. Stamping has computed its finishing time and limit check in the cycles before, and the allocator gives it a bank and a slot. The flow state appends the cell to its flow in the same c3, and the staging slot writes its words into the bank in the next cell time, word w in phase cw. The flow now takes part in the min-find. When it wins, its head cell is read from its bank in the cell time after the win, word w in phase cw, and passes the read chain to the egress.
+
+Memories and address map
+------------------------
+
+==================  ===============  ==================  ==============================================
+instance            macro            size                contents
+==================  ===============  ==================  ==============================================
+bank 0 to 7         fakeram_256x128  16.72 x 84.0 um     64 cells of four 128-bit words
+descriptor 0 to 3   fakeram7_128x64  16.72 x 21.6 um     one 64-bit entry for each cell of banks 2m
+                                                         and 2m+1
+==================  ===============  ==================  ==============================================
+
+Both macros are single-ported, with all signal pins on the west edge in M4 and obstructions on M1 to M4. Their Liberty views are typical only. Sign-off derates them by 10%, so read data is valid 240 ps after the clock edge (218 ps typical) and each input needs 55 ps of setup and of hold (50 ps typical). Every figure in this document that rests on these views is an estimate. The kit ships only an empty simulation stub of fakeram7_128x64, so the project supplies the simulation models of both macros.
+
+A cell address is 9 bits.
+
+=========================  ==========================================
+address                    composition
+=========================  ==========================================
+cell address               bank in bits 8:6, slot in bits 5:0
+bank address of word w     {slot, w}, 8 bits
+descriptor macro           bank[2:1] (cell address bits 8:7)
+descriptor entry           {bank[0], slot}, 7 bits
+=========================  ==========================================
+
+The entry of cell X is written when cell Y is linked behind X. It holds the address of Y and the finishing time of Y, so one read of a flow's new head entry refills both the pointer and the stamp of its second cell.
+
+========  ======================================
+bits      descriptor entry field
+========  ======================================
+8:0       address of the next cell
+28:9      finishing time of the next cell
+63:29     0
+========  ======================================
+
+Neither memory is cleared by reset. A descriptor entry is always written before it is read, and a bank slot before its cell is read. The protocol document proves the first of these.
+
+Descriptor slots and link-write queues
+--------------------------------------
+
+Each descriptor macro does one access in each phase. A winner that holds three or more cells needs a refill read, which goes to the refill macro of the next cell time. That macro is known in c3 of the cell time before. When no refill is needed, no macro reserves c0.
+
+=====  ===============  ================
+phase  refill macro     other macros
+=====  ===============  ================
+c0     refill read      link write
+c1     link write       link write
+c2     link write       link write
+c3     link write       link write
+=====  ===============  ================
+
+A flow with one cell holds it as head. With two it holds head and second, and the second is the tail. Only the third and later cells of a flow cause a link write, into the entry of the current tail in the macro of the tail's bank. Up to four link writes are pushed in each c3, in port order. Each macro has a link-write queue of four entries in front of it, and each slot of the macro writes the oldest queued entry. A refill read whose entry is still queued takes the queued data, not the macro's.
+
+The refill macro has three write slots in its cell time and the others have four. After its c3 slot a queue therefore holds at most one entry, and only the refill macro can hold one. The allocator places no new cell in a bank whose macro's queue kept an entry. A link write behind a new cell of the same cell time then lands in a queue that can take all four writes of a cell time, so the stall test does not depend on placement. The protocol document gives the exact rules of the queues, the bypass, the refill, the allocation rule and the stall test.
+
+Global enqueue stall
+~~~~~~~~~~~~~~~~~~~~
+
+For each macro the stall test counts the flows that have a candidate on some port, hold two or more cells at the start of the cell time and have their tail in that macro. Candidates are counted before limit checks, bank choice and the winner are known. If the count plus the entry that the queue may have kept exceeds four, no cell is enqueued in that c3. The dequeue and the refill read go ahead. The candidates wait in their staging slots with their credits held, and are stamped, checked and allocated again in the next cell time. A held cell is therefore never passed by a later cell of its flow, and no cell is lost or corrupted. The STALLS register counts these cell times.
+
+A stall needs a queue that kept an entry and four candidates of four different flows whose tails lie in that macro, so it happens only when all four ports hold a candidate. A stalled cell time pushes no write and empties every queue, so the next cell time cannot stall. At most one cell time in any two is stalled. The worst-case rate is therefore 2.0 cells per cell time, as the protocol document also states, and four whenever no stall occurs. The testbench run test=queue_stall reports the measured rate of its pattern.
+
+Flow state
+----------
+
+The flow state holds one record for each flow in flip-flops. It has four enqueue ports and one dequeue port, all written in c3.
+
+==================  =====  ================================================================
+field               bits   contents
+==================  =====  ================================================================
+head                9      address of the head cell
+second              9      address of the second cell
+tail                9      address of the tail cell
+head stamp          20     finishing time of the head cell
+second stamp        20     finishing time of the second cell
+last                20     finishing time of the last accepted cell
+rate                16     rate increment (RATE register)
+count               10     cells held (COUNT register)
+limit               10     cell limit (LIMIT register)
+drops               16     drops by limit or bank (DROPS register)
+valid               2      head valid, and second valid (low while a refill is outstanding)
+==================  =====  ================================================================
+
+A record is 141 flip-flops, and 32 records are 4,512. The second cell's pointer and stamp are kept beside the head's, so a winning flow moves to its next cell in c3 without a memory read and can win again in the next cell time. The refill read of the new head's entry, addressed by the old second pointer registered in c3, is issued in c0 of the next cell time and merged in c2, before the flow can be dequeued again. This is the four-cycle loop of the requirements (Requirements, item 3).
+
+The four enqueue ports and the dequeue port may all name one flow in one c3. The dequeue is then applied first and the accepted cells are appended after it in port order, so a flow that held two cells takes a new cell as its second without a link write.
+
+The background sweep visits one flow in each cell time in turn. When the flow holds no cell, is not enqueued in the same c3, and its last finishing time is behind ``now``, last is set to ``now``. Each flow is visited every NFLOWS cell times, in which ``now`` advances by at most 16 x NFLOWS (576), so an idle flow's last finishing time never ages out of the compare window. The sweep changes nothing that the ports can see, because a finishing time takes the later of last and ``now`` anyway.
+
+Stamps
+------
+
+Stamps and ``now`` are 20-bit values with four fractional bits, so one cell time of link time is 16. A flow with a rate ρ, as a fraction of the link, has a rate increment of 16/ρ. The 16-bit increment therefore gives rates from the whole link (16) down to about 1/4,096 of it (65,535). The finishing time is that of the virtual clock (Output-Buffer ATM Packet Switching for Integrated-Services Communication Networks, section IV.B). The interface document gives its exact form, with several cells of one flow in one cell time.
+
+``now`` is link time. It advances by 16 at the end of each cell time in which a cell is dequeued or the buffer is empty, and it stands still while the PCS holds the link.
+
+Stamp a comes before stamp b when (a - b) mod 2^20 is at least 2^19. This order is correct only while all live stamps lie within 2^19 of each other, and two bounds keep them there.
+
+* A stamp can fall behind ``now`` only while the cells queued ahead of it are sent. Each of them advances ``now`` by 16, and at most 512 cells are held, so no live stamp lags ``now`` by more than 512 x 16 = 8,192.
+* A flow that sends faster than its rate while the link has spare capacity gains on ``now`` without bound. Every new finishing time is therefore clamped to at most now + 516,095. The span of live stamps is then at most 8,192 + 516,095 = 524,287, which is 2^19 - 1.
+
+A flow that keeps to its rate never meets the clamp, so the clamp and the link-time ``now`` change the virtual clock only where its stamps could no longer be compared. Before the clamp, F - ``now`` is below 2^20 (at most 516,095 from last, plus four increments of 65,535), so the difference taken modulo 2^20 is its true value and the clamp is a single compare.
+
+Stamping takes two cycles before the commit. The first reads last, rate, count and limit of each candidate's flow through 32-to-1 multiplexers. The second adds, takes the modular maximum, applies the clamp and checks the limit. A candidate behind k accepted candidates of its own flow uses (k + 1) times the increment and the count plus k.
+
+Scheduler
+---------
+
+The min-find is a tree of four-input nodes with one level in each of c0, c1 and c2. Each node makes its six pairwise 20-bit modular compares in parallel and passes on the smallest stamp with its flow index, the lower index on equal stamps. Empty flows do not take part.
+
+=======  ====================  ====================
+NFLOWS   level 1 to 2 to 3     nodes per level
+=======  ====================  ====================
+24       24 to 6 to 2 to 1     6, 2, 1
+32       32 to 8 to 2 to 1     8, 2, 1
+36       36 to 9 to 3 to 1     9, 3, 1
+=======  ====================  ====================
+
+A node with two levels of two-input compare and select was found to need about 1,230 ps at SS in LVT (design review, R12), so every level has a cycle of its own. A cell time has no winner when no flow holds a cell or when the egress FIFO could not take four more words by the time the cell reaches it.
+
+Allocation
+----------
+
+Each bank has a 64-bit bitmap of free slots. A slot is freed when its cell is dequeued in c3, because that bank is the read bank of the next cell time and takes no write before the read is done. A cell takes the lowest free slot of its bank.
+
+The bank that a cell may take depends on the winner, which is known only in c2. The allocator therefore computes the whole assignment for each of the eight banks that could be read in the next cell time, and a ninth for a cell time without a read, during c0 to c2. Each assignment gives the candidates, in port order, distinct banks that have a free slot, are not that read bank and lie in a macro whose link-write queue kept no entry. In c3 the winner's head bank (a 32-to-1 multiplexer of three bits) selects one of them, so c3 holds only that multiplexer and a 9-to-1 select. The selected bank and slot are registered in the bank channels. At least five and at most seven banks are open to the four writers whenever they have free slots, and at most five banks are busy in a cell time.
+
+Latency
+-------
+
+The empty-buffer latency follows from the schedule above. Cycle a is the cycle in which word 0 is on ``xb_data``.
+
+==============  ============================================================
+cycle           event
+==============  ============================================================
+a               word 0 on ``xb_data``
+a+1             word 0 in the input flip-flops
+a+4             word 3 in the input flip-flops
+B-1             commit and enqueue, in the first c3 at or after a+4
+B (a+5 to a+8)  write cell time starts, flow in the min-find
+B+3             the flow wins and is dequeued in c3
+B+4             c0 of the read cell time, bank captures the read address
+B+5             read data passes the read chain
+B+6             word 0 in the egress registers
+B+7             word 0 on ``eg_data``
+==============  ============================================================
+
+First word in to first word out is B+7 - a, which is 12 to 15 cycles according to the phase of cycle a. The requirements allow 16 (Requirements, item 3). One register on the read chain would make it 13 to 16 and uses up the margin, so it is the only stage that may be added, and only if the read chain cannot close in one cycle.
+
+Ingress and credits
+-------------------
+
+Each stream has input flip-flops at its pins and three staging slots of four words. The credit for a cell is returned when the cell is committed in c3, not when its last word leaves the slot. The crossbar can then send the next cell while the committed one drains into its bank.
+
+The staging depth follows from the credit loop that the interface document derives. A cell whose word 0 is on the port in cycle a is committed at a+4 to a+7, and its credit pulse is on the port at a+5 to a+8. At full rate the cell three cells later is due at a+12. With three slots the crossbar must therefore turn a credit pulse into the word 0 that it pays for within four cycles, and this is assumed of the crossbar. It cannot do so within the pulse's own cycle, because the output budget of ``xb_credit`` and the input budget of ``xb_data`` add up to 1,050 ps. With two slots the crossbar would need no time at all, which is impossible. A crossbar loop longer than four cycles needs one more slot for every four cycles.
+
+A slot counts as free from the commit of its cell. Word w of a committed cell must leave the slot by phase cw of its write cell time. The credit pulse is in c0 of that cell time, and the earliest cell that it admits writes its word w into the slot at the end of cycle c0 + 2 + w. The draining cell therefore needs no slot of its own.
+
+A cell is checked and committed only after its word 3 has been registered, so a short cell never reaches the flow state. A candidate that is dropped at commit returns its credit like an accepted one.
+
+Egress
+------
+
+The read data passes an AND-OR chain eastward to the egress registers. The bank selects are one-hot. Each bank channel forms the AND-OR term of its pair and ORs it into the chain, so the westmost bank passes one AND-OR level and four OR levels. The egress has a FIFO of two cells and a two-entry output slice next to the east pins. ``eg_ready`` drives only the slice, so its 350 ps budget ends there. The scheduler dequeues only when the FIFO will have room for the four words of the cell when they arrive.
+
+Control and clock-domain crossings
+----------------------------------
+
+The control unit holds the APB port on ``pclk`` and the block counters on ``clk``. Every access crosses to the core. A write takes effect at the next cell-time boundary, so the cells of one cell time see one value. A read asks the core for a snapshot and holds ``apb_pready`` low until the snapshot returns.
+
+===================================  ==========  ==========  ==========================================================
+crossing                             from        to          method
+===================================  ==========  ==========  ==========================================================
+APB request (address, data, write)   pclk        clk         held in pclk registers, request toggle through eqm_sync
+APB response (read data, error)      clk         pclk        held in clk registers, acknowledge toggle through eqm_sync
+core reset                           clk         pclk        synchronized core reset through eqm_sync
+APB reset                            pclk        clk         synchronized APB reset through eqm_sync
+``rst_n``                            pin         clk         reset synchronizer (eqm_sync)
+``presetn``                          pin         pclk        reset synchronizer (eqm_sync)
+===================================  ==========  ==========  ==========================================================
+
+The payload of a request or a response is held stable from before its toggle changes until the other side has taken it, so only the toggles need synchronizers. The two clocks are asynchronous. Every path between them, and from the reset pins, is bounded to one ``clk`` period and has no hold check. The bound is shorter than the two receiving-clock cycles that a toggle takes through its synchronizer, so the payload has settled when it is taken.
+
+Clocks, resets and modes
+------------------------
+
+=======  ============  ===============  ================  ==========================
+clock    port          period in func   period in shift   notes
+=======  ============  ===============  ================  ==========================
+clk      clk           1.0 ns           10 ns             core
+pclk     pclk          10 ns            10 ns             APB, asynchronous to clk
+=======  ============  ===============  ================  ==========================
+
+=======  =============  ==============  ============================================
+mode     ``scan_en``    ``test_mode``   use
+=======  =============  ==============  ============================================
+func     0              0               operation, timed at SS, TT and FF
+shift    1              1               scan shift, both clocks at 10 ns
+=======  =============  ==============  ============================================
+
+Setup and hold are signed off at SS (0.63 V, 100 C), TT and FF with 5% OCV. Setup is critical at SS and hold at FF. Clock uncertainty is 30 ps for setup and 8 ps for hold on both clocks.
+
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes the two-flip-flop synchronizer of its domain for both assertion and release, so the clock must run during reset. Control flip-flops (valid bits, pointers, counts, credit counters, queue levels, free bitmaps and state machines) have a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. Datapath registers have none. In test mode each synchronizer is bypassed and the reset comes from its pin. Each domain's reset is also synchronized into the other domain, and either reset clears both ends of every crossing, so no handshake is left half done.
+
+=======================================  ================================================  ================================================
+state                                    core reset alone                                  APB reset alone
+=======================================  ================================================  ================================================
+staging, credits, egress                 emptied, crossbar and egress ports idle           unchanged, traffic runs on
+buffer free bitmaps, link-write queues   all slots free, queues empty                      unchanged
+bank and descriptor contents             kept, never read before written                   unchanged
+flow records, RATE and LIMIT             cleared to reset values                           unchanged
+``now``, counters                        cleared                                           unchanged
+crossing ends                            both ends cleared                                 both ends cleared
+APB port                                 pending access ends with ``apb_pslverr``          idle, outputs 0
+=======================================  ================================================  ================================================
+
+A write that is in flight when only the APB is reset either takes effect in the core or is lost. Its transfer never completed on the bus, so either outcome is allowed. The interface document gives what each reset shows at the ports.
+
+Clock gating
+------------
+
+Every gate is an eqm_clock_gate, with ``scan_en`` on its test enable, so all gated registers shift in scan mode.
+
+=====================================  ========  ==========================================================
+gated registers                        gates     enabled when
+=====================================  ========  ==========================================================
+one flow record                        NFLOWS    the record is written in c3, merged or programmed
+one word of an ingress staging slot    48        the word is written into the slot
+write registers of one bank            8         the bank is written in the coming cell time
+one word of the egress FIFO            8         the word is pushed
+APB transfer registers                 4         the request, held request, read data or response is loaded
+=====================================  ========  ==========================================================
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop and lies on one of 16 chains. Chains 0 to 14 hold ``clk`` flip-flops and chain 15 holds ``pclk`` flip-flops, so no chain crosses a clock and none needs a lockup latch. With about 12,600 flip-flops a ``clk`` chain is about 840 long, and one load takes about 8.4 us at 10 ns.
+
+Scan flip-flops are swapped in after the floorplan and stitched by location after the first global placement. The ``clk`` chains take columns of equal length from west to east, each in strips that run up and down in turn, so both ends of a chain face its pins on the south edge. The layout flow writes the chain order. No chain ends on the first stage of a synchronizer, because the wire to ``scan_out`` would load the flip-flop that has to resolve metastability. While ``scan_en`` is 1 every macro's chip enable is held low in its wrapper, so shifting neither writes nor reads a memory. ``scan_en`` reaches every scan flip-flop and clock gate and is given a buffer tree.
+
+Timing
+------
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays are the specification's limits. They count from the mean clock arrival at the registers, so the clock insertion delay cancels out. The time left inside the block is the period less the external delay and the 30 ps setup uncertainty. The sign-off command also holds the clock arrival at every port register close to that mean, so the tree must keep port registers near its average latency.
+
+==========================  ======  =====  ==========  ========  ==========  ======================================
+ports                       edge    clock  direction   external  left        plan
+==========================  ======  =====  ==========  ========  ==========  ======================================
+xb_valid, xb_soc, xb_data   west    clk    in          550 ps    420 ps      flip-flops within a few um of the pins
+xb_credit                   west    clk    out         500 ps    470 ps      flip-flop at the pin
+eg_valid, eg_soc, eg_data   east    clk    out         350 ps    620 ps      output slice at the pins
+eg_ready                    east    clk    in          350 ps    620 ps      output slice only
+apb_*                       south   pclk   in and out  4.5 ns    5.47 ns     registers near the pins
+==========================  ======  =====  ==========  ========  ==========  ======================================
+
+Internal budget
+~~~~~~~~~~~~~~~
+
+=================================  ===================  ===========================================================
+path                               time                 plan
+=================================  ===================  ===========================================================
+min-find                           3 cycles             one level of four-input nodes in each cycle
+flow record update in c3           1 cycle              dequeue and up to four enqueues, flow state local
+allocation in c3                   1 cycle              select among eight precomputed assignments, launch
+                                                        flip-flops in the bank channels
+stamping                           2 cycles             32-to-1 reads, then add, compare, clamp and limit check
+refill read to merge               2 cycles             macro read in c0, data registered in c1, merged in c2
+bank read to egress registers      1,035 ps at SS       240 ps in the macro, one AND-OR and four OR levels, about
+                                                        160 um of wire, egress setup
+channel flip-flops to macros       850 ps at SS         short paths, macro clock 65 ps early, 55 ps macro setup
+=================================  ===================  ===========================================================
+
+The time on the bank read path is the 1,000 ps period less 30 ps of uncertainty, plus the 65 ps by which the macro clock leads at SS. At RTL freeze the slow corner must keep at least 30 ps of setup slack on the crossbar buses and the read chain. The kit update adds 15% to the wire capacitance of M2 to M7, and these wire-dominated paths are where it lands. The margin covers that rise on up to about 200 ps of wire delay.
+
+Macro clock offset
+~~~~~~~~~~~~~~~~~~
+
+The macros need 55 ps of hold (derated) at every corner, and about 1,400 macro inputs come from flip-flops a few um away. A delay chain on each input would cost thousands of cells. The macro clock pins are therefore placed on the register tree so that their clock arrives at least 35 ps ahead of the flip-flops that drive their inputs (the bank channel flip-flops and the descriptor queue flip-flops) at FF, which is about 65 ps at SS. The offset is set at FF because a delay built from buffers shrinks by about half from SS to FF. The review case (design review, R9) had -3.5 ps of hold at an offset of 22 ps at FF, so 35 ps gives about 9.5 ps of hold slack. The offset costs setup only on the short paths into the macros and helps the read path.
+
+Vt policy
+~~~~~~~~~
+
+Flip-flops, latches, clock gates and clock-tree cells are LVT. SLVT is used only in combinational cells. The specification's limit is 28% SLVT, and the block is held to 22% at freeze. The 6% between them, about 3,000 cells, is kept for the kit update to recover timing. Because no sequential cell is SLVT, the update's ban on SLVT flip-flops, latches and clock gates finds none in the frozen design.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of width W = 1.3 H. The keep-out is a square of side H/4 at the northeast corner, so the core less the keep-out has an area of 1.3 H² - H²/16 = 1.2375 H². The 12 macros take 12,681 um² (8 x 16.72 x 84.0 plus 4 x 16.72 x 21.6). With a standard-cell area A_std, a utilization of 53% gives::
+
+    H = sqrt((A_std + 12681) / (0.53 x 1.2375))
+
+The planned A_std of 9,000 um² gives H = 181.8 um, W = 236.4 um and a keep-out of 45.5 um. Standard cells then fill about 32% of the area that the macros and the keep-out leave. The outline is set from the standard-cell area of the first synthesis, which replaces the planned 9,000 um² in the formula, and is frozen at RTL freeze.
+
+The floorplan stage solves the same balance with a core margin of 1.08 um at the top and bottom and 1.3 times that at the sides, takes the keep-out as a quarter of the die height, counts flip-flops at the area of their scan versions, and snaps the core to whole row pairs. For 9,000 um² this gives a core of about 236 x 181 um in a die of about 239 x 184 um. The figures in this section are those of the planned outline.
+
+Bank row
+~~~~~~~~
+
+The eight banks stand in one row along the north edge, west of the keep-out, in four mirrored pairs. Pair m holds banks 2m and 2m+1, pair 0 at the west end. In each pair the two banks face each other with their pin edges across a vertical channel of 7 to 10 um. The channel holds the banks' write registers, the 4-to-1 write multiplexers and the pair's read AND-OR term.
+
+The row is 8 x 16.72 = 133.76 um of macros plus four channels, which is 161.76 to 173.76 um. Its east end is placed 2 um west of the keep-out, at x = 188.9 um in the planned outline. Its west end follows from the channel width, at x = 15.1 um for 10 um channels and x = 27.1 um for 7 um channels. The strip west of the row holds the input flip-flops of stream 0. The banks reach down to about y = 97.8 um, which leaves the logic band about 95 um high.
+
+The write bus of 512 bits and the read chain of 128 bits cross the field on M6, with M5 and M7 drops into the channels. These are the 1,500 wires of the requirements (Requirements, item 7), and the global-route congestion over the field is the first figure to be judged after placement.
+
+Logic band, descriptors, egress and control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The logic band below the bank row holds, from west to east, the ingress and stamping, the flow state around the descriptor macros, the scheduler and allocator, and the egress. The four descriptor macros stand back to back in two columns of two at the middle of the band. The west column faces west and the east column faces east, so the pins of every macro face flow-state logic, because their reads lie in the scheduler loop. Other wires cross the macros on M5 to M7.
+
+The egress fills the column under the keep-out, east of the bank row (x above 189 um and y below 130 um in the planned outline), next to the east pins. Control sits at the middle of the south edge, beside the APB pins.
+
+Keep-out
+~~~~~~~~
+
+The keep-out holds no rows, cells or taps, and a routing blockage covers M1 to M4 and their vias. Signals may cross it on M5 to M7, and the power grid above M4 continues over it. The chip routes the sense lines of its process monitor and thermal sensor through it.
+
+Pins
+~~~~
+
+=======  ===========================================================  =====  ========  ==============================================
+edge     ports                                                        pins   layers    order
+=======  ===========================================================  =====  ========  ==============================================
+west     xb_valid, xb_soc, xb_data, xb_credit                         524    M4, M6    stream 0 at the north end, stream 3 at the
+                                                                                       south, each credit beside its stream
+east     eg_valid, eg_soc, eg_data, eg_ready                          131    M4, M6    below the keep-out
+south    apb_*, clk, pclk, rst_n, presetn, test_mode, scan_en,        119    M5        APB, clocks, resets and chain 15 in the
+         scan_in, scan_out                                                             middle, the other chains beside their columns
+north    none                                                         0
+=======  ===========================================================  =====  ========  ==============================================
+
+A stream takes a quarter of the west edge, about 45 um for 131 pins, which is one pin every 0.35 um over two layers. The east pins have the 136 um below the keep-out.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals use M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+=====================  ===============================================================
+layer                  use
+=====================  ===============================================================
+M1, M2                 follow-pins along the standard-cell rows, stopped at the keep-out
+M5, M6                 straps, M5 also over each macro to its M4 power pins
+M7, M8, M9             mesh
+=====================  ===============================================================
+
+The supply enters on M9 at the chip's bumps, not at every strap. Bump sites stand on a square grid with a pitch of 27 um, centered on the block and continued over the keep-out. The pitch is five M9 strap spacings of 5.4 um, an odd number, so the rail alternates from column to column. Odd rows are shifted by one strap, which makes a checkerboard of VDD and VSS bumps. Each bump feeds the strap under its 16 um pad at four points, and these feed points are the sources of the IR-drop analysis. The pitch is the planned value and is made finer only if the analysis asks for it.
+
+The block is signed off as one level, so its whole IR-drop allowance of 2% on each rail is spent between the feed points and the cell pins. The analysis takes every bank at 2.5 mW and every descriptor macro at 1.2 mW, each as if accessed, which is 24.8 mW of macro power. The standard-cell power comes from the activity of the saturating workload run of the testbench.
+
+Kit update and ECO
+------------------
+
+After closure the foundry's late release is applied. A script builds the updated kit from the installed ASAP7 kit into the build folder. The update does the following.
+
+* It bans SLVT flip-flops, latches and clock gates.
+* It bans inverting AND-OR and OR-AND gates with more than four inputs in every Vt (AOI221, AOI33, OAI222 and A2O1A1O1I, for example).
+* It raises the unit-length wire capacitance of M2 to M7 by 15% in the technology LEF, in the layer RC values and in the extraction rules.
+
+The ECO is a script that runs on the closed routed database of the frozen design. The frozen RTL and scripts stay as they are, so the frozen database can be rebuilt. The script swaps any banned SLVT sequential cell to LVT in place, replaces each banned gate by an equivalent pair of allowed cells nearby, extracts with the new rules, and repairs setup, hold and slew by sizing and buffering within the SLVT limit. Outline, pins, keep-out and macro placement stay fixed. The ECO database must hold no banned instance, meet every target on the updated kit and be proved equivalent to the frozen netlist. It has its own sign-off configuration with the same limits.
+
+Verification
+------------
+
+A reference model of the block is written from this document and the interface document before the RTL. It takes the cells and APB transfers seen at the ports and predicts every output, the register values and the drops. The self-checking testbench compares the block with it at every port and is written by an engineer other than the RTL's author. Each run is selected by ``+test=NAME`` and prints its measured figures.
+
+=====================  ======================================================================================
+testbench run          checks
+=====================  ======================================================================================
+test=workload          empty-buffer latency of a lone cell at each phase, then four streams at full rate
+                       over all flows (accepted and sent per cell time), then a steady load for power
+test=consecutive_wins  one flow winning in consecutive cell times
+test=drops             drops by index, limit and bank, with the counters
+test=queue_stall       link writes aimed at one macro, stall count and accepted rate
+test=clamp             a flow far above its rate against the clamp, then conforming flows
+test=backpressure      ``eg_ready`` low for more than 2^15 cell times with a backlog
+test=short_cells       short cells of each length ending at each phase, words outside a cell, no credit
+test=apb               identity, decode, errors and programming in mid-traffic
+test=core_reset        core reset alone in mid-traffic after odd and even transfer counts, with and without
+                       an access in flight, then an access in the first cycle after it ends
+test=apb_reset         APB reset alone, the same cases
+test=wrap              idle flows past 2^19 of link time, and backlogged and over-rate flows across the wrap
+=====================  ======================================================================================
+
+The list protocol, with four enqueue ports, one dequeue port, the link-write queues, the bypass and the refill reads, is model-checked at its smallest colliding size before the flow-state and descriptor RTL is written. The protocol document gives the two models (list_protocol and flow_pipeline, run by ``make model``), what they leave out, and the directed tests made from their counterexamples.
+
+The sign-off command checks the testbench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, timing in both modes at all corners, port budgets, electrical limits, the power grid and IR drop, and DRC and LVS. The project's own scripts cover the rest.
+
+==================================  ===========================================================================
+own check                           what it measures
+==================================  ===========================================================================
+scan shift simulation               a pattern shifted through every chain in shift mode
+four-state reset simulation         no control output unknown after either reset
+keep-out                            no cell, row, tap or M1 to M4 shape inside the keep-out
+SLVT share                          SLVT cells at most 28%, and no SLVT sequential cell
+banned instances                    none on the updated kit (ECO database)
+utilization                         53% of the core less the keep-out
+clock skew and insertion delay      both clocks, and the macro clock offset at FF and SS
+pin sides                           every port on its edge and layer as in the pin table
+==================================  ===========================================================================
+
+Planned and measured figures
+----------------------------
+
+Every figure in this document is planned unless a run is named for it. Measured figures are added here with the run that gave them.
+
+======================================  ==========================  ==================  =============
+figure                                  planned                     limit               measured
+======================================  ==========================  ==================  =============
+placed cells                            about 52,000                                    not yet run
+standard-cell area                      9,000 um²                                       not yet run
+outline                                 236.4 x 181.8 um                                not yet run
+utilization                             53%                                             not yet run
+SLVT share at freeze                    22%                         28%                 not yet run
+setup slack on buses and read chain     30 ps or more at SS                             not yet run
+macro clock offset                      35 ps at FF, 65 ps at SS    35 ps at FF         not yet run
+static IR drop                                                      2% on each rail     not yet run
+accepted cells per cell time            4.0                         4.0                 not yet run
+sent cells per cell time                1.0                         1.0                 not yet run
+worst-pattern accepted rate             2.0 or more                                     not yet run
+empty-buffer latency                    12 to 15 cycles             16 cycles           not yet run
+======================================  ==========================  ==================  =============
+
+References
+----------
+
+* Output-Buffer ATM Packet Switching for Integrated-Services Communication Networks, section IV.B (Virtual Clock), section V.A (linked lists of FIFO queues) and section V.C (implementation of Virtual Clock).
+* The technical report on buffered Clos switches, appendix B.2 (buffer management), for the static per-flow limits.
+* Requirements: egress queue manager (EQM), items 1 to 7.
