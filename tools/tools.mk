@@ -1,0 +1,68 @@
+SYNTHESIS = gatesyn
+PNR = laypnr -no_init -no_splash -threads $(THREADS)
+SIMULATOR = poppy sim --threads $(THREADS) --build-threads $(THREADS)
+EQUIV = eqcheck
+
+# targets are named when this file is read, ahead of the including Makefile's defaults
+BUILD ?= build
+DESIGN_DIR = $(BUILD)/eqm
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: FORCE synth synth-equiv
+FORCE:
+
+# a stage's stamp holds the sums of its inputs and is rewritten only when they change
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(DESIGN_DIR)/1_synth.v $(DESIGN_DIR)/1_synth.sdc
+
+SYNTH_INPUTS = $(RTL) constraints/eqm_func.sdc constraints/eqm_interfaces.sdc tools/synth.tcl scripts/cell_counts.tcl
+
+$(DESIGN_DIR)/1_synth.stamp: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),NFLOWS=$(NFLOWS) $(shell $(SYNTHESIS) --version))
+
+$(DESIGN_DIR)/1_synth.v $(DESIGN_DIR)/1_synth.sdc &: $(DESIGN_DIR)/1_synth.stamp
+	@test -n "$(RTL)" || { echo "synthesis: no RTL files, design.json lists none"; exit 1; }
+	rm -rf $(DESIGN_DIR)/1_synth_stages
+	$(SYNTHESIS) tools/synth.tcl out=$(DESIGN_DIR) threads=$(THREADS) nflows=$(NFLOWS) \
+	  sdc=constraints/eqm_func.sdc "sources=$(RTL)" > $(DESIGN_DIR)/1_synth.log 2>&1 \
+	  || { tail -20 $(DESIGN_DIR)/1_synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(DESIGN_DIR)/1_synth.log
+	sed -e '/^source .*eqm_interfaces.sdc/{r constraints/eqm_interfaces.sdc' -e 'd;}' \
+	  constraints/eqm_func.sdc > $(DESIGN_DIR)/1_synth.sdc
+	NETLIST=$(DESIGN_DIR)/1_synth.v COUNTS=$(DESIGN_DIR)/1_synth_counts.txt \
+	  $(PNR) -exit scripts/cell_counts.tcl > $(DESIGN_DIR)/1_synth_counts.log
+	tail -3 $(DESIGN_DIR)/1_synth_counts.txt
+
+# equivalence of a netlist in the build folder with the RTL, in functional mode
+# eqcheck refuses paths through links and inputs beside its job, so it runs in the real folder with the inputs one below
+synth-equiv: $(DESIGN_DIR)/1_synth.equiv
+
+.PRECIOUS: $(DESIGN_DIR)/%.equiv.stamp
+
+$(DESIGN_DIR)/%.equiv.stamp: $(DESIGN_DIR)/%.v FORCE
+	$(call content_stamp,$(DESIGN_DIR)/$*.v $(DESIGN_DIR)/1_synth.libs $(RTL) tools/eqcheck.yaml tools/drop_ports.tcl,NFLOWS=$(NFLOWS) $(shell $(EQUIV) --version))
+
+$(DESIGN_DIR)/%.equiv: $(DESIGN_DIR)/%.equiv.stamp
+	rm -f $@
+	work=$$(realpath -m $(DESIGN_DIR))/$*_equiv && rm -rf $$work && mkdir -p $$work/in && \
+	$(SYNTHESIS) ref --top eqm $$(sed 's/^/--lib /' $(DESIGN_DIR)/1_synth.libs) -G NFLOWS=$(NFLOWS) \
+	  --remove-port scan_out -o $$work/in/ref.v --findings $$work/in/ref.findings $(RTL) > $$work/ref.log 2>&1 \
+	  || { tail -20 $$work/ref.log; exit 1; } && \
+	cp -r $$(realpath $(DESIGN_DIR)/1_synth_stages) $$work/in/stages && \
+	tclsh tools/drop_ports.tcl $(DESIGN_DIR)/$*.v $$work/in/net.v scan_out && \
+	golden_x=free && \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.findings; then golden_x=dont_care; fi && \
+	libraries=$$(sed "s/.*/'&'/" $(DESIGN_DIR)/1_synth.libs | paste -sd, - | sed 's/,/, /g') && \
+	sed -e "s|@LIBERTY@|$$libraries|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" \
+	  tools/eqcheck.yaml > $$work/job.yaml && \
+	cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { tail -5 $$work/eqcheck.out; exit 1; }; \
+	grep 'Verdict' $$work/eqcheck.out | tee $(CURDIR)/$@
+
+# the including Makefile names the default goal
+.DEFAULT_GOAL :=
