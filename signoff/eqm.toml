@@ -1,0 +1,101 @@
+include = ["signoff/eqm.limits.toml", "signoff/$variant.toml"]
+name = "eqm-$variant"
+
+[vars]
+variant = "frozen"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eqm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eqm_shift.sdc"]
+
+# shift mode keeps the functional port budgets
+[[timing.port]]
+name = "xb_credit*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "xb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "eg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+# drivers and loads, the egress abutting the PCS
+[[timing.port]]
+name = "eg_*"
+load_ff = 2
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# the kit's simulation view of the bank ORs each write into the old word, and the descriptor macro has only a stub
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+# apb handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_toggle*", "u_apb.acknowledge_toggle*"]
+reason = "request and acknowledge toggles of the APB handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address*", "u_apb.request_data*", "u_apb.request_write*", "u_apb.response_error*", "u_apb.response_data*"]
+reason = "held from before the toggle is sent until it is acknowledged, and captured on the synchronized toggle"
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.crossing_apb*"]
+reason = "the APB reset clears the core end of the handshake through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous pins, each released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the pins are held inactive while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chained after the first global placement"
+
+# supply bumps on M9 in a 60 um checkerboard, VDD and VSS alternating
+# placeholder until the power grid is placed: each point must then be moved onto an M9 strap of its net
+[power]
+sources.VDD = [["M9", 30.0, 33.0], ["M9", 150.0, 33.0], ["M9", 90.0, 93.0], ["M9", 210.0, 93.0], ["M9", 30.0, 153.0], ["M9", 150.0, 153.0]]
+sources.VSS = [["M9", 90.0, 33.0], ["M9", 210.0, 33.0], ["M9", 30.0, 93.0], ["M9", 150.0, 93.0], ["M9", 90.0, 153.0], ["M9", 210.0, 153.0]]
