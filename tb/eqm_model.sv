@@ -15,12 +15,15 @@ package eqm_model;
     DROPPED_INDEX,
     DROPPED_LIMIT,
     DROPPED_BANK,
-    UNPREDICTABLE
+    UNPREDICTABLE,
+    UNSURE
   } outcome_t;
 
+  // an unsure cell may have been dropped by bank, which the egress settles
   typedef struct {
     int id;
     int stamp;
+    bit unsure;
   } entry_t;
 
   // register values after one cell time
@@ -50,6 +53,9 @@ package eqm_model;
     int drops [MAX_FLOWS];
     int now;
     int held;
+    int unsure;
+    int unsure_in [MAX_FLOWS];
+    bit open_bank_drops;
     bit last_dequeued;
     int last_link_writes;
     bit last_stalled;
@@ -89,9 +95,12 @@ package eqm_model;
         rate[f] = 'h200;
         limit[f] = 'h010;
         drops[f] = 0;
+        unsure_in[f] = 0;
       end
       now = 0;
       held = 0;
+      unsure = 0;
+      open_bank_drops = 0;
       last_dequeued = 0;
       last_link_writes = 0;
       last_stalled = 0;
@@ -170,6 +179,29 @@ package eqm_model;
       return best;
     endfunction
 
+    // The earliest head, where an unsure head is kept only if the egress shows
+    // it for this cell time and is otherwise taken as dropped by bank. With no
+    // observation (-2), unsure cells count as held.
+    function int settle_pick(int observed);
+      int f;
+      forever begin
+        f = pick();
+        if (f < 0 || !cells[f][0].unsure || observed == -2)
+          return f;
+        unsure--;
+        unsure_in[f]--;
+        if (cells[f][0].id == observed) begin
+          cells[f][0].unsure = 0;
+          enqueued++;
+          return f;
+        end
+        void'(cells[f].pop_front());
+        held--;
+        drop_bank++;
+        drops[f]++;
+      end
+    endfunction
+
     // A stall needs four candidates of four flows that hold two cells or more,
     // a refill macro that starts the cell time with four queued link writes,
     // and so three or more link writes in the c3 before.
@@ -186,9 +218,11 @@ package eqm_model;
 
     // one cell time, with no dequeue while the egress holds the scheduler back
     function void cell_time(bit dequeue_enabled, bit stalled,
-                            bit candidate[4], int flow[4], int id[4]);
+                            bit candidate[4], int flow[4], int id[4], int observed = -2);
       int extra[MAX_FLOWS];
+      int extra_unsure[MAX_FLOWS];
       int accepted_here;
+      int accepted_unsure;
       int link_writes;
       int pushes [4];
       int length;
@@ -196,15 +230,17 @@ package eqm_model;
       bit read_next;
       entry_t entry;
 
-      foreach (extra[f])
+      foreach (extra[f]) begin
         extra[f] = 0;
-      was_empty = (held == 0);
+        extra_unsure[f] = 0;
+      end
 
       // scheduler
       winner_flow = -1;
       winner_id = -1;
-      if (dequeue_enabled && !was_empty)
-        winner_flow = pick();
+      if (dequeue_enabled && held > 0)
+        winner_flow = settle_pick(observed);
+      was_empty = (held == 0);
       if (winner_flow >= 0)
         winner_id = cells[winner_flow][0].id;
       read_next = (winner_flow >= 0);
@@ -212,6 +248,7 @@ package eqm_model;
 
       // commit in port order
       accepted_here = 0;
+      accepted_unsure = 0;
       for (int s = 0; s < 4; s++) begin
         outcome[s] = ACCEPTED;
         stamp[s] = 0;
@@ -222,23 +259,34 @@ package eqm_model;
           drop_index++;
           continue;
         end
-        if (count(flow[s]) + extra[flow[s]] >= limit[flow[s]]) begin
+        if (count(flow[s]) - unsure_in[flow[s]] + extra[flow[s]] - extra_unsure[flow[s]] >= limit[flow[s]]) begin
           outcome[s] = DROPPED_LIMIT;
           drop_limit++;
           drops[flow[s]]++;
           continue;
         end
-        outcome[s] = bank_outcome(accepted_here, read_next);
+        if (count(flow[s]) + extra[flow[s]] >= limit[flow[s]]) begin
+          outcome[s] = UNPREDICTABLE;
+          continue;
+        end
+        outcome[s] = bank_outcome(accepted_here, accepted_unsure, read_next);
         if (outcome[s] == DROPPED_BANK) begin
           drop_bank++;
           drops[flow[s]]++;
           continue;
         end
+        // with a rate of 0 a drop leaves the later stamps of the flow as they are
+        if (outcome[s] == UNPREDICTABLE && open_bank_drops && rate[flow[s]] == 0)
+          outcome[s] = UNSURE;
         if (outcome[s] == UNPREDICTABLE)
           continue;
         stamp[s] = finish_time(flow[s], extra[flow[s]]);
         extra[flow[s]]++;
         accepted_here++;
+        if (outcome[s] == UNSURE) begin
+          extra_unsure[flow[s]]++;
+          accepted_unsure++;
+        end
       end
       if (stalled)
         stalls++;
@@ -254,7 +302,7 @@ package eqm_model;
       for (int m = 0; m < 4; m++)
         pushes[m] = 0;
       for (int s = 0; s < 4; s++) begin
-        if (!candidate[s] || stalled || outcome[s] != ACCEPTED)
+        if (!candidate[s] || stalled || !(outcome[s] inside {ACCEPTED, UNSURE}))
           continue;
         length = cells[flow[s]].size();
         if (length >= 2) begin
@@ -266,10 +314,16 @@ package eqm_model;
           cell_bank[id[s]] = placed_bank[s];
         entry.id = id[s];
         entry.stamp = stamp[s];
+        entry.unsure = (outcome[s] == UNSURE);
         cells[flow[s]].push_back(entry);
         last[flow[s]] = stamp[s];
         held++;
-        enqueued++;
+        if (entry.unsure) begin
+          unsure++;
+          unsure_in[flow[s]]++;
+        end else begin
+          enqueued++;
+        end
       end
 
       if (winner_flow >= 0 || was_empty)
@@ -359,7 +413,7 @@ package eqm_model;
     // bank choice is not visible, so a bank drop is predicted only where it is
     // certain either way, which is when every asking stream finds a bank or the
     // whole buffer is full
-    function outcome_t bank_outcome(int accepted_here, bit read_next);
+    function outcome_t bank_outcome(int accepted_here, int accepted_unsure, bit read_next);
       int busy_banks;
       int occupied_most;
       int occupied_least;
@@ -367,8 +421,8 @@ package eqm_model;
       // a macro can start the cell time with four queued link writes only after three or four were pushed
       if (last_link_writes >= 3)
         busy_banks += 2;
-      occupied_least = held + accepted_here;
-      occupied_most = occupied_least + (last_dequeued ? 1 : 0);
+      occupied_least = held - unsure + accepted_here - accepted_unsure;
+      occupied_most = held + accepted_here + (last_dequeued ? 1 : 0);
       if (BUFFER_CELLS - occupied_most > BANK_CELLS * busy_banks)
         return ACCEPTED;
       if (occupied_least >= BUFFER_CELLS)

@@ -524,6 +524,7 @@ module eqm_tb;
   int committed_total;
   int stalled_total;
   int accepted_total;
+  int unsure_total;
 
   function automatic int occupancy_estimate();
     return (model == null ? 0 : model.held) + staged_total() + expected_cells.size();
@@ -581,7 +582,7 @@ module eqm_tb;
   function automatic void take_snapshot(longint t, bit exact);
     snapshot_t snap;
     model.take(snap, t);
-    snap.exact = exact;
+    snap.exact = exact && model.unsure == 0;
     snapshots.push_back(snap);
     if (snapshots.size() > 96)
       void'(snapshots.pop_front());
@@ -598,6 +599,7 @@ module eqm_tb;
     longint hold;
     staged_t head;
     bit resolved;
+    int observed;
 
     candidates = 0;
     pulses = 0;
@@ -663,8 +665,16 @@ module eqm_tb;
       return;
     end
 
+    // the cell on the egress four cycles on settles an unsure head
+    observed = -2;
+    if (mode == M_SYNC && model.unsure > 0) begin
+      observed = -1;
+      if (t + 4 < next_hold() && seen_valid[slot(t + 4)] === 1'b1 && seen_soc[slot(t + 4)] === 1'b1)
+        observed = seen_data[slot(t + 4)][63:32];
+    end
+
     apply_writes(t, candidate, flow);
-    model.cell_time(mode == M_SYNC, stalled, candidate, flow, id);
+    model.cell_time(mode == M_SYNC, stalled, candidate, flow, id, observed);
     processed_c3 = t;
     if (stalled)
       stall_cycles[t] = 1;
@@ -680,7 +690,8 @@ module eqm_tb;
       committed_total++;
       case (model.outcome[s])
         ACCEPTED: accepted_total++;
-        UNPREDICTABLE: fail($sformatf("bench: c3 %0d leaves a bank drop open (%0d cells held)", t, model.held));
+        UNSURE: unsure_total++;
+        UNPREDICTABLE: fail($sformatf("bench: c3 %0d leaves a drop open (%0d cells held)", t, model.held));
         default: cell_data.delete(id[s]);
       endcase
       if (t >= window_from && t <= window_till && model.outcome[s] == ACCEPTED)
@@ -1078,7 +1089,8 @@ module eqm_tb;
           commit_pulse[s] = -1;
           for (int k = 0; k < 3; k++) begin
             due.stream = s;
-            due.from = ev.cycle + 2;
+            // the synchronizer adds two cycles, except in test mode
+            due.from = ev.cycle + ((test_mode === 1'b1) ? 0 : 2);
             due.till = ev.cycle + 3 + INITIAL_CREDIT_CYCLES;
             credit_due.push_back(due);
           end
@@ -1231,8 +1243,8 @@ module eqm_tb;
 
   function automatic void finish_run();
     if (model != null && mode != M_RESET)
-      $display("summary after %0d cycles: %0d committed, %0d accepted, %0d stalled cell times, %0d cells dropped for want of credit, %0d reads unchecked",
-               cycle, committed_total, accepted_total, stalled_total, credit_drops, unchecked_reads);
+      $display("summary after %0d cycles: %0d committed, %0d accepted, %0d stalled cell times, %0d cells dropped for want of credit, %0d reads unchecked, %0d bank outcomes settled at the egress",
+               cycle, committed_total, accepted_total, stalled_total, credit_drops, unchecked_reads, unsure_total);
     if (covers_reached + covers_missed > 0)
       $display("summary: %0d cover points reached, %0d missed, %0d cell times where the stall differed from the assumed placement",
                covers_reached, covers_missed, placement_disagreements);
@@ -1545,6 +1557,8 @@ module eqm_tb;
     endtask
 
     task automatic hold_egress();
+      if (model.unsure > 0)
+        fail("bench: the egress was held while the outcome of some cells is open");
       @(posedge clk);
       eg_ready_next = 1'b0;
       push_event(EV_HOLD, cycle + 1);
@@ -2077,19 +2091,30 @@ module eqm_tb;
       for (int f = 12; f < 20; f++)
         apb_write('h104 + 16 * f, 1023);
       apb_write('h104 + 16 * 20, 4);
+      fill_buffer();
+
+      // every slot taken and freed again several times, then a second fill must reach 512
+      for (int f = 12; f < 20; f++)
+        apb_write('h100 + 16 * f, 0);
+      churn_buffer(2);
+      fill_buffer();
+    endtask
+
+    // One cell in every other cell time, so that each bank rests for a cell
+    // time at every level on the way to full.
+    task automatic fill_buffer();
+      longint c0;
+      int missing;
       for (int k = 0; k < 32; k++)
         send_cell(k % 4, 12 + (k % 8));
       hold_after_backlog();
       resolve_hold();
-      use_flows(12, 20);
-      auto_on[0] = 1;
-      auto_percent = 100;
-      occupancy_cap = 2000;
-      while (model.held < 505)
-        @(posedge clk);
-      wait_cycles(4 * 30);
-      auto_on[0] = 0;
-      wait_cycles(40);
+      // flow 20 takes every ninth cell and meets its limit of four
+      missing = BUFFER_CELLS - model.held;
+      c0 = next_c0(8);
+      for (int k = 0; k < (missing + 8) * 9 / 8 + 1; k++)
+        send_cell(0, 12 + (k % 9), c0 + 8 * k);
+      quiet();
       c0 = next_c0(8);
       for (int s = 0; s < 4; s++)
         send_cell(s, 13 + s, c0);
@@ -2102,6 +2127,45 @@ module eqm_tb;
       drain_with_toggles(60);
       wait_idle();
       check_all_registers();
+    endtask
+
+    // The buffer is filled by three streams while the egress takes one cell a
+    // cell time, kept full for a while, then thinned out and emptied, so that
+    // each slot is freed and taken again while its bank is being read. Near
+    // full the bank outcome of a cell cannot be predicted, so it is left open
+    // for flows with a rate of 0 and settled by what the egress sends.
+    task automatic churn_buffer(int rounds);
+      int waited;
+      model.open_bank_drops = 1;
+      use_flows(12, 19);
+      occupancy_cap = 2000;
+      for (int round = 0; round < rounds; round++) begin
+        auto_percent = 100;
+        for (int s = 0; s < 3; s++)
+          auto_on[s] = 1;
+        waited = 0;
+        while (model.held < 500 && waited < 4 * 400) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(4 * 150);
+        auto_percent = 35;
+        wait_cycles(4 * 100);
+        auto_percent = 10;
+        waited = 0;
+        while (model.held - model.unsure > 32 && waited < 4 * 1000) begin
+          @(posedge clk);
+          waited++;
+        end
+      end
+      clear_traffic();
+      wait_idle(40000);
+      model.open_bank_drops = 0;
+      if (unsure_total == 0)
+        fail("bench: no bank outcome was left open, so the buffer never ran full");
+      apb_read_check('h00C);
+      apb_read_check('h010);
+      apb_read_check('h020);
     endtask
 
     task automatic run_queue_stall();
@@ -2157,8 +2221,103 @@ module eqm_tb;
       random_apb_reads(4);
       clear_traffic();
       wait_idle(40000);
+
+      // finishing times on either side of the clamp
+      clamp_edges(6, 40, 16);
+      clamp_edges(10, 24, 16);
       check_all_registers();
     endtask
+
+    // The cells of flows low and high always meet the clamp, so in one c3 both
+    // take now + 516,095. Flow a lies between them by index, and its cells are
+    // sent where their own finishing time lands just below or just above that
+    // value. The egress order of the three then shows on which side of the
+    // clamp each cell fell, since equal stamps go to the lower index.
+    task automatic clamp_edges(int a, int rate, int trials);
+      longint c0;
+      int low;
+      int high;
+      int flows [4];
+      int gap;
+      bit below;
+      int placed;
+      int climbs;
+      low = a - 1;
+      high = a + 1;
+      for (int f = low; f <= high; f++)
+        program_flow(f, 'hFFFF, 1023);
+
+      // eight cells take each flow to the clamp
+      c0 = next_c0(8);
+      for (int k = 0; k < 6; k++)
+        for (int s = 0; s < 4; s++)
+          send_cell(s, low + k / 2, c0 + 4 * k);
+      quiet();
+      program_flow(a, rate, -1);
+
+      plan_begin();
+      plan_attempt(0);
+      placed = 0;
+      climbs = 0;
+      for (int n = 0; n < trials; n++) begin
+        case (n % 8)
+          0, 5: flows = '{a, a, low, high};
+          1: flows = '{a, low, high, -1};
+          2: flows = '{low, a, high, -1};
+          3: flows = '{low, high, a, -1};
+          4: flows = '{high, low, -1, a};
+          6: flows = '{a, a, a, high};
+          default: flows = '{low, a, a, a};
+        endcase
+        below = (n % 8) inside {0, 5, 7};
+        for (int attempt = 0; attempt < 12; attempt++) begin
+          gap = edge_gap(flows, a, below);
+          if (gap >= 0)
+            break;
+          // four cells of flow a in one c3 bring it back up to the clamp
+          void'(plan_cells('{a, a, a, a}));
+          climbs++;
+        end
+        if (gap < 0)
+          continue;
+        for (int k = 0; k < gap; k++)
+          void'(plan_cells('{-1, -1, -1, -1}));
+        void'(plan_cells(flows));
+        placed++;
+      end
+      plan_send();
+      wait_idle();
+      note($sformatf("clamp edges of flow %0d at rate %0d: %0d of %0d patterns placed, %0d climbs", a, rate, placed, trials, climbs));
+      if (placed < trials)
+        fail($sformatf("bench: only %0d of %0d clamp-edge patterns found a cell time", placed, trials));
+    endtask
+
+    // Idle cell times before the pattern, such that the last cell of flow a
+    // lands 1 to 31 below the clamp or 1 to 2,047 above it; -1 if none does.
+    function automatic int edge_gap(int flows [4], int a, bit below);
+      eqm_reference probe;
+      bit none [4];
+      int idle [4];
+      int id [4];
+      int earlier;
+      int distance;
+      none = '{0, 0, 0, 0};
+      idle = '{0, 0, 0, 0};
+      id = '{-1, -1, -1, -1};
+      earlier = -1;
+      foreach (flows[s])
+        if (flows[s] == a)
+          earlier++;
+      probe = planner.duplicate();
+      for (int gap = 0; gap < 12; gap++) begin
+        distance = ((eqm_reference::later(probe.last[a], probe.now) - probe.now) & STAMP_MASK)
+                 + (earlier + 1) * probe.rate[a] - STAMP_CLAMP;
+        if (below ? (distance >= -31 && distance <= -1) : (distance >= 1 && distance <= 2047))
+          return gap;
+        probe.cell_time(1, 0, none, idle, id);
+      end
+      return -1;
+    endfunction
 
     task automatic run_backpressure();
       longint c0;
@@ -2446,6 +2605,35 @@ module eqm_tb;
       clear_traffic();
       wait_idle();
       check_all_registers();
+
+      // in test mode each reset comes straight from its pin
+      switch_test_mode(1);
+      probe();
+      use_flows(0, model_flows - 1);
+      traffic(85, 90);
+      apb_reset_case(1, 1);
+      apb_reset_case(0, 0);
+      clear_traffic();
+      wait_idle();
+      check_all_registers();
+      switch_test_mode(0);
+      probe();
+      apb_read_check('h010);
+      apb_read_check('h014);
+    endtask
+
+    // test_mode changes only while both resets are held, so that neither reset glitches
+    task automatic switch_test_mode(bit value);
+      fork
+        core_reset(100);
+        apb_reset(8);
+        begin
+          repeat (50) @(posedge clk);
+          test_mode = value;
+        end
+      join
+      repeat (3) @(posedge clk);
+      wait_credits();
     endtask
 
     task automatic run_wrap();
@@ -2530,6 +2718,7 @@ module eqm_tb;
     committed_total = 0;
     stalled_total = 0;
     accepted_total = 0;
+    unsure_total = 0;
     apb_transfers = 0;
     apb_reset_edges = 0;
     apb_released_edges = 0;
