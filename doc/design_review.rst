@@ -30,7 +30,7 @@ The plan was reviewed in one round, before any design work, by reviewers given o
    * - R4
      - A core reset alone after an odd number of APB transfers clears the acknowledge toggle, and the last write is done again. An APB reset alone makes a phantom transfer. After a core reset alone the crossbar keeps its old credits, and legal cells are dropped.
      - high
-     - Either reset clears both ends of every crossing. An access pending across a core reset ends with ``apb_pslverr``. The crossbar clears its credits for the slice with ``rst_n``, an integration rule in the interface document.
+     - The APB reset clears both ends of every crossing, and the core end answers every request pending across a core reset with ``apb_pslverr``, keeping the handshake's parity. The crossbar clears its credits for the slice with ``rst_n``, an integration rule in the interface document.
      - bench runs test=core_reset and test=apb_reset
    * - R5
      - Cells A and B of one flow arrive in one cell time and the macro that A must link into is full. A is held while B links into entry A, so the entry of the old tail is never written and the list breaks or reorders.

@@ -1,7 +1,7 @@
 Interface
 =========
 
-The EQM is one slice of the fabric's egress side. It takes 64-byte cells from four crossbar streams, buffers up to 512 of them in per-flow lists, and sends one cell per cell time to the link PCS in virtual-clock order. This document gives what is seen at the ports and registers, fully enough to verify the block from. NFLOWS is 32 unless a build sets it otherwise (24 to 36).
+The EQM is one slice of the fabric's egress side. It takes 64-byte cells from four crossbar streams, buffers up to 512 of them in per-flow lists, and sends one cell per cell time to the link PCS in virtual-clock order. This document gives what is seen at the ports and registers, fully enough to verify the block from. NFLOWS is 24, the smallest size in the range of 24 to 36, because it comes nearest the planned cell count.
 
 A cell is four 128-bit words. A cell time is four cycles of ``clk``, phases c0 to c3. All times below are in ``clk`` cycles unless a ``pclk`` cycle is named.
 
@@ -168,7 +168,7 @@ Resets
 
 While the core is in reset, the crossbar and egress ports take no transfer. ``xb_credit`` and ``eg_valid`` are 0, and words on ``xb_*`` are ignored. A core reset clears the buffer, the flow state, the registers and the link time, and discards every cell in staging, in the buffer and in the egress. An APB access that is pending when the core reset begins, or that starts while the core is in reset, ends with ``apb_pslverr``.
 
-While the APB is in reset, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An APB reset alone leaves traffic running with the programmed rates and limits. Either reset also resets both ends of every crossing between the two domains, so no handshake is left half done. An access in the first ``pclk`` cycle after either reset ends is served normally (after the core reset, once the core's own synchronizer has released it).
+While the APB is in reset, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An APB reset alone leaves traffic running with the programmed rates and limits. The APB reset, synchronized into ``clk``, resets both ends of every crossing between the two domains. A core reset leaves the APB end as it is, and the core end answers every request that is pending or that arrives during the core reset with an error, keeping the handshake's parity, so no handshake is left half done. An access in the first ``pclk`` cycle after either reset ends is served normally (after the core reset, once the core's own synchronizer has released it).
 
 Test mode
 ---------

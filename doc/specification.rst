@@ -7,7 +7,7 @@ The block is one flat level, and its top module is ``eqm``. It holds about 52,00
 
 The behavior at the ports and registers is given in the interface document. This document gives the design that produces it. The list protocol between the flow state and the descriptor macros, with its model checks, is given in the protocol document.
 
-NFLOWS is 32 as planned and may be set from 24 to 36. After the first synthesis it is set to the value in that range whose predicted placed count is nearest 52,000. If no value in range comes near, the planned size is corrected and the design is neither padded nor cut.
+NFLOWS was planned at 32 and may be set from 24 to 36. After the first synthesis it was set to 24, the value in range whose placed count comes nearest 52,000. Even at 24 the block places about 69,000 cells, so the planned size is corrected to the measured one (run 2 in the run records), and the design is neither padded nor cut.
 
 Units
 -----
@@ -261,7 +261,7 @@ shift    1              1               scan shift, both clocks at 10 ns
 
 Setup and hold are signed off at SS (0.63 V, 100 C), TT and FF with 5% OCV. Setup is critical at SS and hold at FF. Clock uncertainty is 30 ps for setup and 8 ps for hold on both clocks.
 
-``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes the two-flip-flop synchronizer of its domain for both assertion and release, so the clock must run during reset. Control flip-flops (valid bits, pointers, counts, credit counters, queue levels, free bitmaps and state machines) have a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. Datapath registers have none. In test mode each synchronizer is bypassed and the reset comes from its pin. Each domain's reset is also synchronized into the other domain, and either reset clears both ends of every crossing, so no handshake is left half done.
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes the two-flip-flop synchronizer of its domain for both assertion and release, so the clock must run during reset. Control flip-flops (valid bits, pointers, counts, credit counters, queue levels, free bitmaps and state machines) have a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. Datapath registers have none. In test mode each synchronizer is bypassed and the reset comes from its pin. The APB reset is also synchronized into ``clk`` and clears both ends of every crossing. The core reset is not taken into ``pclk``, because the APB side cannot know when the core's synchronizer releases, and clearing the APB end from it would fail an access in the first ``pclk`` cycle after the reset. Instead the core end answers every request that is pending or arrives during the core reset with an error, and keeps the handshake's parity, so no handshake is left half done.
 
 =======================================  ================================================  ================================================
 state                                    core reset alone                                  APB reset alone
@@ -271,7 +271,7 @@ buffer free bitmaps, link-write queues   all slots free, queues empty           
 bank and descriptor contents             kept, never read before written                   unchanged
 flow records, RATE and LIMIT             cleared to reset values                           unchanged
 ``now``, counters                        cleared                                           unchanged
-crossing ends                            both ends cleared                                 both ends cleared
+crossing ends                            core end answers with an error, parity kept       both ends cleared
 APB port                                 pending access ends with ``apb_pslverr``          idle, outputs 0
 =======================================  ================================================  ================================================
 
