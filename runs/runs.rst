@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, in mode func. Area is the standard-cell area over the core less the keep-out, with the macros. Figures that rest on the typical-only SRAM views (derated 10%) are estimates.
+
+====  ==========  =================  ===========  =========  =========  ========  ==========  =====  ==============================
+run   RTL commit  stage reached      WNS (ps)     TNS (ns)   hold (ps)  overflow  DRC count   cells  utilization
+====  ==========  =================  ===========  =========  =========  ========  ==========  =====  ==============================
+1     ba4a773     bench only         n/a          n/a        n/a        n/a       n/a         n/a    n/a
+2     d680447     global placement   0            0          not run    0         not run     69440  54.8% (53.1% at floorplan)
+3     1a97b65     bench and mutants  n/a          n/a        n/a        n/a       n/a         n/a    n/a
+====  ==========  =================  ===========  =========  =========  ========  ==========  =====  ==============================
+
+Run 1 is the first testbench run on the whole RTL (record ``01_bench_integration.rst``). Run 2 is the trial netlist through placement, with ideal clocks (record ``02_trial_place.rst``). Run 3 is the sign-off mutants check after the bench was given the stimulus that its survivors needed (record ``03_mutants.rst``).

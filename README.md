@@ -1,0 +1,49 @@
+# Egress queue manager (EQM)
+
+The EQM is the output-queued cell buffer of one fabric output link: four crossbar streams deliver up to four 64-byte cells a cell time, 512 cells wait in eight SRAM banks as per-flow linked lists, and a virtual-clock scheduler sends one cell a cell time (128 Gb/s) to the link PCS. It is built for ASAP7 at 1.0 GHz as one flat block with 12 SRAM macros, and is programmed over APB on its own 100 MHz clock. NFLOWS is 24.
+
+![placed layout](runs/trial_place.png)
+
+The placed layout of run 1 (commit `d680447` RTL): eight banks in mirrored pairs along the north edge, the northeast keep-out, and the four descriptor macros in the logic band.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS 0 | placed, ideal clocks: WNS 0 ps, TNS 0 ps | run 1, placement |
+| accepted cells per cell time | at least 4.0 | 4.00 | bench `test=workload` |
+| sent cells per cell time | at least 1.0 | 1.00 | bench `test=workload` |
+| first word in to first word out, empty buffer | at most 16 cycles | 15 (12 to 15 by phase) | bench `test=workload` |
+| starting utilization of the core less the keep-out | 53% | 53.1% at the floorplan, 54.8% placed | run 1 |
+| SLVT share of standard cells | at most 28% | 5.1% placed | run 1 |
+| placed cells | about 52,000 (estimate) | 69,440 at NFLOWS 24 | run 1 |
+| mutants caught, all modules and control logic | 85% and 70% | 29 of 30 (96.7%), 17 of 20 (85%) | run 3 |
+| hold at FF, clock tree, routing, DRC, LVS, IR drop | sign-off | not yet run | |
+
+The figures come from the run table in `runs/runs.rst`, on the RTL of the commit named there.
+
+## Status
+
+Closed: the specification and interface, the model checks of the list protocol, the RTL at full size, the self-checking testbench (eleven runs, passing in both simulators and in the sign-off command's bench and mutants checks), synthesis and the placed netlist proved equal to the RTL, and the layout through placement with scan stitched, timing met at SS with ideal clocks.
+
+Open: clock tree, routing, GDS and the whole sign-off run, coverage, RTL freeze and the frozen outline, and the kit-update ECO. Items that fail are listed in `signoff/pending`.
+
+Known weaknesses: since the allocator takes only banks whose descriptor macro has an empty queue, the bench's worst queue pattern no longer stalls, so the global enqueue stall is reached only by the model checks and not by any bench run. Four surviving mutants change no port behaviour (run 3 record).
+
+The placed count is 69,440 cells at NFLOWS 24, the smallest size in range, against the planned 52,000. The plan's 12,600 flip-flops are fewer than the storage that the specification itself needs (staging, flow records, egress FIFO and bank write registers alone hold 13,200), so the planned size is corrected to the measured one. The design is neither padded nor cut.
+
+## Building and testing
+
+| command | does |
+|---|---|
+| `make ci` | the landing check: the sign-off command's lock, design, bench and mutants checks, synthesis, floorplan and placement, the floorplan and scan check with its failing case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design |
+| `make bench` | every testbench run in Verilator |
+| `make bench-sim` | every testbench run in the four-state simulator |
+| `make model` | the list-protocol model checks (outside CI, needs rumur) |
+| `make synth`, `make floorplan`, `make place` | the implementation stages, each rerun only when the content of its inputs changes |
+
+The test command is `make ci`, which `.ci/run` calls. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
+
+## Documents
+
+The specification is `doc/specification.rst`, the port and register behaviour `doc/interface.rst`, the list protocol and its model checks `doc/protocol.rst`, and the review table `doc/design_review.rst`.
