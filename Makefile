@@ -20,7 +20,7 @@ SIGNOFF_CONFIG = signoff/eqm.toml
 
 # the whole landing check; its parts stop on the first failure
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 	$(MAKE) place check-floorplan check-floorplan-bad
 	$(MAKE) $(BUILD)/eqm/3_place.equiv
 	$(MAKE) early

@@ -17,6 +17,7 @@ The placed layout of run 1 (commit `d680447` RTL): eight banks in mirrored pairs
 | starting utilization of the core less the keep-out | 53% | 53.1% at the floorplan, 54.8% placed | run 1 |
 | SLVT share of standard cells | at most 28% | 5.1% placed | run 1 |
 | placed cells | about 52,000 (estimate) | 69,440 at NFLOWS 24 | run 1 |
+| RTL lines and branches covered by the bench | 90% each | 100% of 837 lines, 100% of 264 branches | run 4 |
 | mutants caught, all modules and control logic | 85% and 70% | 29 of 30 (96.7%), 17 of 20 (85%) | run 3 |
 | hold at FF, clock tree, routing, DRC, LVS, IR drop | sign-off | not yet run | |
 
@@ -26,7 +27,7 @@ The figures come from the run table in `runs/runs.rst`, on the RTL of the commit
 
 Closed: the specification and interface, the model checks of the list protocol, the RTL at full size, the self-checking testbench (eleven runs, passing in both simulators and in the sign-off command's bench and mutants checks), synthesis and the placed netlist proved equal to the RTL, and the layout through placement with scan stitched, timing met at SS with ideal clocks.
 
-Open: clock tree, routing, GDS and the whole sign-off run, coverage, RTL freeze and the frozen outline, and the kit-update ECO. Items that fail are listed in `signoff/pending`.
+Open: clock tree, routing, GDS and the whole sign-off run, RTL freeze and the frozen outline, and the kit-update ECO. Items that fail are listed in `signoff/pending`.
 
 Known weaknesses: since the allocator takes only banks whose descriptor macro has an empty queue, the bench's worst queue pattern no longer stalls, so the global enqueue stall is reached only by the model checks and not by any bench run. Four surviving mutants change no port behaviour (run 3 record).
 
@@ -36,7 +37,7 @@ The placed count is 69,440 cells at NFLOWS 24, the smallest size in range, again
 
 | command | does |
 |---|---|
-| `make ci` | the landing check: the sign-off command's lock, design, bench and mutants checks, synthesis, floorplan and placement, the floorplan and scan check with its failing case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design |
+| `make ci` | the landing check: the sign-off command's lock, design, bench, coverage and mutants checks, synthesis, floorplan and placement, the floorplan and scan check with its failing case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design |
 | `make bench` | every testbench run in Verilator |
 | `make bench-sim` | every testbench run in the four-state simulator |
 | `make model` | the list-protocol model checks (outside CI, needs rumur) |
