@@ -112,6 +112,18 @@ proc snap {value grid} {
 }
 set grid [expr {round($macro_grid * $dbu)}]
 
+# Macros that stand side by side keep the M4 spacing of wide metal between
+# their obstructions, or the router marks every pair. The gap is rounded up
+# so that the next macro lands on the grid.
+proc grid_gap {width grid spacing} {
+  set gap [expr {($grid - $width % $grid) % $grid}]
+  while {$gap < $spacing} {
+    incr gap $grid
+  }
+  return $gap
+}
+set spacing [expr {round($macro_spacing * $dbu)}]
+
 # bank row
 # Bank 2m is mirrored so that its pins face east, across the channel, to the
 # pins of bank 2m+1. The channel is rounded down and the back-to-back gap up
@@ -121,7 +133,7 @@ set bank_master_db [[lindex $banks 0] getMaster]
 set bank_width [$bank_master_db getWidth]
 set bank_height [$bank_master_db getHeight]
 set channel [expr {[snap [expr {$bank_width + round($bank_channel * $dbu)}] $grid] - $bank_width}]
-set back_gap [expr {(($grid - $bank_width % $grid) % $grid)}]
+set back_gap [grid_gap $bank_width $grid $spacing]
 set row_length [expr {8 * $bank_width + 4 * $channel + 3 * $back_gap}]
 set row_east [expr {$keep_x0 - round($keepout_clearance * $dbu)}]
 set row_west [snap [expr {$row_east - $row_length}] $grid]
@@ -143,8 +155,8 @@ puts [format "floorplan: bank row x %.3f to %.3f um, y %.3f um, channels %.3f um
 set descriptors [find_macros $descriptor_master]
 set descriptor_master_db [[lindex $descriptors 0] getMaster]
 set descriptor_width [$descriptor_master_db getWidth]
-set descriptor_height [snap [expr {[$descriptor_master_db getHeight] + $grid - 1}] $grid]
-set descriptor_gap [expr {(($grid - $descriptor_width % $grid) % $grid)}]
+set descriptor_height [snap [expr {[$descriptor_master_db getHeight] + $spacing + $grid - 1}] $grid]
+set descriptor_gap [grid_gap $descriptor_width $grid $spacing]
 set band_top [expr {$bank_y - round($macro_halo * $dbu)}]
 set center_x [expr {($core_x0 + $core_x1) / 2}]
 set center_y [expr {($core_y0 + $band_top) / 2}]

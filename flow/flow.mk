@@ -73,3 +73,169 @@ check-floorplan-bad: $(DESIGN_DIR)/3_place.def
 	@grep -q '^FAIL macros.banks' $(LAYOUT_LOGS)/check_floorplan_bad.log
 	@grep -E '^FAIL' $(LAYOUT_LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed as it must"
+
+# layout from clock tree to GDS, and the hand-off views
+LAYOUT_SHIFT_SDC ?= constraints/eqm_shift.sdc
+KLAYOUT          ?= klayout
+PLATFORM_DIR      = $(FLOW_HOME)/platforms/asap7
+HANDOFF_DIR       = $(DESIGN_DIR)/handoff
+
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+STREAM_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+BACKEND_COMMON = $(LAYOUT_COMMON) flow/corners.tcl flow/timing.tcl $(LAYOUT_SDC) constraints/eqm_interfaces.sdc
+CTS_INPUTS     = $(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/scan_chains.txt $(BACKEND_COMMON) flow/cts.tcl flow/clock_tree.tcl \
+                 tools/layout_hooks.tcl
+ROUTE_INPUTS   = $(DESIGN_DIR)/4_cts.odb $(BACKEND_COMMON) flow/route.tcl
+ECO_INPUTS     = $(DESIGN_DIR)/5_route.odb $(BACKEND_COMMON) flow/eco.tcl flow/clock_tree.tcl
+FINAL_INPUTS   = $(DESIGN_DIR)/5_eco.odb $(BACKEND_COMMON) $(LAYOUT_SHIFT_SDC) flow/finish.tcl flow/report.tcl \
+                 flow/stream.py flow/picture.tcl
+
+.PHONY: cts route eco final handoff check-backend check-slvt check-clocks check-keepout \
+  check-backend-bad check-slvt-bad check-clocks-bad check-keepout-bad
+
+cts: $(DESIGN_DIR)/4_cts.odb
+route: $(DESIGN_DIR)/5_route.odb
+eco: $(DESIGN_DIR)/5_eco.odb
+final: $(DESIGN_DIR)/6_final.gds
+
+$(DESIGN_DIR)/4_cts.stamp: $(CTS_INPUTS) FORCE
+	$(call content_stamp,$(CTS_INPUTS),THREADS=$(THREADS))
+
+$(DESIGN_DIR)/5_route.stamp: $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),THREADS=$(THREADS))
+
+$(DESIGN_DIR)/5_eco.stamp: $(ECO_INPUTS) FORCE
+	$(call content_stamp,$(ECO_INPUTS),THREADS=$(THREADS))
+
+$(DESIGN_DIR)/6_final.stamp: $(FINAL_INPUTS) FORCE
+	$(call content_stamp,$(FINAL_INPUTS),THREADS=$(THREADS) $(STREAM_LEFS) $(STREAM_GDS))
+
+# runs a layout script into its log, then prints the log's summary lines and the run time
+# $(1) stage, $(2) script, $(3) extra environment
+define layout_stage
+	@mkdir -p $(LAYOUT_LOGS)
+	@started=$$(date +%s); \
+	$(LAYOUT_ENV) $(3) $(PNR) -exit $(2) > $(LAYOUT_LOGS)/$(1).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_LOGS)/$(1).log; exit 1; }; \
+	grep -E '^[a-z.]+: ' $(LAYOUT_LOGS)/$(1).log || true; \
+	echo "$(1): $$(( $$(date +%s) - started )) s"
+endef
+
+# clock tree, macro clocks, scan order by clock leaf, repair at the slow and fast corners
+$(DESIGN_DIR)/4_cts.odb $(DESIGN_DIR)/4_cts.def $(DESIGN_DIR)/4_cts_scan_chains.txt &: $(DESIGN_DIR)/4_cts.stamp
+	$(call layout_stage,4_cts,flow/cts.tcl)
+
+# global route, repair on global routes, detailed route
+$(DESIGN_DIR)/5_route.odb $(DESIGN_DIR)/5_route.def &: $(DESIGN_DIR)/5_route.stamp
+	$(call layout_stage,5_route,flow/route.tcl)
+
+# clock gates, macro clocks and hold corrected on extracted wires, routed again
+$(DESIGN_DIR)/5_eco.odb &: $(DESIGN_DIR)/5_eco.stamp
+	$(call layout_stage,5_eco,flow/eco.tcl)
+
+# fill, netlist, abstract, parasitics, timing of both modes, GDS and picture
+$(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.v $(DESIGN_DIR)/6_final.lef \
+  $(DESIGN_DIR)/6_final.spef $(DESIGN_DIR)/6_final_func.sdc $(DESIGN_DIR)/6_final_shift.sdc \
+  $(DESIGN_DIR)/6_final.gds $(DESIGN_DIR)/6_final.png &: $(DESIGN_DIR)/6_final.stamp
+	$(call layout_stage,6_final,flow/finish.tcl)
+	$(call layout_stage,6_final_func,flow/report.tcl,MODE=func)
+	$(call layout_stage,6_final_shift,flow/report.tcl,MODE=shift SDC=$(LAYOUT_SHIFT_SDC))
+	$(KLAYOUT) -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lefs=$(STREAM_LEFS)" \
+	  -rd "gds=$(STREAM_GDS)" -rd 'allow_empty=fakeram.*' -rd top=eqm -rd def_file=$(DESIGN_DIR)/6_final.def \
+	  -rd out=$(DESIGN_DIR)/6_final.gds > $(LAYOUT_LOGS)/6_final_stream.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_LOGS)/6_final_stream.log; exit 1; }
+	@grep '^stream:' $(LAYOUT_LOGS)/6_final_stream.log
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DESIGN_DIR)/6_final.def PICTURE=$(DESIGN_DIR)/6_final.png PICTURE_WIRES=1 \
+	  $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_LOGS)/6_final_picture.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_LOGS)/6_final_picture.log; exit 1; }
+
+# hand-off views: GDS, LEF abstract, Liberty at each corner, netlist, SPEF and SDC of each mode
+# The views are timed without the constraints' driving cells, which would
+# add the slow library's input buffer to every arc.
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_FILES   = $(addprefix $(HANDOFF_DIR)/eqm,.gds .lef .v .spef _func.sdc _shift.sdc) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/eqm_$(corner).lib)
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/eqm_views.sdc: constraints/eqm_func.sdc constraints/eqm_interfaces.sdc
+	@mkdir -p $(@D)
+	sed -e '/^source .*eqm_interfaces.sdc/{r constraints/eqm_interfaces.sdc' -e 'd;}' constraints/eqm_func.sdc \
+	  | grep -v '^set_driving_cell' > $@
+
+$(HANDOFF_DIR)/eqm_%.lib: $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.spef $(HANDOFF_DIR)/eqm_views.sdc \
+  $(LAYOUT_COMMON) flow/corners.tcl flow/views.tcl
+	$(call layout_stage,view_$*,flow/views.tcl,CORNER=$* VIEW=$@ VIEW_SDC=$(HANDOFF_DIR)/eqm_views.sdc)
+
+$(HANDOFF_DIR)/eqm%: $(DESIGN_DIR)/6_final%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# own checks on the final layout: SLVT share, clock tree at each corner, keep-out and chains
+check-backend: check-slvt check-clocks check-keepout
+check-slvt: $(DESIGN_DIR)/check_slvt.log
+check-clocks: $(DESIGN_DIR)/check_clocks.log
+check-keepout: $(DESIGN_DIR)/check_keepout.log
+
+# runs a check on a layout and keeps its verdicts; $(1) script, $(2) environment
+define run_check
+	$(LAYOUT_ENV) $(2) $(PNR) -exit $(1) >> $@.new 2>&1 || { grep -E '^(FAIL|Error)' $@.new; tail -n 3 $@.new; exit 1; }
+endef
+
+$(DESIGN_DIR)/check_slvt.log: $(DESIGN_DIR)/6_final.def scripts/check_slvt.tcl $(LAYOUT_COMMON)
+	@rm -f $@.new
+	$(call run_check,scripts/check_slvt.tcl,CHECK_DEF=$<)
+	@grep -E '^(PASS|FAIL|check_)' $@.new
+	@mv $@.new $@
+
+$(DESIGN_DIR)/check_clocks.log: $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.spef scripts/check_clocks.tcl \
+  $(LAYOUT_COMMON) flow/corners.tcl $(LAYOUT_SDC)
+	@rm -f $@.new
+	@failed=0; for corner in slow typical fast; do \
+	  CHECK_DEF=$< CHECK_SPEF=$(DESIGN_DIR)/6_final.spef CHECK_CORNER=$$corner $(LAYOUT_ENV) \
+	    $(PNR) -exit scripts/check_clocks.tcl >> $@.new 2>&1 || failed=1; \
+	done; \
+	grep -E '^(PASS|FAIL|INFO|check_|Error)' $@.new; \
+	if [ $$failed = 1 ]; then exit 1; fi
+	@mv $@.new $@
+
+$(DESIGN_DIR)/check_keepout.log: $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/4_cts_scan_chains.txt $(LAYOUT_COMMON) \
+  scripts/check_floorplan.tcl
+	@rm -f $@.new
+	$(call run_check,scripts/check_floorplan.tcl,CHECK_DEF=$< CHECK_CHAINS=$(DESIGN_DIR)/4_cts_scan_chains.txt)
+	@grep -E '^(PASS|FAIL|INFO|check_)' $@.new
+	@mv $@.new $@
+
+# Each check must fail on a final layout that was spoiled on purpose: a
+# third of the cells and a flip-flop made SLVT, a bank clocked straight from
+# a register's net, and an M3 wire laid across the keep-out.
+check-backend-bad: check-slvt-bad check-clocks-bad check-keepout-bad
+
+# $(1) kind, $(2) check script, $(3) its environment, $(4) the verdict that must fail
+define bad_check
+	@mkdir -p $(LAYOUT_LOGS)
+	CHECK_DEF=$(DESIGN_DIR)/6_final.def BAD_DEF=$(DESIGN_DIR)/bad_$(1).def BAD_KIND=$(1) $(LAYOUT_ENV) \
+	  $(PNR) -exit scripts/bad_layout.tcl > $(LAYOUT_LOGS)/check_$(1)_bad.log 2>&1 \
+	  || { tail -n 5 $(LAYOUT_LOGS)/check_$(1)_bad.log; exit 1; }
+	@grep '^bad_layout' $(LAYOUT_LOGS)/check_$(1)_bad.log
+	@if CHECK_DEF=$(DESIGN_DIR)/bad_$(1).def $(3) $(LAYOUT_ENV) $(PNR) -exit $(2) \
+	  >> $(LAYOUT_LOGS)/check_$(1)_bad.log 2>&1; then \
+	  echo "check-$(1)-bad: the check passed a spoiled layout"; exit 1; fi
+	@grep -q '^FAIL $(4)' $(LAYOUT_LOGS)/check_$(1)_bad.log \
+	  || { echo "check-$(1)-bad: $(4) did not fail"; exit 1; }
+	@grep -E '^FAIL' $(LAYOUT_LOGS)/check_$(1)_bad.log
+	@echo "check-$(1)-bad: the check failed as it must"
+endef
+
+check-slvt-bad: $(DESIGN_DIR)/6_final.def
+	$(call bad_check,slvt,scripts/check_slvt.tcl,,slvt.share)
+	@grep -q '^FAIL slvt.clocked' $(LAYOUT_LOGS)/check_slvt_bad.log
+
+check-clocks-bad: $(DESIGN_DIR)/6_final.def
+	$(call bad_check,clocks,scripts/check_clocks.tcl,CHECK_CORNER=fast,clocks.macro.fast)
+
+check-keepout-bad: $(DESIGN_DIR)/6_final.def
+	$(call bad_check,keepout,scripts/check_floorplan.tcl,,keepout.wires)

@@ -37,6 +37,10 @@ global_placement -timing_driven -density $place_density
 # scan chains
 stitch_scan_chains [file join $build_dir scan_chains.txt]
 
+# port buffers
+# Every port that switches gets a buffer of its own beside its pin.
+buffer_ports
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design

@@ -285,3 +285,129 @@ proc matches_any {name patterns} {
   }
   return 0
 }
+
+proc read_scan_chains {chain_file} {
+  # chain index to its flip-flop names, in order
+  set chains {}
+  set file [open $chain_file]
+  while {[gets $file line] >= 0} {
+    if {![string match "#*" $line]} {
+      lassign $line index position clock name
+      dict lappend chains $index $name
+    }
+  }
+  close $file
+  return $chains
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc restitch_by_leaf {chain_file new_file} {
+  # Orders each chain again once the clock tree exists: the flip-flops of
+  # one leaf net follow each other, nearest first, and the leaves follow
+  # each other by their centres, nearest first from the chain's scan input.
+  # Membership and ports stay as they were.
+  global scan_chains scan_clock scan_slow_clock sync_first_stage
+  set block [ord::get_db_block]
+  set chains [read_scan_chains $chain_file]
+  set file [open $new_file w]
+  puts $file "# scan chains written by flow/scan.tcl after the clock tree: chain, position, clock, instance"
+  puts $file "# every stage passes SI to QN inverted"
+  set links 0
+  for {set index 0} {$index < $scan_chains} {incr index} {
+    set leaves {}
+    foreach name [dict get $chains $index] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan: $name of chain $index is gone"
+      }
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list {*}[instance_center $inst] $inst]
+    }
+
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set box [[lindex [$scan_in getBPins] 0] getBBox]
+    set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set order {}
+    set centers {}
+    dict for {leaf members} $leaves {
+      set count [llength $members]
+      dict set centers $leaf [list [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / $count}]]
+    }
+    while {[dict size $leaves] > 0} {
+      set nearest {}
+      dict for {leaf center} $centers {
+        if {[dict exists $leaves $leaf] && ($nearest eq {} || [distance $center $here] < [lindex $nearest 1])} {
+          set nearest [list $leaf [distance $center $here]]
+        }
+      }
+      set members [dict get $leaves [lindex $nearest 0]]
+      dict unset leaves [lindex $nearest 0]
+      while {[llength $members] > 0} {
+        set best 0
+        for {set member 1} {$member < [llength $members]} {incr member} {
+          if {[distance [lindex $members $member] $here] < [distance [lindex $members $best] $here]} {
+            set best $member
+          }
+        }
+        set here [lindex $members $best]
+        lappend order [lindex $here 2]
+        set members [lreplace $members $best $best]
+      }
+    }
+
+    # no chain ends on the first stage of a synchronizer
+    set position [expr {[llength $order] - 1}]
+    while {$position > 0 && [matches_any [[lindex $order $position] getName] $sync_first_stage]} {
+      incr position -1
+    }
+    if {$position < [llength $order] - 1} {
+      set order [concat [lrange $order 0 [expr {$position - 1}]] [lrange $order [expr {$position + 1}] end] \
+        [list [lindex $order $position]]]
+    }
+
+    set clock [expr {$index == $scan_chains - 1 ? $scan_slow_clock : $scan_clock}]
+    set net [$scan_in getNet]
+    set position 0
+    foreach flop $order {
+      set shift_in [$flop findITerm SI]
+      $shift_in disconnect
+      $shift_in connect $net
+      set net [[$flop findITerm QN] getNet]
+      puts $file "$index $position $clock [string map {\\ {}} [$flop getName]]"
+      incr position
+    }
+    set buffer [$block findInst "scan_out_buffer_$index"]
+    if {$buffer eq "NULL"} {
+      error "scan: scan_out_buffer_$index is gone"
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    incr links [llength $order]
+  }
+  close $file
+
+  # repeaters that served only a shift input before
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "scan: $links flip-flops stitched again by clock leaf, $removed repeaters left without loads removed"
+}

@@ -5,6 +5,7 @@ set build_dir    [expr {[info exists ::env(DESIGN_DIR)] ? $::env(DESIGN_DIR) : "
 set report_dir   [file join $build_dir reports]
 set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set design       eqm
+set tool_hooks   [file join $flow_dir .. tools layout_hooks.tcl]
 
 # outline
 # Until RTL freeze the outline is derived from the netlist. The floorplan
@@ -24,6 +25,7 @@ set bank_channel      10.0
 set keepout_clearance 2.0
 set macro_halo        1.08
 set macro_grid        0.048
+set macro_spacing     0.072
 
 # rows and taps
 set site         asap7sc7p5t
@@ -56,3 +58,44 @@ set sync_first_stage   {*.stage1* */stage1*}
 
 # placement
 set place_density 0.60
+
+# corners
+set repair_corners {slow fast}
+
+# clock tree
+# Flip-flops, clock gates and tree cells stay LVT. The macros' clock pins
+# join the tree after it is built, through one buffer each, so that they
+# lead the registers that feed them by at least the first figure at the
+# fast corner. On the tree's estimated wires the lead is held to at least
+# the second figure and aimed at the third, because up to 25 ps of it was
+# lost from estimate to extraction; the routed tree is corrected by the ECO.
+set clock_buffers      {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx24_ASAP7_75t_L
+set clock_wire_layer   M5
+set clock_max_skew     20
+set clock_max_slew     50
+set macro_clock_pin    clk
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_lead   {35 48 55}
+set clock_gate_offset  8
+
+# repair
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* ICG* DHL* DLL* ASYNC*}
+set hold_margin     5
+set hold_cells      {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set slvt_limit      0.28
+set slvt_aim        0.22
+
+# routing
+# After routing, ends under the small hold margin get delay cells one by one.
+set route_iterations 64
+set late_hold_margin 2
+
+# fill
+# Every gap takes decap or filler cells of the threshold flavour beside it.
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${size}_ASAP7_75t_$vt
+  }
+}

@@ -330,7 +330,7 @@ foreach bank $banks {
     if {$index % 2 && ($gap < [lindex $channel_range 0] || $gap > [lindex $channel_range 1])} {
       lappend wrong [format "channel before %s is %.3f um" $name $gap]
     }
-    if {$index % 2 == 0 && ($gap < 0 || $gap >= $macro_grid)} {
+    if {$index % 2 == 0 && ($gap < $macro_spacing || $gap >= $macro_spacing + $macro_grid)} {
       lappend wrong [format "%s stands %.3f um from its neighbor" $name $gap]
     }
   }
