@@ -1,4 +1,4 @@
-include = ["signoff/eqm.limits.toml", "signoff/$variant.toml"]
+include = ["signoff/eqm.limits.toml", "signoff/$variant.toml", "signoff/bumps.toml"]
 name = "eqm-$variant"
 
 [vars]
@@ -94,8 +94,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained after the first global placement"
 
-# supply bumps on M9 in a 60 um checkerboard, VDD and VSS alternating
-# placeholder until the power grid is placed: each point must then be moved onto an M9 strap of its net
-[power]
-sources.VDD = [["M9", 30.0, 33.0], ["M9", 150.0, 33.0], ["M9", 90.0, 93.0], ["M9", 210.0, 93.0], ["M9", 30.0, 153.0], ["M9", 150.0, 153.0]]
-sources.VSS = [["M9", 90.0, 33.0], ["M9", 210.0, 33.0], ["M9", 30.0, 93.0], ["M9", 150.0, 93.0], ["M9", 90.0, 153.0], ["M9", 210.0, 153.0]]
