@@ -10,6 +10,7 @@ run   RTL commit  stage reached      WNS (ps)     TNS (ns)   hold (ps)  overflow
 2     d680447     global placement   0            0          not run    0         not run     69440  54.8% (53.1% at floorplan)
 3     1a97b65     bench and mutants  n/a          n/a        n/a        n/a       n/a         n/a    n/a
 4     1a97b65     coverage           n/a          n/a        n/a        n/a       n/a         n/a    n/a
+5     d680447     GDS                +51.2        0          +2.2 (FF)  0         0 (router)  71602  flow figures, see record
 ====  ==========  =================  ===========  =========  =========  ========  ==========  =====  ==============================
 
-Run 1 is the first testbench run on the whole RTL (record ``01_bench_integration.rst``). Run 2 is the trial netlist through placement, with ideal clocks (record ``02_trial_place.rst``). Run 3 is the sign-off mutants check after the bench was given the stimulus that its survivors needed (record ``03_mutants.rst``). Run 4 is the sign-off coverage check on the bench of run 3, which covered 837 of 837 lines and 264 of 264 branches, with no exclusion.
+Run 1 is the first testbench run on the whole RTL (record ``01_bench_integration.rst``). Run 2 is the trial netlist through placement, with ideal clocks (record ``02_trial_place.rst``). Run 3 is the sign-off mutants check after the bench was given the stimulus that its survivors needed (record ``03_mutants.rst``). Run 4 is the sign-off coverage check on the bench of run 3, which covered 837 of 837 lines and 264 of 264 branches, with no exclusion. Run 5 takes the netlist to GDS (record ``05_first_route.rst``).

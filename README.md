@@ -2,32 +2,37 @@
 
 The EQM is the output-queued cell buffer of one fabric output link: four crossbar streams deliver up to four 64-byte cells a cell time, 512 cells wait in eight SRAM banks as per-flow linked lists, and a virtual-clock scheduler sends one cell a cell time (128 Gb/s) to the link PCS. It is built for ASAP7 at 1.0 GHz as one flat block with 12 SRAM macros, and is programmed over APB on its own 100 MHz clock. NFLOWS is 24.
 
-![placed layout](runs/trial_place.png)
+![routed layout](runs/final_route.png)
 
-The placed layout of run 1 (commit `d680447` RTL): eight banks in mirrored pairs along the north edge, the northeast keep-out, and the four descriptor macros in the logic band.
+The routed layout of run 5 (RTL of commit `d680447`, layout scripts of `9d46454`): eight banks in mirrored pairs along the north edge with the crossbar buses over them on M6, the empty northeast keep-out, and the four descriptor macros in the logic band.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | WNS 0 | placed, ideal clocks: WNS 0 ps, TNS 0 ps | run 1, placement |
+| core clock setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +51.2 ps routed (flow's extraction) | run 5 |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +2.2 ps routed (flow's extraction) | run 5 |
 | accepted cells per cell time | at least 4.0 | 4.00 | bench `test=workload` |
 | sent cells per cell time | at least 1.0 | 1.00 | bench `test=workload` |
 | first word in to first word out, empty buffer | at most 16 cycles | 15 (12 to 15 by phase) | bench `test=workload` |
-| starting utilization of the core less the keep-out | 53% | 53.1% at the floorplan, 54.8% placed | run 1 |
-| SLVT share of standard cells | at most 28% | 5.1% placed | run 1 |
-| placed cells | about 52,000 (estimate) | 69,440 at NFLOWS 24 | run 1 |
+| starting utilization of the core less the keep-out | 53% | 53.1% at the floorplan, 54.8% placed | run 2 |
+| SLVT share of standard cells | at most 28% | 1.0% routed | run 5 |
+| clock skew, register farthest from the mean | 30 ps (5% of the period) | 27.1 ps at SS | run 5 |
+| clock-pin slew at TT | at most 60 ps | 37.3 ps | run 5 |
+| macro clock lead at FF (design review R9) | at least 35 ps | 48.9 ps or more | run 5 |
 | RTL lines and branches covered by the bench | 90% each | 100% of 837 lines, 100% of 264 branches | run 4 |
 | mutants caught, all modules and control logic | 85% and 70% | 29 of 30 (96.7%), 17 of 20 (85%) | run 3 |
-| hold at FF, clock tree, routing, DRC, LVS, IR drop | sign-off | not yet run | |
+| placed cells | about 52,000 (estimate) | 69,440 at NFLOWS 24 | run 2 |
+| router violations | 0 | 0 | run 5 |
+| sign-off command: extraction, DRC, LVS, static IR drop, crossings, gate-level simulation | SIGNOFF PASS | not yet complete | |
 
 The figures come from the run table in `runs/runs.rst`, on the RTL of the commit named there.
 
 ## Status
 
-Closed: the specification and interface, the model checks of the list protocol, the RTL at full size, the self-checking testbench (eleven runs, passing in both simulators and in the sign-off command's bench and mutants checks), synthesis and the placed netlist proved equal to the RTL, and the layout through placement with scan stitched, timing met at SS with ideal clocks.
+Closed: the specification and interface, the model checks of the list protocol, the RTL at full size, the self-checking testbench (eleven runs, passing in both simulators and in the sign-off command's bench and mutants checks), synthesis and the placed netlist proved equal to the RTL, the layout through placement with scan stitched, and a first pass to GDS with setup and hold met by the flow's own extraction in both modes.
 
-Open: clock tree, routing, GDS and the whole sign-off run, RTL freeze and the frozen outline, and the kit-update ECO. Items that fail are listed in `signoff/pending`.
+Open: the whole sign-off run on the routed design, the scan shift and four-state reset simulations, RTL freeze and the frozen outline, and the kit-update ECO. Items that fail are listed in `signoff/pending`.
 
 Known weaknesses: since the allocator takes only banks whose descriptor macro has an empty queue, the bench's worst queue pattern no longer stalls, so the global enqueue stall is reached only by the model checks and not by any bench run. Four surviving mutants change no port behaviour (run 3 record).
 
