@@ -2,6 +2,11 @@ BUILD ?= build
 NFLOWS ?= 24
 THREADS ?= 4
 
+# installed kit and flow platform
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 .PHONY: all
 all: place
 
