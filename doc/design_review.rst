@@ -41,7 +41,7 @@ The plan was reviewed in one round, before any design work, by reviewers given o
      - A read of bank 2 meets three sources at the single 2-to-1 multiplexer of channel 1. A chain of four 2-to-1 multiplexers cannot select among eight banks.
      - medium
      - The read chain is an AND-OR chain with one-hot bank selects, one AND-OR term per channel and four OR levels. A register on the chain, if timing needs it, makes the latency 13 to 16.
-     - placed timing at SS, bank to egress paths
+     - placed and routed timing at SS, bank to egress paths (runs 2 and 5, no register added, latency 12 to 15 in test=workload)
    * - R7
      - Eight backlogged flows with tails in macro 0 receive four cells in each of two cell times. With c0 reserved for the refill in every macro, the queue overflows and only three cells are accepted, in the normal state of 32 backlogged flows.
      - medium
@@ -56,21 +56,21 @@ The plan was reviewed in one round, before any design work, by reviewers given o
      - A macro clock offset of 40 ps built from buffers at SS is about 22 ps at FF. Hold at a bank input is then -3.5 ps with 5% OCV, 8 ps uncertainty and the 10% macro derate.
      - medium
      - The offset is specified at FF, at least 35 ps, which is about 65 ps at SS.
-     - hold at FF after clock tree, with the count of hold buffers on macro inputs
+     - hold at FF after the clock tree and the ECO (run 5: every macro leads its feeding registers by 48.9 ps or more at FF, hold slack +2.2 ps)
    * - R10
      - A synchronous reset on every datapath flip-flop adds 5,900 to 8,000 gates that the unit table leaves out. With 12,600 flip-flops, 7,500 um² of standard cells leaves 0.074 um² for each other cell, smaller than any gate.
      - medium
      - Only control state is reset. The standard-cell area is derived from the flip-flop count, about 9,000 um².
-     - first synthesis, cell, flip-flop and area counts against the unit table
+     - first synthesis, cell, flip-flop and area counts against the unit table (run 2: 15,984 flip-flops, 8,478 um² before scan, NFLOWS 24)
    * - R11
      - With 10 um channels the bank row ends at x = 193.8 um, and the eastmost bank covers 11.8 x 43 um of the keep-out. The stated core of 225 x 173 um gives 54.4% utilization, not 53%.
      - medium
      - The outline is derived from 9,000 um² of cells (about 236 x 182 um, keep-out 45.5 um). The east end of the row is placed 2 um west of the keep-out.
-     - floorplan check in CI (utilization, keep-out, bank positions)
+     - floorplan check in CI (utilization, keep-out, bank positions), run 2: 53.1% at the floorplan
    * - R12
      - A min-find stage of two levels of 20-bit compare and select takes about 1,230 ps at SS in LVT and closes only with SLVT.
      - medium
      - The min-find is a tree of four-input nodes with six parallel compares, one level per cycle (32 to 8 to 2 to 1).
-     - placed timing at SS, scheduler stages, and the SLVT share check
+     - placed and routed timing at SS with the scheduler stages met, and the SLVT share check (run 5: 1.0%)
 
 One further report was not a fault. It held that the kit has no view of fakeram7_128x64. The kit has its LEF and Liberty views but only an empty simulation stub, so the project supplies the simulation model.
