@@ -3,6 +3,12 @@ PNR = laypnr -no_init -no_splash -threads $(THREADS)
 SIMULATOR = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 EQUIV = eqcheck
 
+# simulator options of the project's own checks in tests/
+# netlists run from X on the kit's cell views with their timing left out
+SIM_NETLIST_FLAGS = -nospecify
+SIM_RTL_FLAGS =
+SIM_INCLUDE = +incdir+
+
 # targets are named when this file is read, ahead of the including Makefile's defaults
 BUILD ?= build
 DESIGN_DIR = $(BUILD)/eqm
