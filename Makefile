@@ -16,6 +16,8 @@ include tools/tools.mk
 include protocol/protocol.mk
 include tb/tb.mk
 include flow/flow.mk
+include tests/scan/scan.mk
+include tests/xprop/xprop.mk
 
 # sign-off command and the landing check
 SIGNOFF = signoff
@@ -40,5 +42,5 @@ signoff/bumps.toml: $(BUILD)/eqm/power_sources.toml
 	  echo "[power]"; grep -v '^#' $<; } > $@
 
 # every stage to GDS, the hand-off views, the project's own checks and the whole sign-off run
-signoff: final handoff check-backend check-floorplan
+signoff: final handoff check-backend check-floorplan scan-shift-final xprop
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
