@@ -25,7 +25,7 @@ APB
 Resets and test pins
 --------------------
 
-``rst_n`` and ``presetn`` are asynchronous at the pins, and both clocks must run while either is low. ``test_mode`` and ``scan_en`` are static in each mode. In functional mode both are 0. In scan shift both are 1, both clocks run at 10 ns, and chain 15 is on ``pclk``.
+``rst_n`` and ``presetn`` are asynchronous at the pins, and both clocks must run while either is low. At power-up ``rst_n`` must stay low until at least six ``pclk`` cycles after ``presetn`` has gone low. Only the APB reset clears the core end of the APB crossing, and it takes about four ``pclk`` cycles to get there, so a shorter overlap could let the core see a request that the APB never made. The four-state reset simulation holds the first core reset for 60 ``clk`` cycles for this reason. ``test_mode`` and ``scan_en`` are static in each mode. In functional mode both are 0. In scan shift both are 1, both clocks run at 10 ns, and chain 15 is on ``pclk``.
 
 Drivers and loads
 -----------------

@@ -164,7 +164,7 @@ two transfers                                     APB is one transfer at a time,
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous at the pins and active low. Each passes a two-flip-flop synchronizer in its own domain, so the block enters and leaves reset two to three cycles of its clock after the pin. The clock must run during reset. In test mode (``test_mode`` at 1) the synchronizers are bypassed and each reset comes straight from its pin.
+``rst_n`` and ``presetn`` are asynchronous at the pins and active low. Each passes a two-flip-flop synchronizer in its own domain, so the block enters and leaves reset two to three cycles of its clock after the pin. The clock must run during reset. At power-up ``rst_n`` must stay low until at least six ``pclk`` cycles after ``presetn`` has gone low, so that the APB reset has cleared both ends of the crossing before the core leaves reset. In test mode (``test_mode`` at 1) the synchronizers are bypassed and each reset comes straight from its pin.
 
 While the core is in reset, the crossbar and egress ports take no transfer. ``xb_credit`` and ``eg_valid`` are 0, and words on ``xb_*`` are ignored. A core reset clears the buffer, the flow state, the registers and the link time, and discards every cell in staging, in the buffer and in the egress. An APB access that is pending when the core reset begins, or that starts while the core is in reset, ends with ``apb_pslverr``.
 
