@@ -22,6 +22,8 @@ The routed layout of run 5 (RTL of commit `d680447`, layout scripts of `9d46454`
 | macro clock lead at FF (design review R9) | at least 35 ps | 48.9 ps or more | run 5 |
 | RTL lines and branches covered by the bench | 90% each | 100% of 837 lines, 100% of 264 branches | run 4 |
 | mutants caught, all modules and control logic | 85% and 70% | 29 of 30 (96.7%), 17 of 20 (85%) | run 3 |
+| scan shift, every chain, routed netlist | pattern and order | 16 chains, 15,984 flip-flops, all in order | `make scan-shift-final` |
+| no control output unknown after reset | four-state | passes on the RTL and the synthesized netlist | `make xprop` |
 | placed cells | about 52,000 (estimate) | 69,440 at NFLOWS 24 | run 2 |
 | router violations | 0 | 0 | run 5 |
 | sign-off command: extraction, DRC, LVS, static IR drop, crossings, gate-level simulation | SIGNOFF PASS | not yet complete | |
@@ -32,7 +34,7 @@ The figures come from the run table in `runs/runs.rst`, on the RTL of the commit
 
 Closed: the specification and interface, the model checks of the list protocol, the RTL at full size, the self-checking testbench (eleven runs, passing in both simulators and in the sign-off command's bench and mutants checks), synthesis and the placed netlist proved equal to the RTL, the layout through placement with scan stitched, and a first pass to GDS with setup and hold met by the flow's own extraction in both modes.
 
-Open: the whole sign-off run on the routed design, the scan shift and four-state reset simulations, RTL freeze and the frozen outline, and the kit-update ECO. Items that fail are listed in `signoff/pending`.
+Open: the whole sign-off run on the routed design, RTL freeze and the frozen outline, and the kit-update ECO. Items that fail are listed in `signoff/pending`.
 
 Known weaknesses: since the allocator takes only banks whose descriptor macro has an empty queue, the bench's worst queue pattern no longer stalls, so the global enqueue stall is reached only by the model checks and not by any bench run. Four surviving mutants change no port behaviour (run 3 record).
 
@@ -46,6 +48,9 @@ The placed count is 69,440 cells at NFLOWS 24, the smallest size in range, again
 | `make bench` | every testbench run in Verilator |
 | `make bench-sim` | every testbench run in the four-state simulator |
 | `make model` | the list-protocol model checks (outside CI, needs rumur) |
+| `make scan-shift`, `make scan-shift-final` | scan shift through all 16 chains of the placed or routed netlist |
+| `make xprop` | four-state reset simulation of the RTL and the synthesized netlist |
+| `make signoff` | every stage to GDS, the hand-off views, the project's own checks and the whole sign-off run (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the implementation stages, each rerun only when the content of its inputs changes |
 
 The test command is `make ci`, which `.ci/run` calls. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
