@@ -26,15 +26,16 @@ The routed layout of run 5 (RTL of commit `d680447`, layout scripts of `9d46454`
 | no control output unknown after reset | four-state | passes on the RTL and the synthesized netlist | `make xprop` |
 | placed cells | about 52,000 (estimate) | 69,440 at NFLOWS 24 | run 2 |
 | router violations | 0 | 0 | run 5 |
-| sign-off command: extraction, DRC, LVS, static IR drop, crossings, gate-level simulation | SIGNOFF PASS | not yet complete | |
+| static IR drop per rail, banks 2.5 mW and descriptor macros 1.2 mW | at most 2% | 1.37% on VDD and VSS (estimate) | run 6 |
+| sign-off command, whole run | SIGNOFF PASS | 21 checks pass and structure failed on unread APB bits since allowed (slack in every mode and corner, DRC, LVS, IR, gate-level simulation, crossings, equivalence); clocks, sdc, constrained, exceptions, mutants, goals and record without a verdict | run 6 |
 
-The figures come from the run table in `runs/runs.rst`, on the RTL of the commit named there.
+The figures come from the run table in `runs/runs.rst`, on the RTL of the commit named there. The design is not signed off.
 
 ## Status
 
 Closed: the specification and interface, the model checks of the list protocol, the RTL at full size, the self-checking testbench (eleven runs, passing in both simulators and in the sign-off command's bench and mutants checks), synthesis and the placed netlist proved equal to the RTL, the layout through placement with scan stitched, and a first pass to GDS with setup and hold met by the flow's own extraction in both modes.
 
-Open: the whole sign-off run on the routed design, RTL freeze and the frozen outline, and the kit-update ECO. Items that fail are listed in `signoff/pending`.
+Open: a whole sign-off run that ends (run 6 was cut short in its clocks check), RTL freeze and the frozen outline, and the kit-update ECO. Items that fail are listed in `signoff/pending`.
 
 Known weaknesses: since the allocator takes only banks whose descriptor macro has an empty queue, the bench's worst queue pattern no longer stalls, so the global enqueue stall is reached only by the model checks and not by any bench run. Four surviving mutants change no port behaviour (run 3 record).
 
