@@ -1,7 +1,7 @@
 Run 6: first whole sign-off run
 ===============================
 
-The sign-off command ran whole on the layout of run 5 (``signoff run signoff/eqm.toml -j 8``, commit 0005e7d for the configuration). The checks below had ended when this record was written, 52 minutes into the run. The timing audit at SS in both modes, which the clocks check needs, was still running after more than 40 minutes each, and the mutants check had started again. Those checks and the ones that follow them (clocks, sdc, constrained, exceptions, mutants, goals, record) have no verdict from this run.
+The sign-off command ran whole on the layout of run 5 (``signoff run signoff/eqm.toml -j 8``, commit 0005e7d for the configuration). The checks below had ended when this record was written, 52 minutes into the run. The mutants check passed 56 minutes in. The timing audit at SS in both modes, which the clocks check needs, was still running after more than 40 minutes each. That check and the ones that follow it (clocks, sdc, constrained, exceptions, goals, record) have no verdict from this run.
 
 =============  ======  ============================================================
 check          result  figure or note
@@ -28,6 +28,7 @@ routing        pass    5 of 5
 ir             pass    2 of 2, worst static drop 9.6 mV, 1.37% on VDD and on VSS
 gatesim        pass    22 of 22, synthesized and final netlists
 drc            pass    3 of 3
+mutants        pass    2 of 2
 antenna        n/a     the kit has no antenna rules
 =============  ======  ============================================================
 

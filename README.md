@@ -27,7 +27,7 @@ The routed layout of run 5 (RTL of commit `d680447`, layout scripts of `9d46454`
 | placed cells | about 52,000 (estimate) | 69,440 at NFLOWS 24 | run 2 |
 | router violations | 0 | 0 | run 5 |
 | static IR drop per rail, banks 2.5 mW and descriptor macros 1.2 mW | at most 2% | 1.37% on VDD and VSS (estimate) | run 6 |
-| sign-off command, whole run | SIGNOFF PASS | 21 checks pass and structure failed on unread APB bits since allowed (slack in every mode and corner, DRC, LVS, IR, gate-level simulation, crossings, equivalence); clocks, sdc, constrained, exceptions, mutants, goals and record without a verdict | run 6 |
+| sign-off command, whole run | SIGNOFF PASS | 22 checks pass and structure failed on unread APB bits since allowed (slack in every mode and corner, DRC, LVS, IR, gate-level simulation, crossings, equivalence, mutants); clocks, sdc, constrained, exceptions, goals and record without a verdict | run 6 |
 
 The figures come from the run table in `runs/runs.rst`, on the RTL of the commit named there. The design is not signed off.
 
