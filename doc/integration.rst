@@ -6,7 +6,7 @@ These notes are for the chip team that places 64 copies of the EQM, one at each 
 Crossbar
 --------
 
-The crossbar must clear its credit counter for this slice whenever ``rst_n`` is low. The EQM grants each stream three credits within 16 cycles after its core reset ends, and a crossbar that kept old credits across a core reset would send cells that the slice drops as sent without credit.
+The crossbar must clear its credit counter for this slice whenever ``rst_n`` is low, and its counter must have left reset within 64 cycles of ``rst_n`` rising. The EQM sends each stream its three initial credits 64 to 72 cycles after ``rst_n`` rises, so a crossbar that synchronizes the reset on its own does not lose them. A crossbar that kept old credits across a core reset would send cells that the slice drops as sent without credit. Every cell that was sent with a credit returns one, including short and dropped cells, so an idle stream always holds three.
 
 The crossbar may send a cell only while it holds a credit for that stream, and must answer a credit pulse with the word 0 that uses it within four cycles to keep the full rate of one cell a cell time on every stream. The slice returns a credit in the cycle after the cell's commit, which is at most seven cycles after its word 0.
 

@@ -52,7 +52,7 @@ A cell is short when, in its word 1, 2 or 3, ``xb_valid[s]`` is 0 or ``xb_soc[s]
 Credits
 ~~~~~~~
 
-Each stream has three staging slots, so the crossbar may hold at most three credits for it. The crossbar clears its credit counter for this slice whenever ``rst_n`` is low (an integration rule). After the core reset ends, each stream receives three credit pulses within 16 cycles. After that, one credit is returned for each cell that the stream delivered with a credit, when the cell is committed (accepted or dropped at commit) or dropped as short. A pulse lasts one cycle. Pulses of one stream may come on consecutive cycles.
+Each stream has three staging slots, so the crossbar may hold at most three credits for it. The crossbar clears its credit counter for this slice whenever ``rst_n`` is low (an integration rule). After the core reset each stream receives three credit pulses on consecutive cycles. The first of them is on ``xb_credit`` no earlier than 64 and no later than 72 cycles after the first rising edge of ``clk`` at which ``rst_n`` is sampled high, so that a crossbar whose own reset synchronizer releases later does not lose them. After that, one credit is returned for each cell that the stream delivered with a credit, when the cell is committed (accepted or dropped at commit by index, limit or bank) or dropped as short. A cell sent without credit returns none, so the crossbar holds three credits on every stream whenever the stream is idle. A pulse lasts one cycle. Pulses of one stream may come on consecutive cycles.
 
 The slice counts the credits that the crossbar holds. A cell whose word 0 arrives while that count is 0 was sent without credit. It is discarded with all its words, counted as DROP_CREDIT, and no credit is returned for it.
 
@@ -70,27 +70,37 @@ A cell is committed in the first phase c3 at or after the cycle in which its wor
 
 The cell count used is the count at the start of the cell time. A dequeue of the same flow in the same c3 does not make room until the next cell time. A dropped cell frees no resource for the next candidate except its bank, which it never took. Drops by limit and by bank also count in the flow's DROPS register.
 
-Global stall. When the cells of a cell time could overflow one of the descriptor link-write queues, no cell is committed in that c3. The test uses every candidate as if it were accepted. The candidates wait in staging with their credits held, and are decided again in the next cell time, with fresh stamps. A held cell is never passed by a later cell of its flow. The STALLS register counts these cell times. The specification gives the worst pattern and its rate.
-
 Buffer banks
 ~~~~~~~~~~~~
 
-The buffer has eight banks of 64 cells. A cell accepted in cell time k is written in cell time k+1, one bank for each cell. A bank can take a cell in cell time k when it has a free slot, is not the bank read in cell time k+1, was not given to a lower stream in the same c3, and its descriptor macro starts the cell time with at most three queued link writes (see the protocol document). At most one macro, serving two banks, fails the last condition. The bank and slot that a cell takes are not visible at the ports.
+The buffer has eight banks of 64 cells. A cell accepted in cell time k is written in cell time k+1, one bank for each cell. A bank can take a cell in cell time k when it has a free slot, is not the bank read in cell time k+1, and was not given to a lower stream in the same c3. The bank and slot that a cell takes are not visible at the ports.
 
-A cell is therefore dropped by bank only when at most five banks can be used and every one of them left to it is full, which needs at least two full banks. With fewer than 2 x 64 = 128 cells held no cell is dropped by bank. Verification predicts limit drops exactly and accepts a bank drop only while the buffer holds 128 cells or more.
+A cell is therefore dropped by bank only when every bank left to it is full. Seven banks can be used and lower streams take at most three, so this needs at least four full banks. With fewer than 4 x 64 = 256 cells held no cell is dropped by bank. Verification predicts limit drops exactly and accepts a bank drop only while the buffer holds 256 cells or more.
 
 Stamps
 ~~~~~~
 
-The link time ``now`` is a 20-bit counter. It is 0 after the core reset, and it advances by 16 at the end of every cell time in which a cell is dequeued or no flow holds a cell at the start of the cell time. A stamp has four fractional bits, so one cell time of link time is 16.
+The link time ``now`` is a 20-bit value and a multiple of 16. It is 0 after the core reset. At the end of cell time k it advances by 16 when a cell was dequeued in k or no flow held a cell at the start of k, and by 16 x jump(k) in addition (below). A stamp has four fractional bits, so one cell time of link time is 16.
 
 A cell accepted in cell time k into flow f gets the finishing time
 
     F = max(last(f), now) + (j + 1) x RATE(f)
 
-where ``now`` is its value during cell time k, ``last(f)`` is the finishing time of the flow's last accepted cell (0 after the core reset), and j is the number of cells of flow f already accepted by lower streams in the same c3. The maximum is taken in modular order (below). F is then clamped to now + 516,095 modulo 2^20. After the cell, ``last(f)`` is F. All sums are modulo 2^20.
+where ``now`` is its value during cell time k, ``last(f)`` is the finishing time of the flow's last accepted cell (0 after the core reset), and j is the number of cells of flow f already accepted by lower streams in the same c3. The maximum is taken in modular order (below). After the cell, ``last(f)`` is F. All sums are modulo 2^20.
 
-Stamp a comes before stamp b when (a - b) mod 2^20 is at least 2^19. The clamp keeps every live stamp within 2^19 of ``now``: a stamp behind ``now`` is overtaken only by stamps already queued, each worth one cell time, so none lags by more than 512 x 16 = 8,192, and 2^19 - 8,192 - 1 = 516,095. A flow that keeps to its rate never meets the clamp. A background sweep keeps an idle flow's ``last(f)`` from ageing out of the window. It is not visible at the ports, because it changes ``last(f)`` only where ``now`` is later.
+F is then clamped with C = 376,831 and an allowance L(k) in cell times. Let m(k-1) be the earliest head finishing time among the flows that held a cell at the start of cell time k-1, whether or not that cell time dequeued, and d = (m(k-1) - now) mod 2^20.
+
+==========================================  ==========================
+case                                        L(k)
+==========================================  ==========================
+no flow held a cell at the start of k-1     4,096
+0 < d < 2^19                                min(4,096, floor(d / 16))
+otherwise                                   0
+==========================================  ==========================
+
+When (F - now) mod 2^20 is more than C + 16 L(k), F becomes now + C + 16 L(k). Over the candidates of cell time k that are not dropped by index or limit, jump(k) is the largest of floor(((F - now) mod 2^20) / 16) - 23,551 with the clamped F, and 0 when none is positive. It is at most L(k).
+
+Stamp a comes before stamp b when (a - b) mod 2^20 is at least 2^19. These rules keep every live stamp within 2^19 of each other (the specification derives the bounds). A flow that keeps to its rate never meets the clamp and causes no jump. Two flows above their rates keep the ratio of their increments, because ``now`` follows them instead of clamping them.
 
 Scheduling
 ~~~~~~~~~~
@@ -131,7 +141,6 @@ address       name          access   reset        contents
 0x020         DROP_BANK     RO       0            drops by bank, 32-bit count
 0x024         DROP_SHORT    RO       0            short cells, 32-bit count
 0x028         DROP_CREDIT   RO       0            cells sent without credit, 32-bit count
-0x02C         STALLS        RO       0            cell times held by the global stall, 32-bit count
 0x100 + 16f   RATE          RW       0x0200       bits 15:0 rate increment of flow f
 0x104 + 16f   LIMIT         RW       0x010        bits 9:0 cell limit of flow f
 0x108 + 16f   DROPS         RO       0            bits 15:0 drops of flow f by limit or bank
@@ -152,7 +161,6 @@ requests that meet                                outcome
 ================================================  ============================================================================
 several cells of one flow in one c3               accepted in port order, stamps max(last, now) + RATE, + 2 x RATE, and so on
 drops by limit and by bank in one c3              decided in port order; a dropped cell does not count toward j or the count
-cells held by the stall                           decided again in the next cell time, with that cell time's ``now``
 an enqueue and a dequeue of one flow in one c3    both take effect; the limit check sees the count before the dequeue
 a link write and a refill read of one entry       the read returns the written data (internal, not visible at the ports)
 an APB write of RATE or LIMIT and an enqueue      cells committed after the transfer ends use the new value, cells
@@ -164,9 +172,9 @@ two transfers                                     APB is one transfer at a time,
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous at the pins and active low. Each passes a two-flip-flop synchronizer in its own domain, so the block enters and leaves reset two to three cycles of its clock after the pin. The clock must run during reset. At power-up ``rst_n`` must stay low until at least six ``pclk`` cycles after ``presetn`` has gone low, so that the APB reset has cleared both ends of the crossing before the core leaves reset. In test mode (``test_mode`` at 1) the synchronizers are bypassed and each reset comes straight from its pin.
+``rst_n`` and ``presetn`` are asynchronous at the pins and active low. Each passes a two-flip-flop synchronizer in its own domain, so the block enters and leaves reset two to three cycles of its clock after the pin. The clock must run during reset. At power-up ``rst_n`` must stay low until at least six ``pclk`` cycles after ``presetn`` has gone low, so that the APB reset has cleared both ends of the crossing before the core leaves reset. In test mode (``test_mode`` at 1) the synchronizers are bypassed and each reset comes straight from its pin. A reset pulse shorter than two cycles of its clock may be missed as a whole, and one of two cycles or more is always taken.
 
-While the core is in reset, the crossbar and egress ports take no transfer. ``xb_credit`` and ``eg_valid`` are 0, and words on ``xb_*`` are ignored. A core reset clears the buffer, the flow state, the registers and the link time, and discards every cell in staging, in the buffer and in the egress. An APB access that is pending when the core reset begins, or that starts while the core is in reset, ends with ``apb_pslverr``.
+While the core is in reset, the crossbar and egress ports take no transfer. ``xb_credit`` and ``eg_valid`` are 0, and words on ``xb_*`` are ignored. A core reset clears the buffer, the flow state, the registers and the link time, and discards every cell in staging, in the buffer and in the egress. An APB access whose request reaches the core while the core is in reset ends with ``apb_pslverr`` and has no effect. The request of an access takes two to three ``clk`` cycles through its synchronizer after the setup phase, so an access that overlaps a short core reset may instead be served before the reset (its effect then cleared by it) or after it, normally. Every access either takes effect exactly once or ends with ``apb_pslverr``, and none is lost without an error or repeated.
 
 While the APB is in reset, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An APB reset alone leaves traffic running with the programmed rates and limits. The APB reset, synchronized into ``clk``, resets both ends of every crossing between the two domains. A core reset leaves the APB end as it is, and the core end answers every request that is pending or that arrives during the core reset with an error, keeping the handshake's parity, so no handshake is left half done. An access in the first ``pclk`` cycle after either reset ends is served normally (after the core reset, once the core's own synchronizer has released it).
 

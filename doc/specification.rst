@@ -23,7 +23,7 @@ allocator              eqm_alloc       eight 64-bit free-cell bitmaps, bank choi
 buffer                 eqm_buffer      eight banks, write crossbar, read AND-OR chain              4,500
 descriptors            eqm_desc        four macros, link-write queues, refill reads                2,000
 flow state             eqm_flows       NFLOWS flow records, four enqueue ports, one dequeue        17,500
-                                       port, background sweep
+                                       port, idle flows raised to ``now``
 scheduler              eqm_sched       min-find over NFLOWS head stamps                            5,000
 egress                 eqm_egress      output FIFO of two cells, two-entry output slice            2,200
 control                eqm_apb         APB registers, counters, clock-domain crossings             3,500
@@ -55,7 +55,7 @@ c1     min-find level 2                                             link writes,
 c2     min-find level 3,       refill data merged                   link writes                      word 2 written and read
        winner known
 c3                             dequeue of the winner, enqueue of    link writes                      word 3 written and read, allocation for the
-                               up to four cells, sweep                                               next cell time selected
+                               up to four cells, idle flows raised                                   next cell time selected
 =====  ======================  ===================================  ===============================  ===============================================
 
 In normal operation a cell moves through the block as follows. Its words enter the input flip-flops of its stream and are kept in a staging slot. In the first c3 after its word 3 has been registered the cell is committed. Stamping has computed its finishing time and limit check in the cycles before, and the allocator gives it a bank and a slot. The flow state appends the cell to its flow in the same c3, and the staging slot writes its words into the bank in the next cell time, word w in phase cw. The flow now takes part in the min-find. When it wins, its head cell is read from its bank in the cell time after the win, word w in phase cw, and passes the read chain to the egress.
@@ -110,16 +110,11 @@ c2     link write       link write
 c3     link write       link write
 =====  ===============  ================
 
-A flow with one cell holds it as head. With two it holds head and second, and the second is the tail. Only the third and later cells of a flow cause a link write, into the entry of the current tail in the macro of the tail's bank. Up to four link writes are pushed in each c3, in port order. Each macro has a link-write queue of four entries in front of it, and each slot of the macro writes the oldest queued entry. A refill read whose entry is still queued takes the queued data, not the macro's.
+A flow with one cell holds it as head. With two it holds head and second, and the second is the tail. Only the third and later cells of a flow cause a link write, into the entry of the current tail in the macro of the tail's bank. Up to four link writes are pushed in each c3, in port order. Each macro has a link-write queue of D = NFLOWS/2 + 3 entries in front of it (15 at NFLOWS 24, 21 at 36), and each slot of the macro writes the oldest queued entry. A refill read whose entry is still queued takes the queued data, not the macro's. An entry is written only once while it is queued, so at most one queued write matches.
 
-The refill macro has three write slots in its cell time and the others have four. After its c3 slot a queue therefore holds at most one entry, and only the refill macro can hold one. The allocator places no new cell in a bank whose macro's queue kept an entry. A link write behind a new cell of the same cell time then lands in a queue that can take all four writes of a cell time, so the stall test does not depend on placement. The protocol document gives the exact rules of the queues, the bypass, the refill, the allocation rule and the stall test.
+The queue is deep enough for any pattern, so every cell time commits its candidates and nothing waits for a queue. The refill macro has three write slots in its cell time and the others have four. A link write goes into the macro of a flow's tail and moves that tail to the new cell, so it uses up one tail in the macro. A cell time adds at most two new tails to one macro, because the four new cells take distinct banks and a macro serves two banks, and a flow with two new cells in one c3 links the second behind the first in that same c3. Take n consecutive cell times in which a queue never empties. It receives at most 4n writes, and at most NFLOWS + 2n, since no more than NFLOWS tails can lie in it at the start. Up to the n-th push it has had at least 3(n - 1) slots. After the n-th push it therefore holds at most min(n + 3, NFLOWS - n + 3) entries, which is largest at n = NFLOWS/2 and there equals NFLOWS/2 + 3. The project's testbench builds assert this bound on every queue in every run (the sign-off command's bench reads only the ports and leaves it out), and test=queue_stall drives a pattern that aims link writes at one macro. The bank that a cell takes is not visible at the ports, so that run reaches a level of 5, not the bound. The model check of the protocol document reaches the bound at its own size. The protocol document gives the exact rules of the queues, the bypass and the refill, and the model check of the depth.
 
-Global enqueue stall
-~~~~~~~~~~~~~~~~~~~~
-
-For each macro the stall test counts the flows that have a candidate on some port, hold two or more cells at the start of the cell time and have their tail in that macro. Candidates are counted before limit checks, bank choice and the winner are known. If the count plus the entry that the queue may have kept exceeds four, no cell is enqueued in that c3. The dequeue and the refill read go ahead. The candidates wait in their staging slots with their credits held, and are stamped, checked and allocated again in the next cell time. A held cell is therefore never passed by a later cell of its flow, and no cell is lost or corrupted. The STALLS register counts these cell times.
-
-A stall needs a queue that kept an entry and four candidates of four different flows whose tails lie in that macro, so it happens only when all four ports hold a candidate. A stalled cell time pushes no write and empties every queue, so the next cell time cannot stall. At most one cell time in any two is stalled. The worst-case rate is therefore 2.0 cells per cell time, as the protocol document also states, and four whenever no stall occurs. The testbench run test=queue_stall reports the measured rate of its pattern.
+An earlier form of the design had queues of four entries, steered new cells away from a macro whose queue was not empty, and held every enqueue of a cell time that could overflow a queue. That stall cost a whole cell time on all four streams, so the worst-case rate fell to 2.0 cells per cell time, below the four of the requirements (Requirements, item 3). It was removed with the deeper queues.
 
 Flow state
 ----------
@@ -146,23 +141,27 @@ A record is 141 flip-flops, and 32 records are 4,512. The second cell's pointer 
 
 The four enqueue ports and the dequeue port may all name one flow in one c3. The dequeue is then applied first and the accepted cells are appended after it in port order, so a flow that held two cells takes a new cell as its second without a link write.
 
-The background sweep visits one flow in each cell time in turn. When the flow holds no cell, is not enqueued in the same c3, and its last finishing time is behind ``now``, last is set to ``now``. Each flow is visited every NFLOWS cell times, in which ``now`` advances by at most 16 x NFLOWS (576), so an idle flow's last finishing time never ages out of the compare window. The sweep changes nothing that the ports can see, because a finishing time takes the later of last and ``now`` anyway.
+At the end of every cell time, each flow that holds no cell after the dequeue and the enqueues of that c3, and whose last finishing time is behind the new ``now``, has last set to the new ``now``. ``now`` can move by up to 65,552 in one cell time (below), so every idle flow is raised in the same step, and its last finishing time never ages out of the compare window. The raise changes nothing that the ports can see, because a finishing time takes the later of last and ``now`` anyway.
 
 Stamps
 ------
 
 Stamps and ``now`` are 20-bit values with four fractional bits, so one cell time of link time is 16. A flow with a rate ρ, as a fraction of the link, has a rate increment of 16/ρ. The 16-bit increment therefore gives rates from the whole link (16) down to about 1/4,096 of it (65,535). The finishing time is that of the virtual clock (Output-Buffer ATM Packet Switching for Integrated-Services Communication Networks, section IV.B). The interface document gives its exact form, with several cells of one flow in one cell time.
 
-``now`` is link time. It advances by 16 at the end of each cell time in which a cell is dequeued or the buffer is empty, and it stands still while the PCS holds the link.
+``now`` is link time and always a multiple of 16. It advances by 16 at the end of each cell time in which a cell is dequeued or the buffer is empty, and it stands still while the PCS holds the link. It also catches up with flows that run ahead of it, as given below.
 
-Stamp a comes before stamp b when (a - b) mod 2^20 is at least 2^19. This order is correct only while all live stamps lie within 2^19 of each other, and two bounds keep them there.
+Stamp a comes before stamp b when (a - b) mod 2^20 is at least 2^19. This order is correct only while all live stamps lie within 2^19 of each other. A flow that sends faster than its rate while the link has spare capacity gains on ``now`` without bound, so new finishing times must be held within a window ahead of ``now``. A plain clamp at a fixed distance ahead of ``now`` would keep the window, but once two such flows both reach it their new cells all get the same clamped stamp, and service follows arrival order. Two flows with increments of 1,024 and 16,384, each refilled as soon as a cell leaves, reach the clamp after about 550 cell times and are then served 1:1 where the virtual clock gives 16:1. Their stamps could still be compared with each other, and only ``now`` had fallen behind. ``now`` therefore moves forward by what a new stamp would exceed the window, as far as the queued cells allow, and only the rest is clamped.
 
-* A stamp can fall behind ``now`` only while the cells queued ahead of it are sent. Each of them advances ``now`` by 16, and at most 512 cells are held, so no live stamp lags ``now`` by more than 512 x 16 = 8,192.
-* A flow that sends faster than its rate while the link has spare capacity gains on ``now`` without bound. Every new finishing time is therefore clamped to at most now + 516,095. The span of live stamps is then at most 8,192 + 516,095 = 524,287, which is 2^19 - 1.
+The rule uses C = 376,831 and, for cell time k, the earliest head stamp m(k-1) of the cell time before (the min-find's result, whether or not its winner could be dequeued). With d = (m(k-1) - now) mod 2^20, the catch-up allowance L in cell times is the smaller of 4,096 and d/16 rounded down when 0 < d < 2^19, 0 when m(k-1) is not after ``now``, and 4,096 when no flow held a cell at the start of cell time k-1. A finishing time F more than C + 16L ahead of ``now`` is clamped to now + C + 16L. The jump, in cell times, is the largest amount by which (F - now)/16 exceeds 23,551 (0x5BFF), over the candidates that pass the index and limit checks, and is never more than L. At the end of the cell time ``now`` advances by 16 times the jump, on top of its normal 16.
 
-A flow that keeps to its rate never meets the clamp, so the clamp and the link-time ``now`` change the virtual clock only where its stamps could no longer be compared. Before the clamp, F - ``now`` is below 2^20 (at most 516,095 from last, plus four increments of 65,535), so the difference taken modulo 2^20 is its true value and the clamp is a single compare.
+Two bounds keep the live stamps within 2^19 of each other.
 
-Stamping takes two cycles before the commit. The first reads last, rate, count and limit of each candidate's flow through 32-to-1 multiplexers. The second adds, takes the modular maximum, applies the clamp and checks the limit. A candidate behind k accepted candidates of its own flow uses (k + 1) times the increment and the count plus k.
+* No stamp is more than C ahead of ``now``, because ``now`` takes the jump that the furthest new stamp needs.
+* A jump never takes ``now`` more than 16 past m(k-1). A cell held at the start of cell time k-1 is therefore passed by ``now`` only through the normal 16 a cell time while the cells queued ahead of it are sent, and at most 511 are. A cell committed in cell time k-1 or k is outside m(k-1) and can be passed by two jumps of at most 65,536 before it is counted. No live stamp lags ``now`` by more than 2 x 65,536 + 32 + 8,176 = 139,280, and C + 139,280 is below 2^19.
+
+A flow that keeps to its rate never meets the clamp or causes a jump, so the catch-up and the link-time ``now`` change the virtual clock only where its stamps could no longer be compared. With the two flows above, ``now`` follows their stamps, nothing is clamped and the service stays at 16:1 (test=clamp). Before the clamp, F - ``now`` is below 2^20 (at most C from last, plus four increments of 65,535), so the difference taken modulo 2^20 is its true value and the clamp is a single compare.
+
+Stamping takes two cycles before the commit. The first reads last, rate, count and limit of each candidate's flow through 32-to-1 multiplexers. The second adds, takes the modular maximum, applies the clamp and checks the limit. A candidate behind k accepted candidates of its own flow uses (k + 1) times the increment and the count plus k. The allowance and the clamp threshold are computed from registered values before the second stage, and the jump is taken from the registered stamps after it.
 
 Scheduler
 ---------
@@ -184,7 +183,7 @@ Allocation
 
 Each bank has a 64-bit bitmap of free slots. A slot is freed when its cell is dequeued in c3, because that bank is the read bank of the next cell time and takes no write before the read is done. A cell takes the lowest free slot of its bank.
 
-The bank that a cell may take depends on the winner, which is known only in c2. The allocator therefore computes the whole assignment for each of the eight banks that could be read in the next cell time, and a ninth for a cell time without a read, during c0 to c2. Each assignment gives the candidates, in port order, distinct banks that have a free slot, are not that read bank and lie in a macro whose link-write queue kept no entry. In c3 the winner's head bank (a 32-to-1 multiplexer of three bits) selects one of them, so c3 holds only that multiplexer and a 9-to-1 select. The selected bank and slot are registered in the bank channels. At least five and at most seven banks are open to the four writers whenever they have free slots, and at most five banks are busy in a cell time.
+The bank that a cell may take depends on the winner, which is known only in c2. The allocator therefore computes the whole assignment for each of the eight banks that could be read in the next cell time, and a ninth for a cell time without a read, during c0 to c2. Each assignment gives the candidates, in port order, distinct banks that have a free slot and are not that read bank. In c3 the winner's head bank (a 32-to-1 multiplexer of three bits) selects one of them, so c3 holds only that multiplexer and a 9-to-1 select. The selected bank and slot are registered in the bank channels. Seven banks are open to the four writers whenever they have free slots (eight in a cell time without a read), and at most five banks are busy in a cell time. A cell is dropped by bank only when every bank left to it is full, which needs four full banks, so no cell is dropped by bank while fewer than 256 cells are held.
 
 Latency
 -------
@@ -217,7 +216,9 @@ The staging depth follows from the credit loop that the interface document deriv
 
 A slot counts as free from the commit of its cell. Word w of a committed cell must leave the slot by phase cw of its write cell time. The credit pulse is in c0 of that cell time, and the earliest cell that it admits writes its word w into the slot at the end of cycle c0 + 2 + w. The draining cell therefore needs no slot of its own.
 
-A cell is checked and committed only after its word 3 has been registered, so a short cell never reaches the flow state. A candidate that is dropped at commit returns its credit like an accepted one.
+A cell is checked and committed only after its word 3 has been registered, so a short cell never reaches the flow state. Every cell that used a credit returns exactly one: an accepted cell, a cell dropped at commit (by index, limit or bank) and a short cell. A cell sent without credit returns none. The credits that the crossbar holds therefore stay at three on every stream once traffic stops, and the testbench checks this at the end of every run.
+
+The three initial credits of each stream are held back after the core reset until a counter of 64 cycles has run out, and are then sent on consecutive cycles. The crossbar synchronizes ``rst_n`` on its own and may clear its credit counters a few cycles after the block, so credits sent at once could be lost, and a stream without credit never sends a cell that would return one. The interface document gives the cycles, and the integration notes the rule for the crossbar.
 
 Egress
 ------
@@ -262,6 +263,8 @@ shift    1              1               scan shift, both clocks at 10 ns
 Setup and hold are signed off at SS (0.63 V, 100 C), TT and FF with 5% OCV. Setup is critical at SS and hold at FF. Clock uncertainty is 30 ps for setup and 8 ps for hold on both clocks.
 
 ``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes the two-flip-flop synchronizer of its domain for both assertion and release, so the clock must run during reset. Control flip-flops (valid bits, pointers, counts, credit counters, queue levels, free bitmaps and state machines) have a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. Datapath registers have none. In test mode each synchronizer is bypassed and the reset comes from its pin. The APB reset is also synchronized into ``clk`` and clears both ends of every crossing. The core reset is not taken into ``pclk``, because the APB side cannot know when the core's synchronizer releases, and clearing the APB end from it would fail an access in the first ``pclk`` cycle after the reset. Instead the core end answers every request that is pending or arrives during the core reset with an error, and keeps the handshake's parity, so no handshake is left half done.
+
+A reset pulse shorter than two cycles of its clock may be missed by the synchronizer. That is harmless, because the whole domain then misses it, and a pulse of two cycles or more is always taken. A core reset of a few cycles that falls between two ``pclk`` edges changes neither end of the APB crossing, and an access pending across it ends with an error like any other.
 
 =======================================  ================================================  ================================================
 state                                    core reset alone                                  APB reset alone
@@ -431,7 +434,7 @@ The ECO is a script that runs on the closed routed database of the frozen design
 Verification
 ------------
 
-A reference model of the block is written from this document and the interface document before the RTL. It takes the cells and APB transfers seen at the ports and predicts every output, the register values and the drops. The self-checking testbench compares the block with it at every port and is written by an engineer other than the RTL's author. Each run is selected by ``+test=NAME`` and prints its measured figures.
+A reference model of the block is written from this document and the interface document before the RTL. It takes the cells and APB transfers seen at the ports and predicts every output, the register values and the drops. The self-checking testbench compares the block with it at every port and is written by an engineer other than the RTL's author. Each run is selected by ``+test=NAME`` and prints its measured figures. Every run also checks that no link-write queue exceeds its depth and that the crossbar holds three credits on every stream once traffic has stopped.
 
 =====================  ======================================================================================
 testbench run          checks
@@ -440,14 +443,18 @@ test=workload          empty-buffer latency of a lone cell at each phase, then f
                        over all flows (accepted and sent per cell time), then a steady load for power
 test=consecutive_wins  one flow winning in consecutive cell times
 test=drops             drops by index, limit and bank, with the counters
-test=queue_stall       link writes aimed at one macro, stall count and accepted rate
-test=clamp             a flow far above its rate against the clamp, then conforming flows
+test=queue_stall       link writes aimed at one macro, accepted rate and the deepest link-write queue
+test=clamp             a flow far above its rate against the clamp, then conforming flows, and two flows
+                       above their rates (increments 1,024 and 16,384) served 16:1 past 3,000 cell times
 test=backpressure      ``eg_ready`` low for more than 2^15 cell times with a backlog
-test=short_cells       short cells of each length ending at each phase, words outside a cell, no credit
+test=short_cells       short cells of each length ending at each phase, words outside a cell, no credit,
+                       then full rate on the same stream
 test=apb               identity, decode, errors and programming in mid-traffic
 test=core_reset        core reset alone in mid-traffic after odd and even transfer counts, with and without
-                       an access in flight, then an access in the first cycle after it ends
-test=apb_reset         APB reset alone, the same cases
+                       an access in flight, then an access in the first cycle after it ends; a 6 ns core reset
+                       between two ``pclk`` edges with a write pending, at both parities
+test=apb_reset         APB reset alone, the same cases, and a ``presetn`` pulse shorter than a ``pclk`` period
+test=late_credit       the crossbar's credit counters leave reset 60 cycles after the block, then full rate
 test=wrap              idle flows past 2^19 of link time, and backlogged and over-rate flows across the wrap
 =====================  ======================================================================================
 

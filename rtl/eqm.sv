@@ -62,6 +62,20 @@ module eqm #(
     end
   end
 
+  // initial credits wait 64 cycles after the core reset, for the crossbar's own reset to end
+  logic [6:0] release_count;
+  logic       credit_release;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      release_count <= '0;
+    end else if (~credit_release) begin
+      release_count <= release_count + 7'd1;
+    end
+  end
+
+  assign credit_release = release_count[6];
+
   // ingress
   logic [3:0]             candidate_present;
   logic [3:0][5:0]        candidate_flow;
@@ -70,7 +84,6 @@ module eqm #(
   logic [3:0][127:0]      stream_word;
   logic [3:0]             short_event;
   logic [3:0]             credit_event;
-  logic                   stall;
 
   eqm_ingress #(
     .NFLOWS (NFLOWS)
@@ -83,7 +96,7 @@ module eqm #(
     .xb_soc             (xb_soc[0]),
     .xb_data            (xb_data[127:0]),
     .xb_credit          (xb_credit[0]),
-    .stall              (stall),
+    .credit_release     (credit_release),
     .candidate_present  (candidate_present[0]),
     .candidate_flow     (candidate_flow[0]),
     .candidate_select   (candidate_select[0]),
@@ -104,7 +117,7 @@ module eqm #(
     .xb_soc             (xb_soc[1]),
     .xb_data            (xb_data[255:128]),
     .xb_credit          (xb_credit[1]),
-    .stall              (stall),
+    .credit_release     (credit_release),
     .candidate_present  (candidate_present[1]),
     .candidate_flow     (candidate_flow[1]),
     .candidate_select   (candidate_select[1]),
@@ -125,7 +138,7 @@ module eqm #(
     .xb_soc             (xb_soc[2]),
     .xb_data            (xb_data[383:256]),
     .xb_credit          (xb_credit[2]),
-    .stall              (stall),
+    .credit_release     (credit_release),
     .candidate_present  (candidate_present[2]),
     .candidate_flow     (candidate_flow[2]),
     .candidate_select   (candidate_select[2]),
@@ -146,7 +159,7 @@ module eqm #(
     .xb_soc             (xb_soc[3]),
     .xb_data            (xb_data[511:384]),
     .xb_credit          (xb_credit[3]),
-    .stall              (stall),
+    .credit_release     (credit_release),
     .candidate_present  (candidate_present[3]),
     .candidate_flow     (candidate_flow[3]),
     .candidate_select   (candidate_select[3]),
@@ -164,7 +177,6 @@ module eqm #(
   logic [NFLOWS-1:0][15:0] flow_rate;
   logic [NFLOWS-1:0][9:0]  flow_count;
   logic [NFLOWS-1:0][9:0]  flow_limit;
-  logic [NFLOWS-1:0][1:0]  flow_tail_macro;
 
   // scheduler
   logic              occupied;
@@ -173,6 +185,7 @@ module eqm #(
   logic [5:0]        winner_flow;
   logic [5:0]        winner_slot;
   logic [7:0]        winner_bank;
+  logic [19:4]       winner_stamp;
   logic              egress_room;
   logic              dequeue;
 
@@ -189,6 +202,7 @@ module eqm #(
     .winner_valid  (winner_valid),
     .winner_select (winner_select),
     .winner_flow   (winner_flow),
+    .winner_stamp  (winner_stamp),
     .winner_slot   (winner_slot),
     .winner_bank   (winner_bank)
   );
@@ -210,9 +224,7 @@ module eqm #(
   logic [3:0]       index_event;
   logic [3:0]       limit_event;
   logic [3:0]       bank_event;
-  logic             stall_event;
   logic [3:0][5:0]  event_flow;
-  logic [3:0]       queue_left;
 
   eqm_stamp #(
     .NFLOWS (NFLOWS)
@@ -228,8 +240,8 @@ module eqm #(
     .flow_rate          (flow_rate),
     .flow_count         (flow_count),
     .flow_limit         (flow_limit),
-    .flow_tail_macro    (flow_tail_macro),
-    .queue_left         (queue_left),
+    .winner_valid       (winner_valid),
+    .winner_stamp       (winner_stamp),
     .dequeue            (dequeue),
     .occupied           (occupied),
     .accepted           (accepted),
@@ -242,12 +254,10 @@ module eqm #(
     .stamp              (stamp),
     .stamp_first        (stamp_first),
     .stamp_second       (stamp_second),
-    .stall              (stall),
     .accept_event       (accept_event),
     .index_event        (index_event),
     .limit_event        (limit_event),
     .bank_event         (bank_event),
-    .stall_event        (stall_event),
     .event_flow         (event_flow)
   );
 
@@ -262,10 +272,8 @@ module eqm #(
     .clk         (clk),
     .reset       (core_reset),
     .phase       (phase),
-    .macro_open  (~queue_left),
     .passed      (passed),
     .rank        (rank),
-    .stall       (stall),
     .dequeue     (dequeue),
     .read_slot   (winner_slot),
     .read_select (winner_bank),
@@ -308,7 +316,9 @@ module eqm #(
   logic [3:0][8:0]  link_next;
   logic [3:0][19:0] link_stamp;
 
-  eqm_desc u_desc (
+  eqm_desc #(
+    .NFLOWS (NFLOWS)
+  ) u_desc (
     .clk            (clk),
     .reset          (core_reset),
     .scan_en        (scan_en),
@@ -319,7 +329,6 @@ module eqm #(
     .link_stamp     (link_stamp),
     .refill_request (refill_request),
     .refill_address (refill_address),
-    .queue_left     (queue_left),
     .refill_next    (refill_next),
     .refill_stamp   (refill_stamp)
   );
@@ -381,8 +390,7 @@ module eqm #(
     .flow_last        (flow_last),
     .flow_rate        (flow_rate),
     .flow_count       (flow_count),
-    .flow_limit       (flow_limit),
-    .flow_tail_macro  (flow_tail_macro)
+    .flow_limit       (flow_limit)
   );
 
   // egress
@@ -428,7 +436,6 @@ module eqm #(
     .short_event         (short_event),
     .credit_event        (credit_event),
     .sent_event          (dequeue),
-    .stall_event         (stall_event),
     .now                 (now),
     .config_write        (config_write),
     .config_flow         (config_flow),

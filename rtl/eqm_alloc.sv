@@ -2,10 +2,8 @@ module eqm_alloc (
   input  logic            clk,
   input  logic            reset,
   input  logic [1:0]      phase,
-  input  logic [3:0]      macro_open,
   input  logic [3:0]      passed,
   input  logic [3:0][3:0] rank,
-  input  logic            stall,
   input  logic            dequeue,
   input  logic [5:0]      read_slot,
   input  logic [7:0]      read_select,
@@ -84,23 +82,9 @@ module eqm_alloc (
     end
   end
 
-  // c1: open banks and the first four picks for each read bank, variant 8 for no read
-  logic [7:0] open;
+  assign bank_ready = has_free;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      open[b] = has_free[b] & macro_open[b/2];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      bank_ready <= '0;
-    end else if (pick_step) begin
-      bank_ready <= open;
-    end
-  end
-
+  // c1: the first four picks for each read bank, variant 8 for no read
   logic [8:0][3:0]      pick_exists;
   logic [8:0][3:0][8:0] pick_address;
 
@@ -111,7 +95,7 @@ module eqm_alloc (
     logic [3:0]      held_exists;
     logic [3:0][8:0] held_choice;
 
-    assign usable = open & ~(8'b00000001 << v);
+    assign usable = has_free & ~(8'b00000001 << v);
 
     // banks are taken in the order 0, 2, 4, 6, 1, 3, 5, 7, so that the cells of one cell time,
     // and the link writes that later follow them, spread over the four descriptor macros
@@ -182,7 +166,7 @@ module eqm_alloc (
       end
     end
 
-    assign accepted[s] = passed[s] & ~stall & room;
+    assign accepted[s] = passed[s] & room;
   end
 
   always_comb begin

@@ -24,7 +24,6 @@ module eqm_apb #(
   input  logic [3:0]  short_event,
   input  logic [3:0]  credit_event,
   input  logic        sent_event,
-  input  logic        stall_event,
   input  logic [19:0] now,
   output logic        config_write,
   output logic [5:0]  config_flow,
@@ -195,7 +194,7 @@ module eqm_apb #(
   logic       writable;
 
   assign flow_offset = held_address[11:4] - 8'd16;
-  assign global_hit = held_address[11:6] == 6'd0 & held_address[5:2] < 4'd12;
+  assign global_hit = held_address[11:6] == 6'd0 & held_address[5:2] < 4'd11;
   assign flow_hit = held_address[11:4] >= 8'd16 & flow_offset < 8'(NFLOWS);
   assign writable = flow_hit & ~held_address[3];
 
@@ -239,7 +238,6 @@ module eqm_apb #(
   logic [31:0] drop_bank;
   logic [31:0] drop_short;
   logic [31:0] drop_credit;
-  logic [31:0] stalls;
   logic [9:0]  cells;
 
   function automatic logic [2:0] ones(input logic [3:0] events);
@@ -266,7 +264,6 @@ module eqm_apb #(
       drop_bank <= '0;
       drop_short <= '0;
       drop_credit <= '0;
-      stalls <= '0;
       cells <= '0;
     end else begin
       enqueued <= enqueued + 32'(ones(accept_event));
@@ -276,7 +273,6 @@ module eqm_apb #(
       drop_bank <= drop_bank + 32'(ones(bank_event));
       drop_short <= drop_short + 32'(ones(short_event));
       drop_credit <= drop_credit + 32'(ones(credit_event));
-      stalls <= stalls + 32'(stall_event);
       cells <= cells + 10'(ones(accept_event)) - 10'(sent_delay[1]);
     end
   end
@@ -297,8 +293,7 @@ module eqm_apb #(
       4'd7: global_value = drop_limit;
       4'd8: global_value = drop_bank;
       4'd9: global_value = drop_short;
-      4'd10: global_value = drop_credit;
-      default: global_value = stalls;
+      default: global_value = drop_credit;
     endcase
   end
 

@@ -1,4 +1,6 @@
-module eqm_desc (
+module eqm_desc #(
+  parameter int NFLOWS = 24
+) (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
@@ -9,10 +11,22 @@ module eqm_desc (
   input  logic [3:0][19:0] link_stamp,
   input  logic             refill_request,
   input  logic [8:0]       refill_address,
-  output logic [3:0]       queue_left,
   output logic [8:0]       refill_next,
   output logic [19:0]      refill_stamp
 );
+
+  function automatic int bits_for(input int value);
+    int result;
+    result = 0;
+    while ((1 << result) <= value) begin
+      result = result + 1;
+    end
+    return result;
+  endfunction
+
+  // a cell time brings at most two new tails into a macro and each link write moves one out, so no queue fills
+  localparam int DEPTH = NFLOWS / 2 + 3;
+  localparam int LEVEL_BITS = bits_for(DEPTH);
 
   typedef struct packed {
     logic [6:0]  entry;
@@ -55,27 +69,28 @@ module eqm_desc (
     end
   end
 
-  logic [3:0]            macro_enable;
-  logic [3:0]            macro_write;
-  logic [3:0][6:0]       macro_address;
-  logic [3:0][63:0]      macro_data;
-  logic [3:0][63:0]      macro_read;
-  logic [3:0][2:0]       queue_level;
-  logic [3:0][3:0]       queue_hit;
-  logic [3:0][3:0][28:0] queue_link;
+  logic [3:0]                  macro_enable;
+  logic [3:0]                  macro_write;
+  logic [3:0][6:0]             macro_address;
+  logic [3:0][63:0]            macro_data;
+  logic [3:0][63:0]            macro_read;
+  logic [3:0][DEPTH-1:0]       queue_hit;
+  logic [3:0][DEPTH-1:0][28:0] queue_link;
 
   // one link-write queue in front of each macro, oldest entry first
   for (genvar m = 0; m < 4; m++) begin : queue
-    logic [2:0]      level;
-    link_t [3:0]     item;
-    logic            refill_slot;
-    logic            write_slot;
-    logic [2:0]      remaining;
-    logic [3:0]      push;
-    logic [3:0][2:0] position;
+    logic [LEVEL_BITS-1:0]      level;
+    link_t [DEPTH-1:0]          item;
+    logic                       refill_slot;
+    logic                       write_slot;
+    logic [LEVEL_BITS-1:0]      remaining;
+    logic [3:0]                 push;
+    logic [3:0][DEPTH-1:0]      written;
+    logic [DEPTH-1:0]           taken;
+    link_t [DEPTH-1:0]          incoming;
 
     assign refill_slot = first_step & refill_valid & (refill_entry[8:7] == 2'(m));
-    assign write_slot = (level != 3'd0) & ~refill_slot;
+    assign write_slot = (level != '0) & ~refill_slot;
 
     assign macro_enable[m] = write_slot | refill_slot;
     assign macro_write[m] = write_slot;
@@ -83,48 +98,73 @@ module eqm_desc (
     assign macro_data[m] = {35'd0, item[0].stamp, item[0].next};
 
     // pushes of a c3 follow that c3's own slot, in port order
-    assign remaining = level - 3'(write_slot);
+    assign remaining = level - LEVEL_BITS'(write_slot);
 
     always_comb begin
-      logic [2:0] offset;
-      offset = '0;
       for (int s = 0; s < 4; s++) begin
         push[s] = commit_step & link_valid[s] & (link_entry[s][8:7] == 2'(m));
-        position[s] = remaining + offset;
-        offset = offset + 3'(push[s]);
+      end
+    end
+
+    // the entry of each push, decoded from the early level for every count of lower pushes,
+    // which arrive late in c3
+    always_comb begin
+      logic [3:0][DEPTH-1:0] beyond;
+      logic [3:0]            ahead;
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          beyond[k][i] = (i >= k) & (remaining == LEVEL_BITS'(i - k));
+        end
+      end
+      ahead = 4'b0001;
+      for (int s = 0; s < 4; s++) begin
+        written[s] = '0;
+        for (int k = 0; k <= s; k++) begin
+          written[s] = written[s] | ({DEPTH{push[s] & ahead[k]}} & beyond[k]);
+        end
+        ahead = push[s] ? {ahead[2:0], 1'b0} : ahead;
       end
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        level <= 3'd0;
+        level <= '0;
       end else begin
-        level <= position[3] + 3'(push[3]);
+        level <= remaining + LEVEL_BITS'(push[0]) + LEVEL_BITS'(push[1]) + LEVEL_BITS'(push[2]) + LEVEL_BITS'(push[3]);
+      end
+    end
+
+    // an entry takes at most one push, so the pushes are merged without priority
+    always_comb begin
+      for (int i = 0; i < DEPTH; i++) begin
+        taken[i] = 1'b0;
+        incoming[i] = '0;
+        for (int s = 0; s < 4; s++) begin
+          taken[i] = taken[i] | written[s][i];
+          incoming[i].entry = incoming[i].entry | ({7{written[s][i]}} & link_entry[s][6:0]);
+          incoming[i].stamp = incoming[i].stamp | ({20{written[s][i]}} & link_stamp[s]);
+          incoming[i].next = incoming[i].next | ({9{written[s][i]}} & link_next[s]);
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int i = 0; i < 4; i++) begin
-        if (write_slot & (i < 3)) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (taken[i]) begin
+          item[i] <= incoming[i];
+        end else if (write_slot & (i < DEPTH - 1)) begin
           item[i] <= item[i + 1];
-        end
-        for (int s = 0; s < 4; s++) begin
-          if (push[s] & (position[s] == 3'(i))) begin
-            item[i] <= '{entry: link_entry[s][6:0], stamp: link_stamp[s], next: link_next[s]};
-          end
         end
       end
     end
 
     // bypass compare on the queue as it stands in c0
     always_comb begin
-      for (int i = 0; i < 4; i++) begin
-        queue_hit[m][i] = (3'(i) < level) & (item[i].entry == refill_entry[6:0]);
+      for (int i = 0; i < DEPTH; i++) begin
+        queue_hit[m][i] = (LEVEL_BITS'(i) < level) & (item[i].entry == refill_entry[6:0]);
         queue_link[m][i] = {item[i].stamp, item[i].next};
       end
     end
-
-    assign queue_level[m] = level;
   end
 
   eqm_sram_desc u_macro_0 (
@@ -167,33 +207,29 @@ module eqm_desc (
     .read_data  (macro_read[3])
   );
 
-  // level left after the c3 slot, known in c0, at most one and only in the refill macro
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      queue_left <= '0;
-    end else if (first_step) begin
-      for (int m = 0; m < 4; m++) begin
-        queue_left[m] <= refill_valid & (refill_entry[8:7] == 2'(m)) & (queue_level[m] == 3'd4);
+  // c0: queued data wins over the macro, and an entry is queued at most once
+  logic        bypass_match;
+  logic [28:0] bypass_data;
+  logic        bypass_hit;
+  logic [28:0] bypass_link;
+
+  always_comb begin
+    bypass_match = 1'b0;
+    bypass_data = '0;
+    for (int m = 0; m < 4; m++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        logic hit;
+        hit = (refill_entry[8:7] == 2'(m)) & queue_hit[m][i];
+        bypass_match = bypass_match | hit;
+        bypass_data = bypass_data | ({29{hit}} & queue_link[m][i]);
       end
     end
   end
 
-  // c0: queued data wins over the macro
-  logic        bypass_hit;
-  logic [28:0] bypass_link;
-
   always_ff @(posedge clk) begin
     if (first_step) begin
-      bypass_hit <= 1'b0;
-      bypass_link <= '0;
-      for (int m = 0; m < 4; m++) begin
-        for (int i = 0; i < 4; i++) begin
-          if (refill_entry[8:7] == 2'(m) & queue_hit[m][i]) begin
-            bypass_hit <= 1'b1;
-            bypass_link <= queue_link[m][i];
-          end
-        end
-      end
+      bypass_hit <= bypass_match;
+      bypass_link <= bypass_data;
     end
   end
 

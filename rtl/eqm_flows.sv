@@ -44,8 +44,7 @@ module eqm_flows #(
   output logic [NFLOWS-1:0][19:0] flow_last,
   output logic [NFLOWS-1:0][15:0] flow_rate,
   output logic [NFLOWS-1:0][9:0]  flow_count,
-  output logic [NFLOWS-1:0][9:0]  flow_limit,
-  output logic [NFLOWS-1:0][1:0]  flow_tail_macro
+  output logic [NFLOWS-1:0][9:0]  flow_limit
 );
 
   // phase steps registered here, so that their load stays within the unit
@@ -166,32 +165,6 @@ module eqm_flows #(
     end
   end
 
-  // background sweep, one flow a cell time
-  logic [NFLOWS-1:0] sweep_select;
-  logic              sweep_behind;
-  logic [19:0]       sweep_last;
-
-  always_comb begin
-    sweep_last = '0;
-    for (int f = 0; f < NFLOWS; f++) begin
-      sweep_last = sweep_last | ({20{sweep_select[f]}} & flow_last[f]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      sweep_select <= NFLOWS'(1);
-    end else if (commit_step) begin
-      sweep_select <= {sweep_select[NFLOWS-2:0], sweep_select[NFLOWS-1]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_step) begin
-      sweep_behind <= 20'(sweep_last - now) >= 20'h80000;
-    end
-  end
-
   // flow records
   for (genvar f = 0; f < NFLOWS; f++) begin : record
     logic        head_valid;
@@ -212,7 +185,7 @@ module eqm_flows #(
     logic        dequeued;
     logic        merge;
     logic        programmed;
-    logic        swept;
+    logic        raised;
     logic [3:0]  dropped;
     logic [2:0]  added;
     logic [4:0]  low_sum;
@@ -239,7 +212,6 @@ module eqm_flows #(
     assign dequeued = dequeue & winner_select[f];
     assign merge = merge_step & refill_flow[f];
     assign programmed = config_write & (config_flow == 6'(f));
-    assign swept = commit_step & sweep_select[f] & sweep_behind & (count == 10'd0) & ~any_enqueue;
     assign added = 3'(enqueue[0]) + 3'(enqueue[1]) + 3'(enqueue[2]) + 3'(enqueue[3]);
 
     // the late enqueue count reaches only the low three bits, the upper bits are ready one up and one down
@@ -283,10 +255,14 @@ module eqm_flows #(
       end
     end
 
+    // an idle flow behind now takes now in c1, the first cycle that shows the new now
+    assign raised = read_step & (count == 10'd0) & (16'(last[19:4] - now[19:4]) >= 16'h8000);
+
     // the gate opens early, on the candidates' flows rather than on acceptance
     assign touched = reset
                    | (commit_step & (winner_select[f] | candidate_select[0][f] | candidate_select[1][f] |
-                                     candidate_select[2][f] | candidate_select[3][f] | sweep_select[f]))
+                                     candidate_select[2][f] | candidate_select[3][f]))
+                   | raised
                    | programmed
                    | merge
                    | (|dropped);
@@ -308,13 +284,14 @@ module eqm_flows #(
         limit <= 10'h010;
         drops <= '0;
       end else begin
+        if (raised) begin
+          last <= now;
+        end
         if (commit_step) begin
           head_valid <= any_enqueue | (head_valid & ~(dequeued & (count == 10'd1)));
           count <= count_next;
           if (any_enqueue) begin
             last <= final_stamp;
-          end else if (swept) begin
-            last <= now;
           end
         end
         if (programmed & ~config_limit) begin
@@ -362,7 +339,6 @@ module eqm_flows #(
     assign flow_count[f] = count;
     assign flow_limit[f] = limit;
     assign flow_drops[f] = drops;
-    assign flow_tail_macro[f] = tail[8:7];
   end
 
   // register reads for the control unit

@@ -9,7 +9,7 @@ module eqm_ingress #(
   input  logic              xb_soc,
   input  logic [127:0]      xb_data,
   output logic              xb_credit,
-  input  logic              stall,
+  input  logic              credit_release,
   output logic              candidate_present,
   output logic [5:0]        candidate_flow,
   output logic [NFLOWS-1:0] candidate_select,
@@ -93,7 +93,7 @@ module eqm_ingress #(
 
   assign completing = credited & last_word;
   assign candidate_complete = candidate_present & (|(slot_full & candidate_slot) | (completing & |(write_onehot & candidate_slot)));
-  assign decided = phase == 2'd3 & candidate_complete & ~stall;
+  assign decided = phase == 2'd3 & candidate_complete;
 
   function automatic logic [1:0] advance(input logic [1:0] pointer);
     return (pointer == 2'd2) ? 2'd0 : pointer + 2'd1;
@@ -202,13 +202,13 @@ module eqm_ingress #(
     end
   end
 
-  // credits, three granted after reset and one back per decided or short cell
+  // credits, three granted once released after reset and one back per decided or short cell
   // a pulse counts from the cycle in which it is on the port
   logic short_credited;
   logic issue;
 
   assign short_credited = broken & credited;
-  assign issue = (returns != 2'd0) | decided | short_credited;
+  assign issue = (credit_release & (returns != 2'd0)) | decided | short_credited;
 
   always_ff @(posedge clk) begin
     if (reset) begin

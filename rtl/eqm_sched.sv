@@ -11,6 +11,7 @@ module eqm_sched #(
   output logic                    winner_valid,
   output logic [NFLOWS-1:0]       winner_select,
   output logic [5:0]              winner_flow,
+  output logic [19:4]             winner_stamp,
   output logic [5:0]              winner_slot,
   output logic [7:0]              winner_bank
 );
@@ -221,9 +222,15 @@ module eqm_sched #(
     end
   end
 
+  // the earliest stamp is kept whether or not the winner can be dequeued
+  logic [19:4] root_earliest;
+
+  assign root_earliest = 16'(pick_stamp(root_select, root_stamp) >> 4);
+
   always_ff @(posedge clk) begin
     if (root_step) begin
       winner_flow <= index_next;
+      winner_stamp <= root_earliest;
       winner_slot <= node3_data[5:0];
       winner_bank <= 8'b00000001 << node3_data[8:6];
     end

@@ -12,8 +12,8 @@ module eqm_stamp #(
   input  logic [NFLOWS-1:0][15:0] flow_rate,
   input  logic [NFLOWS-1:0][9:0]  flow_count,
   input  logic [NFLOWS-1:0][9:0]  flow_limit,
-  input  logic [NFLOWS-1:0][1:0]  flow_tail_macro,
-  input  logic [3:0]              queue_left,
+  input  logic                    winner_valid,
+  input  logic [19:4]             winner_stamp,
   input  logic                    dequeue,
   input  logic                    occupied,
   input  logic [3:0]              accepted,
@@ -26,17 +26,16 @@ module eqm_stamp #(
   output logic [3:0][19:0]        stamp,
   output logic [3:0][19:0]        stamp_first,
   output logic [3:0][19:0]        stamp_second,
-  output logic                    stall,
   output logic [3:0]              accept_event,
   output logic [3:0]              index_event,
   output logic [3:0]              limit_event,
   output logic [3:0]              bank_event,
-  output logic                    stall_event,
   output logic [3:0][5:0]         event_flow
 );
 
-  localparam logic [19:0] CLAMP = 20'd516095;
-  localparam logic [15:0] CLAMP_CELLS = 16'(CLAMP >> 4);
+  // clamp offset 0x5BFFF and the largest catch-up of a cell time, in cell times
+  localparam logic [15:0] CLAMP_CELLS = 16'h5BFF;
+  localparam logic [12:0] CATCH_UP = 13'd4096;
 
   // phase steps registered here, so that their load stays within the unit
   logic count_step;
@@ -61,14 +60,6 @@ module eqm_stamp #(
   // link time, kept in whole cell times
   logic [15:0] now_cells;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      now_cells <= '0;
-    end else if (commit_step & (dequeue | ~occupied)) begin
-      now_cells <= now_cells + 16'd1;
-    end
-  end
-
   assign now = {now_cells, 4'd0};
 
   // c1: reads of each candidate's flow, modular maximum, room under the limit
@@ -78,18 +69,13 @@ module eqm_stamp #(
   logic [3:0][15:0] rate;
   logic [3:2][17:0] rate_triple;
   logic [3:0][3:0]  limit_ok;
-  logic [3:0]       links;
-  logic [3:0][1:0]  tail_macro;
   logic [3:0][3:0]  same;
-  logic [15:0]      ceiling_cells;
-  logic [19:0]      ceiling;
 
   for (genvar s = 0; s < 4; s++) begin : read
     logic [19:0] last;
     logic [15:0] rate_read;
     logic [9:0]  count;
     logic [9:0]  limit;
-    logic [1:0]  macro;
     logic [15:0] difference;
     logic [10:0] room;
     logic        in_range;
@@ -101,7 +87,6 @@ module eqm_stamp #(
       rate_read = '0;
       count = '0;
       limit = '0;
-      macro = '0;
       for (int f = 0; f < NFLOWS; f++) begin
         logic hit;
         hit = candidate_select[s][f];
@@ -109,7 +94,6 @@ module eqm_stamp #(
         rate_read = rate_read | ({16{hit}} & flow_rate[f]);
         count = count | ({10{hit}} & flow_count[f]);
         limit = limit | ({10{hit}} & flow_limit[f]);
-        macro = macro | ({2{hit}} & flow_tail_macro[f]);
       end
     end
 
@@ -123,8 +107,6 @@ module eqm_stamp #(
         base[s] <= difference[15] ? now : last;
         base_offset[s] <= difference[15] ? 15'd0 : difference[14:0];
         rate[s] <= rate_read;
-        links[s] <= count >= 10'd2;
-        tail_macro[s] <= macro;
       end
     end
 
@@ -171,23 +153,63 @@ module eqm_stamp #(
     end
   end
 
+  // c1: clamp at now + 0x5BFFF + 16 x allowance, where the allowance is how far the last min-find
+  // lies ahead of now, at most 4,096 cell times, and bound is 2^16 less the clamp threshold in cell times
+  // each case has sums of its own, so that no adder waits for the subtraction
+  logic [15:0] lead;
+  logic [11:0] lead_less_one;
+  logic        far;
+  logic        behind;
+  logic [15:0] bound;
+  logic [15:0] ceiling_cells;
+  logic [19:0] ceiling;
+  logic        ceiling_reach;
+  logic [11:0] ceiling_excess;
+
+  assign lead = winner_stamp - now_cells;
+  assign lead_less_one = 12'(winner_stamp + ~now_cells);
+  assign far = ~winner_valid | (~lead[15] & (|lead[14:12]));
+  assign behind = winner_valid & lead[15];
+
   always_ff @(posedge clk) begin
     if (read_step) begin
-      ceiling_cells <= now_cells + CLAMP_CELLS;
+      if (far) begin
+        bound <= 16'(0) - CLAMP_CELLS - 16'd1 - 16'(CATCH_UP);
+        ceiling_cells <= now_cells + CLAMP_CELLS + 16'(CATCH_UP);
+        ceiling_reach <= 1'b1;
+        ceiling_excess <= 12'(CATCH_UP - 13'd1);
+      end else if (behind) begin
+        bound <= 16'(0) - CLAMP_CELLS - 16'd1;
+        ceiling_cells <= now_cells + CLAMP_CELLS;
+        ceiling_reach <= 1'b0;
+        ceiling_excess <= '0;
+      end else begin
+        bound <= now_cells - winner_stamp - CLAMP_CELLS - 16'd1;
+        ceiling_cells <= winner_stamp + CLAMP_CELLS;
+        ceiling_reach <= lead[11:0] != 12'd0;
+        ceiling_excess <= lead_less_one;
+      end
     end
   end
 
-  assign ceiling = {ceiling_cells, CLAMP[3:0]};
+  assign ceiling = {ceiling_cells, 4'hF};
 
   // c2: finishing times for each count of earlier cells of the flow
+  // a stamp past now + 0x5BFFF asks for a catch-up of excess + 1 cell times, flagged by reach
   logic [3:0][3:0][19:0] finish;
+  logic [3:0][3:0]       finish_reach;
+  logic [3:0][3:0][11:0] finish_excess;
 
   for (genvar s = 0; s < 4; s++) begin : arithmetic
     for (genvar m = 1; m <= s + 1; m++) begin : multiple
       logic [17:0] increment;
-      logic [19:0] offset;
+      logic [15:0] offset;
       logic [19:0] sum;
+      logic        clamped;
+      logic        beyond;
       logic [19:0] value;
+      logic        reach;
+      logic [11:0] excess;
 
       if (m == 1) begin : one
         assign increment = 18'(rate[s]);
@@ -199,22 +221,31 @@ module eqm_stamp #(
         assign increment = {rate[s], 2'b00};
       end
 
-      // the offset from now stays below 2^20, so the clamp is one compare
-      // now has no fraction, so the offset shares the four low bits of base
-      assign offset = 20'({base_offset[s], base[s][3:0]}) + 20'(increment);
+      // now has no fraction, so the offset from now shares the four low bits of base
+      // the offset stays below 2^20, so the clamp is the carry out of offset + 16 x bound,
+      // a sum formed beside the offset rather than behind it
+      assign offset = 16'((20'({base_offset[s], base[s][3:0]}) + 20'(increment)) >> 4);
       assign sum = base[s] + 20'(increment);
+      assign clamped = 1'((21'({base_offset[s], base[s][3:0]}) + 21'(increment) + 21'({bound, 4'd0})) >> 20);
+      assign beyond = offset > CLAMP_CELLS;
 
       always_ff @(posedge clk) begin
         if (arithmetic_step) begin
-          value <= (offset > CLAMP) ? ceiling : sum;
+          value <= clamped ? ceiling : sum;
+          reach <= clamped ? ceiling_reach : beyond;
+          excess <= clamped ? ceiling_excess : 12'(offset - CLAMP_CELLS - 16'd1);
         end
       end
 
       assign finish[s][m-1] = value;
+      assign finish_reach[s][m-1] = reach;
+      assign finish_excess[s][m-1] = excess;
     end
 
     for (genvar m = s + 2; m <= 4; m++) begin : unused
       assign finish[s][m-1] = '0;
+      assign finish_reach[s][m-1] = 1'b0;
+      assign finish_excess[s][m-1] = '0;
     end
   end
 
@@ -311,42 +342,6 @@ module eqm_stamp #(
     end
   end
 
-  // c2: stall test for every validity of the four streams, each candidate taken as accepted
-  // a flow with two or more cells links its first candidate into the entry of its tail
-  logic [15:0] stall_pattern;
-
-  function automatic logic overflows(input logic [3:0] valid, input logic [3:0] ok, input logic [3:0][3:0] pairs,
-                                     input logic [3:0] link, input logic [3:0][1:0] macro, input logic [3:0] left);
-    logic [3:0] first;
-    logic [2:0] writes;
-    logic       hit;
-    logic       result;
-    for (int s = 0; s < 4; s++) begin
-      first[s] = valid[s] & ok[s];
-      for (int t = 0; t < s; t++) begin
-        first[s] = first[s] & ~(valid[t] & ok[t] & pairs[s][t]);
-      end
-    end
-    result = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      writes = '0;
-      for (int s = 0; s < 4; s++) begin
-        hit = first[s] & link[s] & (macro[s] == 2'(k));
-        writes = writes + 3'(hit);
-      end
-      result = result | ((writes + 3'(left[k])) > 3'd4);
-    end
-    return result;
-  endfunction
-
-  for (genvar p = 0; p < 16; p++) begin : stall_test
-    always_ff @(posedge clk) begin
-      if (arithmetic_step) begin
-        stall_pattern[p] <= overflows(4'(p), index_ok, same, links, tail_macro, queue_left);
-      end
-    end
-  end
-
   // a cell that becomes head or second has no earlier accepted cell of its flow, or one
   for (genvar s = 0; s < 4; s++) begin : early
     assign stamp_first[s] = finish[s][0];
@@ -357,13 +352,17 @@ module eqm_stamp #(
   logic [3:0] valid;
 
   assign valid = candidate_present & candidate_complete;
-  assign stall = stall_pattern[valid];
   assign candidate_valid = valid;
   assign same_flow = same;
 
+  logic [3:0]       candidate_reach;
+  logic [3:0][11:0] candidate_excess;
+
   for (genvar s = 0; s < 4; s++) begin : commit
-    logic [2:0] lower;
-    logic [3:0] earlier;
+    logic [2:0]  lower;
+    logic [3:0]  earlier;
+    logic        reach;
+    logic [11:0] excess;
 
     if (s == 0) begin : first
       assign lower = 3'd0;
@@ -378,26 +377,91 @@ module eqm_stamp #(
 
     always_comb begin
       stamp[s] = '0;
+      reach = 1'b0;
+      excess = '0;
       for (int m = 0; m <= s; m++) begin
         stamp[s] = stamp[s] | ({20{earlier[m]}} & finish[s][m]);
+        reach = reach | (earlier[m] & finish_reach[s][m]);
+        excess = excess | ({12{earlier[m]}} & finish_excess[s][m]);
       end
+    end
+
+    // a candidate dropped by bank still moves now, one dropped by index or limit does not
+    assign candidate_reach[s] = passed[s] & reach;
+    assign candidate_excess[s] = excess;
+  end
+
+  // c3: catch-ups and the advance of this cell time, applied to now in c0
+  // the first c0 after reset comes before any c3, so the flags start cleared
+  logic [3:0]       held_reach;
+  logic [3:0][11:0] held_excess;
+  logic             held_advance;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_reach <= '0;
+      held_advance <= 1'b0;
+    end else if (commit_step) begin
+      held_reach <= candidate_reach;
+      held_advance <= dequeue | ~occupied;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_step) begin
+      held_excess <= candidate_excess;
+    end
+  end
+
+  // c0: now moves on by the advance and by the largest catch-up, excess + 1 cell times of the entry
+  // that wins, with each entry's sum formed beside the compares
+  logic [3:0][12:0] catch_up;
+  logic [3:0][15:0] now_after;
+  logic [3:0]       largest;
+  logic [15:0]      now_next;
+
+  always_comb begin
+    logic [3:0][3:0] beats;
+    for (int i = 0; i < 4; i++) begin
+      catch_up[i] = {13{held_reach[i]}} & {1'b1, held_excess[i]};
+      now_after[i] = now_cells + 16'(catch_up[i][11:0]) + 16'(catch_up[i][12]) + 16'(held_advance);
+    end
+    beats = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        beats[i][j] = catch_up[i] >= catch_up[j];
+        beats[j][i] = ~beats[i][j];
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      largest[i] = &(beats[i] | (4'b0001 << i));
+    end
+    now_next = '0;
+    for (int i = 0; i < 4; i++) begin
+      now_next = now_next | ({16{largest[i]}} & now_after[i]);
+    end
+  end
+
+  // now of the next cell time is ready for stamping in c1
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      now_cells <= '0;
+    end else if (count_step) begin
+      now_cells <= now_next;
     end
   end
 
   // c0: drop causes from the registered commit
   logic [3:0] decided_valid;
   logic [3:0] decided_accepted;
-  logic       decided_stall;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       decided_valid <= '0;
       decided_accepted <= '0;
-      decided_stall <= 1'b0;
     end else if (commit_step) begin
-      decided_valid <= valid & {4{~stall}};
+      decided_valid <= valid;
       decided_accepted <= accepted;
-      decided_stall <= stall;
     end
   end
 
@@ -425,13 +489,11 @@ module eqm_stamp #(
       index_event <= '0;
       limit_event <= '0;
       bank_event <= '0;
-      stall_event <= 1'b0;
     end else begin
       accept_event <= {4{count_step}} & decided_accepted;
       index_event <= {4{count_step}} & cause_index;
       limit_event <= {4{count_step}} & cause_limit;
       bank_event <= {4{count_step}} & cause_bank;
-      stall_event <= count_step & decided_stall;
     end
   end
 
