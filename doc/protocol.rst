@@ -101,9 +101,10 @@ Refill read
 The refill macro of cell time k+1 is the macro that holds the refill
 address registered in c3 of k. Its refill read is issued in c0 of k+1, and
 its read data returns in c1. In the same c0, the address is compared with
-every valid entry of that macro's link-write queue. On a match, the queued
-pointer and stamp are registered and used in place of the read data. The
-model checks that at most one queued entry can match. The selected data is
+every valid entry of that macro's link-write queue, all D of them. On a
+match, the queued pointer and stamp are registered and used in place of the
+read data. An entry is written only once while it is queued, so at most one
+entry can match, and the models check this. The selected data is
 merged into ``second`` in c2. A flow can win again in k+1 because the merge
 comes before its dequeue in c3.
 
@@ -122,7 +123,11 @@ When no refill is needed in a cell time, no macro reserves c0.
 Link-write queues
 -----------------
 
-Each macro has a first-in first-out queue of four link writes.
+Each macro has a first-in first-out queue of D = NFLOWS/2 + 3 link writes,
+which is 15 at NFLOWS 24 and 21 at NFLOWS 36. This bound is derived in
+Specification, section Descriptor slots and link-write queues. No traffic
+can fill a queue past D, so every cell time commits its candidates and no
+enqueue waits for a queue. There is no enqueue stall.
 
 .. list-table::
    :header-rows: 1
@@ -149,64 +154,26 @@ of a c3 are pushed in port order after that c3's own slot has been used, so
 the earliest of them is written in c0 of the next cell time, or c1 in the
 refill macro.
 
-A queue holds at most four entries at the start of a cell time and drains
-at least three in it, so the level left after the c3 slot is
-
-   r = max(0, L - S)
-
-where L is the level at the start of the cell time and S is 3 for the
-refill macro and 4 otherwise. r is at most 1, and only the refill macro can
-have r = 1. Both the allocator and the stall test use r, and it is known in
-c0.
-
-Four entries are enough, and four is the smallest depth that works. With
-three, four link writes into one empty queue can never be accepted, so the
-stall repeats forever (test ``list_stall_four_tails_empty_queue``).
+The queue of a macro M is filled to D by the following pattern. At the
+start every flow holds two or more cells with its tail in M, and the queue
+of M is empty. In each of NFLOWS/2 consecutive cell times, two flows
+receive two cells each. The first cell of each is placed in a bank of M and
+the second outside M, so both link writes of each flow go into M, and M
+takes four in the cell time. The winner of each of these cell times holds
+three or more cells, with its head outside M and its second cell in M, so M
+is the refill macro in the next cell time and writes three entries in it.
+After the n-th cell time the queue holds n + 3 entries, and after the last
+one it holds D. The models reach D at their own size and overflow with one
+entry less.
 
 Allocation
 ----------
 
-A bank is eligible for a new cell only if its macro has r = 0, the bank is
-not read in the coming cell time, it has a free cell, and no other cell of
-this cell time was placed in it. At most one macro has r = 1, so at least
-five of the eight banks are eligible whenever they have free cells.
-
-This rule makes the stall test independent of placement. A link write into a
-new cell of this cell time lands in a macro with r = 0, which can take the
-four link writes that a cell time can produce.
-
-Enqueue stall
--------------
-
-The candidates of a cell time are all cells presented on the four ports.
-This is the set that stamping works on, taken before limit checks, bank
-choice or the winner are known. For each macro, let T be the number of
-flows that
-
-- have at least one candidate,
-- hold two or more cells at the start of the cell time, counted before any
-  dequeue, and
-- have their tail in that macro.
-
-If r + T is greater than 4 for any macro, no cell is enqueued in that cell
-time. The dequeue and the refill read go ahead as usual. Every candidate
-stays on its port, is stamped and allocated again, and is a candidate in
-the next cell time.
-
-With r at most 1, a stall needs T = 4. That is four candidates of four
-different flows, all with their tails in the refill macro, and that macro
-must have started the cell time with four entries. A stall therefore
-happens only when all four ports hold a candidate. No new cell can join the
-held ones, and the order within each flow is kept (test
-``list_stall_four_tails``). The queues hold at most one entry each at the
-start of the next cell time, so r = 0 everywhere and that cell time never
-stalls. Over any two consecutive cell times with four cells presented in
-each, at least four cells are therefore accepted, apart from limit and bank
-drops. The worst-case rate is 2.0 cells per cell time.
-
-The test must use r and the full depth. A test that keeps a spare entry,
-for example r + T > 3, stalls on four link writes into an empty queue and
-never releases them (test ``list_stall_four_tails_empty_queue``).
+A bank can take a new cell in cell time k when it has a free slot, is not
+the bank read in cell time k+1, and was not given to a lower port in the
+same c3. The allocator does not look at the link-write queues. Because the
+four new cells of a cell time take distinct banks and a macro serves two
+banks, a cell time adds at most two new tails to one macro.
 
 Models
 ------
@@ -225,30 +192,54 @@ fail with its own message. Both models are at the same size.
    * - tracked flows
      - 2, with their lists, entries and order fully checked
    * - other flows
-     - any port may carry a cell of another flow, whose only effect is one
-       link write into a chosen macro, counted in T
+     - 3, each holding two or more cells. A cell of another flow links
+       behind its flow's tail, in the macro that holds the tail, and
+       becomes the new tail in the macro where it is placed. Only the
+       number of these tails in each macro is kept, and all three start in
+       macro 0.
+   * - NFLOWS
+     - 5
    * - descriptor macros
-     - 2, each serving two banks
+     - 3, each serving two banks
    * - buffer
-     - 4 banks of one cell each
+     - 6 banks, one tracked cell in each of banks 0 to 3, and room for cells
+       of other flows in every bank
    * - ports
      - 4 enqueue ports, 1 dequeue port
    * - queue depth
-     - 4
+     - D = 5/2 + 3 = 5, with 5/2 rounded down
    * - drops
-     - any candidate may be dropped, standing for limit and bank drops
+     - any port may stay empty, which stands for idle ports and for limit
+       and bank drops
 
-``list_protocol.m`` is the message-level model. One step is a phase of a
-cell time: a cell arriving on one port, the schedule decision with the
-stall test, the placement of one port, and the commit of c3 followed by the
-refill read, the link-write slots and the merge. The refill request and the
-refill data are messages, and each is checked to be expected by the flow
-that receives it.
+The models need three macros for a queue to reach its bound. The pattern
+above needs a cell time in which the winner's head lies outside M and the
+four new cells take four other banks, two of them in M, which is five
+banks. With two macros, a cell time with a winner leaves three banks for
+new cells, so a queue takes four link writes only in a cell time without a
+winner. The next cell time then has no refill and four slots, and no queue
+passes four entries for any number of flows. The four tracked cells limit
+both the link writes of the tracked flows and the refills that they cause,
+so more flows do not raise the deepest queue. With three other flows
+(NFLOWS 5, D = 5) the models reach the bound, and with four or five
+(D = 6) the deepest queue found in ``flow_pipeline.m`` is 5 entries.
+
+``list_protocol.m`` is the message-level model. A cell time takes these
+steps:
+
+- the refill read, the four link-write slots and the merge, followed by the
+  schedule decision,
+- the placement of each port in turn, with a cell of a tracked flow, a cell
+  of another flow or none, in any order,
+- the commit of c3.
+
+The refill request and the refill data are messages, and each is checked
+to be expected by the flow that receives it.
 
 ``flow_pipeline.m`` is the cycle-level model. One step is one of c0 to c3,
 with the refill address, read data, bypass and return registers, the queue
 slots of each cycle, and the merge in c2. In c3 each port is placed in a
-step of its own. The stall decision and the read bank are registered in c2.
+step of its own.
 
 Both models check:
 
@@ -257,45 +248,44 @@ Both models check:
 - data: the refill returns the pointer to the cell that follows the new
   head in arrival order, and every entry in the list, in memory or still
   queued, points to the next cell,
-- order: each flow's cells leave in arrival order, and a later cell never
-  passes a held one,
-- progress: a flow is never dequeued while its refill is outstanding, no
-  queue overflows, and no cell time after a stall stalls again.
+- order: each flow's cells leave in arrival order,
+- depth: no queue ever holds more than D entries. The modelled queues have
+  room for D + 4 entries, so an overflow fails this invariant and not an
+  array bound,
+- progress: a flow is never dequeued while its refill is outstanding, all
+  lists can empty from every reachable state (a Rumur liveness property),
+  and no state is a deadlock (Rumur's default check).
 
-``list_protocol.m`` also checks that from every reachable state all lists
-can empty (a Rumur liveness property). In ``flow_pipeline.m`` the winner is
-forced whenever a flow holds cells, so the checks above already imply that
-the lists empty once arrivals stop.
-
-Cover points, each of which must be reached: a full queue, refill data taken
-from the queue, a stall, and a flow dequeued and enqueued in the same c3
-from counts 1, 2 and 3 or more.
+Cover points, each of which must be reached: a queue holding D entries,
+refill data taken from the queue, and a flow dequeued and enqueued in the
+same c3 from counts 1, 2 and 3 or more.
 
 What the models leave out
 -------------------------
 
-- Stamps and the min-find. The winner is any flow that holds cells.
+- Stamps and the min-find. The winner is any tracked flow that holds
+  cells. Other flows never win, so the refill macro is always set by a
+  tracked flow.
 - Egress back-pressure. The dequeue port always serves.
-- Lists longer than four cells. A new cell placed in the refill macro next
-  to two cells of the refilling flow needs more cells than the models have,
-  so the allocation rule that prevents it is argued above and is not
-  checked.
-- The lists of other flows. Their cells are reduced to link writes.
+- Lists longer than four cells, and tracked cells in the banks of macro 2.
+- The lists of other flows, which are reduced to the macros of their tails.
+  A flow with fewer than two cells, whose next cell makes no link write, is
+  not modelled.
+- Free slots for cells of other flows. Every bank has room for them.
 - In ``flow_pipeline.m``, port order. Cells of other flows take the low
-  ports, so a tracked link write always queues behind them, which is the
-  harder case for the bypass. With tracked cells first, the bypass case was
-  never reached.
-- In ``flow_pipeline.m``, the liveness property. It did not finish in five
-  minutes (3.6 million states, liveness proved at about 5,000 states a
-  second).
-- Cell data, bank conflicts other than the read bank, APB and resets.
+  ports and flow 0 comes before flow 1, so a tracked link write always
+  queues behind the other flows' writes of its c3, which is the harder case
+  for the bypass.
+- Cell data, APB and resets.
 
 Results
 -------
 
 Measured with ``make model`` (``THREADS`` = 4, code compiled with
-``cc -O2 -mcx16 -pthread``). The whole target took 3 minutes 50 seconds,
-including generation and compilation.
+``cc -O2 -mcx16 -pthread``) on a machine shared with other jobs. The whole
+target took 4 minutes 21 seconds, including generation and compilation.
+The liveness proof takes most of each time (about 90 s of
+``list_protocol`` and 85 s of ``flow_pipeline``).
 
 .. list-table::
    :header-rows: 1
@@ -306,13 +296,13 @@ including generation and compilation.
      - rules fired
      - time
    * - ``list_protocol``
-     - 8,799,478
-     - 12,389,678
-     - 98 s
+     - 3,605,275
+     - 8,733,059
+     - 130 s
    * - ``flow_pipeline``
-     - 3,620,905
-     - 5,324,971
-     - 114 s
+     - 2,546,323
+     - 6,723,854
+     - 113 s
 
 An earlier form of ``list_protocol`` with two cells per bank had explored
 478 million states after 30 minutes without finishing, and was cut to one
@@ -322,30 +312,65 @@ Fault runs
 ----------
 
 ``make model-faults`` edits each model with sed at build time and expects
-the message shown.
+the message shown. The whole target took 1 minute 32 seconds. The states
+explored up to the error vary from run to run, because the four threads
+reach it at different points, and the table gives one run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 30 38
+   :widths: 25 23 30 12 10
 
    * - copy
      - edit
      - message
-   * - ``list_depth_three``
-     - queue depth 3
-     - enqueue stalled in two cell times in a row
-   * - ``list_no_stall``
-     - stall test never fires
-     - link-write queue overflow
+     - states
+     - time
+   * - ``list_depth_four``
+     - queue depth NFLOWS/2 + 2, which is 4
+     - invariant "link-write queue within its depth" failed
+     - 2,568,648
+     - 21 s
    * - ``list_no_bypass``
      - refill ignores the queue
      - refill read returns an unwritten entry
+     - 84,482
+     - below 1 s
+   * - ``pipeline_depth_four``
+     - queue depth NFLOWS/2 + 2, which is 4
+     - invariant "link-write queue within its depth" failed
+     - 1,729,968
+     - 19 s
    * - ``pipeline_no_bypass``
      - refill ignores the queue
      - refill read returns an unwritten entry
+     - 881,944
+     - 9 s
    * - ``pipeline_write_in_refill_slot``
      - refill macro also writes in c0
      - link write and refill read in one cycle of a single-port macro
+     - 8,433
+     - below 1 s
+
+Both depth copies fail with the same three cell times, in which A and B
+are the tracked flows.
+
+1. No flow holds a cell. A receives three cells, its head outside macro 0
+   and the other two in the two banks of macro 0, and B receives one cell.
+   The link write of A's second cell is written in the next cell time.
+2. A wins, so its second cell becomes its head and macro 0 is the refill
+   macro of cell time 3. Four cells of other flows link into macro 0,
+   behind the three tails there and behind one of these cells that was
+   placed in macro 0. The queue holds four entries.
+3. Macro 0 writes three entries and keeps one. B wins, with its head
+   outside macro 0. Three cells of the one other flow whose tail is still
+   in macro 0 link into it one behind the other, the first two placed in
+   macro 0, and A's new cell links behind A's tail. The queue holds five
+   entries.
+
+In cell times 2 and 3 macro 0 takes eight link writes, four behind tails
+that lay in it at the start of cell time 2 and four behind cells placed in
+it in the same two cell times, and writes three of them. A depth of
+NFLOWS/2 + 2 is therefore one entry short.
 
 Directed tests
 --------------
@@ -355,36 +380,31 @@ the testbench. Placement is the allocator's choice, so each test picks its
 flows from the reference model's view of where tails and new cells lie, and
 repeats the pattern until the stated condition holds. Each test has a cover
 point on its condition. In every test, each flow's cells must leave in
-arrival order, no cell may be lost, and a held cell must be enqueued in the
-next cell time.
+arrival order, no cell may be lost, and every cell presented must be
+enqueued in its own cell time unless it is dropped by limit or bank.
 
 ``list_refill_from_queue``
-   From ``list_no_bypass`` and ``pipeline_no_bypass``. Flow A receives one
-   cell in cell time 1 and three cells on ports 0 to 2 in cell time 2, in
-   which it wins. The second and third of those three cells must lie in one
-   macro M. In
-   cell time 3, three other flows whose tails lie in M present one cell
-   each on ports 0 to 2, A presents a cell on port 3, and A wins. Four
-   link writes are then queued in M, A's last. In cell time 4, M is the
-   refill macro, four other flows with tails in M present a cell each
-   (a stall), and A wins again. In cell time 5 the refill of A's entry
-   must take its data from the queue. A's five cells leave in arrival
-   order.
+   From ``list_no_bypass`` and ``pipeline_no_bypass``. Flow A receives
+   three cells in cell time 1, the second and third in one macro M. In
+   cell time 2 A wins, three other flows whose tails lie in M present one
+   cell each on ports 0 to 2, and A presents a cell on port 3. Four link
+   writes are then queued in M, A's last. In cell time 3 M is the refill
+   macro and writes the first three, and A wins again. In cell time 4 the
+   refill of the entry of A's third cell must take its data from the
+   queue. A's four cells leave in arrival order.
 
 ``list_stall_four_tails``
-   From ``list_no_stall``. Four link writes are queued in macro M in cell
-   time k, and the winner of k holds three or more cells with its second
-   cell in M, so M is the refill macro in k+1. In cell time k+1, four flows
-   with two or more cells and tails in M present one cell each on ports 0
-   to 3.
-   Cell time k+1 stalls and enqueues nothing. In k+2 the four held cells
-   are enqueued in port order and k+2 does not stall.
+   From ``list_depth_four`` and ``pipeline_depth_four``. Four link writes
+   are queued in macro M in cell time k, and the winner of k holds three or
+   more cells with its second cell in M, so M is the refill macro in k+1.
+   In cell time k+1, four flows with two or more cells and tails in M
+   present one cell each on ports 0 to 3. All four are enqueued in k+1,
+   and M's queue holds five entries after that c3.
 
 ``list_stall_four_tails_empty_queue``
-   From ``list_depth_three`` and from a stall test that kept a spare entry.
    With every queue empty, four flows with two or more cells and tails in
    one macro present one cell each in the same cell time. All four are
-   accepted in that cell time without a stall.
+   enqueued in that cell time, and the queue holds four entries.
 
 ``list_refill_slot``
    From ``pipeline_write_in_refill_slot``. A flow with three or more cells

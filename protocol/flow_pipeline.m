@@ -1,11 +1,12 @@
 const
   FLOWS: 2;
-  MACROS: 2;
-  BANKS: 4;
-  SLOTS: 1;
+  OTHERS: 3;
+  MACROS: 3;
+  BANKS: 6;
   CELLS: 4;
   PORTS: 4;
-  DEPTH: 4;
+  DEPTH: (FLOWS + OTHERS) / 2 + 3;
+  ROOM: DEPTH + PORTS;
   BYPASS: true;
 
 type
@@ -15,18 +16,12 @@ type
   Cell: 0..CELLS-1;
   Port: 0..PORTS-1;
   Count: 0..CELLS;
-  Level: 0..DEPTH;
+  Level: 0..ROOM;
   Cycle: 0..3;
 
-
-  Kind: enum { Empty, Tracked, Foreign };
-
   Candidate: record
-    kind: Kind;
+    tracked: boolean;
     flow: Flow;
-    target: Macro;
-    held: boolean;
-    accepted: boolean;
     place: Bank;
   end;
 
@@ -44,9 +39,10 @@ type
     next: Cell;
   end;
 
+  -- room past the depth lets the depth invariant see an overflow
   LinkQueue: record
     level: Level;
-    item: array [0..DEPTH-1] of LinkWrite;
+    item: array [0..ROOM-1] of LinkWrite;
   end;
 
   GhostList: record
@@ -62,8 +58,12 @@ var
   candidate: array [Port] of Candidate;
   winner: 0..FLOWS;
   port_index: 0..PORTS;
-  stall: boolean;
   read_bank: 0..BANKS;
+
+  -- other flows, reduced to the macros that hold their tails
+  foreign_tails: array [Macro] of 0..OTHERS;
+  foreign_links: array [Macro] of 0..PORTS;
+  placed: array [Macro] of 0..2;
 
   -- refill registered in c3, read in c0, returned in c1, merged in c2
   refill_valid: boolean;
@@ -78,16 +78,16 @@ var
   owner: array [Cell] of 0..FLOWS;
   ghost: array [Flow] of GhostList;
 
--- address map
+-- address map, tracked cells only in banks 0 to 3
 
 function bank_of(c: Cell): Bank;
 begin
-  return c / SLOTS;
+  return c;
 end;
 
 function macro_of(c: Cell): Macro;
 begin
-  return (c / SLOTS) / 2;
+  return c / 2;
 end;
 
 function refill_macro(m: Macro): boolean;
@@ -98,21 +98,10 @@ begin
   return macro_of(refill_entry) = m;
 end;
 
-function slots(m: Macro): 0..4;
-begin
-  if refill_macro(m) then
-    return 3;
-  end;
-  return 4;
-end;
-
 -- link-write queues
 
 procedure push_link(m: Macro; foreign: boolean; entry: Cell; next: Cell);
 begin
-  if queue[m].level = DEPTH then
-    error "link-write queue overflow";
-  end;
   queue[m].item[queue[m].level].foreign := foreign;
   if !foreign then
     queue[m].item[queue[m].level].entry := entry;
@@ -134,14 +123,14 @@ begin
       end;
       link_memory[queue[m].item[0].entry] := queue[m].item[0].next;
     end;
-    for i: 0..DEPTH-2 do
+    for i: 0..ROOM-2 do
       if i + 1 < queue[m].level then
         queue[m].item[i] := queue[m].item[i+1];
       else
         undefine queue[m].item[i];
       end;
     end;
-    undefine queue[m].item[DEPTH-1];
+    undefine queue[m].item[ROOM-1];
     queue[m].level := queue[m].level - 1;
   end;
 end;
@@ -149,7 +138,7 @@ end;
 function queued_for(c: Cell): boolean;
 begin
   for m: Macro do
-    for i: 0..DEPTH-1 do
+    for i: 0..ROOM-1 do
       if i < queue[m].level & !queue[m].item[i].foreign & queue[m].item[i].entry = c then
         return true;
       end;
@@ -186,7 +175,7 @@ end;
 
 function pending_written(c: Cell): boolean;
 begin
-  for i: 0..DEPTH-1 do
+  for i: 0..ROOM-1 do
     if i < queue[macro_of(c)].level & !queue[macro_of(c)].item[i].foreign & queue[macro_of(c)].item[i].entry = c then
       return true;
     end;
@@ -200,7 +189,7 @@ var
   value: Cell;
 begin
   found := false;
-  for i: 0..DEPTH-1 do
+  for i: 0..ROOM-1 do
     if i < queue[macro_of(c)].level & !queue[macro_of(c)].item[i].foreign & queue[macro_of(c)].item[i].entry = c then
       found := true;
       value := queue[macro_of(c)].item[i].next;
@@ -306,18 +295,18 @@ begin
   for m: Macro do
     queue[m].level := 0;
     undefine queue[m].item;
+    foreign_tails[m] := 0;
+    foreign_links[m] := 0;
+    placed[m] := 0;
   end;
+  foreign_tails[0] := OTHERS;
   for p: Port do
-    candidate[p].kind := Empty;
-    candidate[p].held := false;
-    candidate[p].accepted := false;
+    candidate[p].tracked := false;
     undefine candidate[p].flow;
-    undefine candidate[p].target;
     undefine candidate[p].place;
   end;
   winner := FLOWS;
   port_index := 0;
-  stall := false;
   read_bank := BANKS;
   refill_valid := false;
   undefine refill_flow;
@@ -332,78 +321,41 @@ begin
   end;
 end;
 
--- c0: cells complete in staging, refill read, link writes in the other macros
+-- c0: refill read, link writes in the other macros
 
--- ports fill in a fixed order, because only the order within a flow matters
--- foreign cells take the low ports so that tracked link writes queue behind them
-ruleset to0: 0..PORTS; to1: 0..PORTS; first: 0..PORTS; second: 0..PORTS do
-  rule "c0"
-    cycle = 0
-    & (candidate[0].kind = Empty | first + second + to0 + to1 = 0)
-    & first + second + to0 + to1 <= PORTS
-  ==>
-  var
-    m: Macro;
-    p: 0..PORTS;
-  begin
-    p := 0;
-    for i: 1..PORTS do
-      if i <= to0 then
-        candidate[p].kind := Foreign;
-        candidate[p].target := 0;
-        p := p + 1;
-      end;
+rule "c0"
+  cycle = 0
+==>
+var
+  m: Macro;
+begin
+  if refill_valid then
+    m := macro_of(refill_entry);
+    if isundefined(link_memory[refill_entry]) then
+      undefine read_data;
+    else
+      read_data := link_memory[refill_entry];
     end;
-    for i: 1..PORTS do
-      if i <= to1 then
-        candidate[p].kind := Foreign;
-        candidate[p].target := 1;
-        p := p + 1;
-      end;
-    end;
-    for i: 1..PORTS do
-      if i <= first then
-        candidate[p].kind := Tracked;
-        candidate[p].flow := 0;
-        p := p + 1;
-      end;
-    end;
-    for i: 1..PORTS do
-      if i <= second then
-        candidate[p].kind := Tracked;
-        candidate[p].flow := 1;
-        p := p + 1;
-      end;
-    end;
-
-    if refill_valid then
-      m := macro_of(refill_entry);
-      if isundefined(link_memory[refill_entry]) then
-        undefine read_data;
-      else
-        read_data := link_memory[refill_entry];
-      end;
-      bypass_hit := false;
-      if BYPASS then
-        for i: 0..DEPTH-1 do
-          if i < queue[m].level & !queue[m].item[i].foreign & queue[m].item[i].entry = refill_entry then
-            if bypass_hit then
-              error "two queued link writes match the refill address";
-            end;
-            bypass_hit := true;
-            bypass_data := queue[m].item[i].next;
+    bypass_hit := false;
+    if BYPASS then
+      for i: 0..ROOM-1 do
+        if i < queue[m].level & !queue[m].item[i].foreign & queue[m].item[i].entry = refill_entry then
+          if bypass_hit then
+            error "two queued link writes match the refill address";
           end;
+          bypass_hit := true;
+          bypass_data := queue[m].item[i].next;
         end;
       end;
     end;
-
-    for k: Macro do
-      if !refill_macro(k) then
-        write_slot(k);
-      end;
-    end;
-    cycle := 1;
   end;
+
+  for k: Macro do
+    if !refill_macro(k) then
+      write_slot(k);
+    end;
+  end;
+  cycle := 1;
 end;
 
 -- c1: refill data returns
@@ -435,57 +387,6 @@ begin
   cycle := 2;
 end;
 
--- stall test on every candidate as if accepted, levels after the c3 slot
-
-function after_slot(m: Macro): Level;
-begin
-  if queue[m].level = 0 then
-    return 0;
-  end;
-  return queue[m].level - 1;
-end;
-
-function stall_needed(): boolean;
-var
-  links: array [Macro] of 0..PORTS;
-  first: boolean;
-begin
-  for k: Macro do
-    links[k] := 0;
-  end;
-  for p: Port do
-    if candidate[p].kind = Foreign then
-      links[candidate[p].target] := links[candidate[p].target] + 1;
-    elsif candidate[p].kind = Tracked then
-      first := true;
-      for q: Port do
-        if q < p & candidate[q].kind = Tracked & candidate[q].flow = candidate[p].flow then
-          first := false;
-        end;
-      end;
-      if first & flow[candidate[p].flow].count >= 2 then
-        links[macro_of(flow[candidate[p].flow].tail)] := links[macro_of(flow[candidate[p].flow].tail)] + 1;
-      end;
-    end;
-  end;
-  return exists k: Macro do after_slot(k) + links[k] > DEPTH end;
-end;
-
-function bank_usable(b: Bank): boolean;
-begin
-  if b = read_bank | after_slot(b / 2) > 0 | owner[b * SLOTS] != FLOWS then
-    return false;
-  end;
-  for q: Port do
-    if q < port_index & candidate[q].accepted & candidate[q].kind = Tracked then
-      if candidate[q].place = b then
-        return false;
-      end;
-    end;
-  end;
-  return true;
-end;
-
 -- c2: merge, min-find gives the winner
 
 ruleset w: 0..FLOWS do
@@ -515,43 +416,75 @@ ruleset w: 0..FLOWS do
     if w < FLOWS then
       read_bank := bank_of(flow[w].head);
     end;
-    stall := stall_needed();
     cycle := 3;
   end;
 end;
 
--- c3: placement of each candidate in port order, none on a stall
+-- c3: placement in port order, cells of other flows on the low ports
+-- any set of distinct banks without the read bank may be taken
 
-ruleset b: Bank do
-  rule "place"
-    cycle = 3 & !stall & port_index < PORTS & candidate[port_index].kind = Tracked & bank_usable(b)
+function room_in(m: Macro): boolean;
+begin
+  if read_bank < BANKS then
+    if read_bank / 2 = m then
+      return placed[m] < 1;
+    end;
+  end;
+  return placed[m] < 2;
+end;
+
+function bank_usable(b: Bank): boolean;
+begin
+  if b >= CELLS | b = read_bank | !room_in(b / 2) then
+    return false;
+  end;
+  if owner[b] != FLOWS then
+    return false;
+  end;
+  for q: Port do
+    if q < port_index & candidate[q].tracked & candidate[q].place = b then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- a foreign cell links behind a foreign tail and becomes that flow's tail
+ruleset source: Macro; target: Macro do
+  rule "place foreign"
+    cycle = 3 & port_index < PORTS
+    & forall q: Port do !candidate[q].tracked end
+    & foreign_tails[source] > 0 & room_in(target)
   ==>
   begin
-    candidate[port_index].accepted := true;
-    candidate[port_index].place := b;
+    foreign_tails[source] := foreign_tails[source] - 1;
+    foreign_tails[target] := foreign_tails[target] + 1;
+    foreign_links[source] := foreign_links[source] + 1;
+    placed[target] := placed[target] + 1;
     port_index := port_index + 1;
   end;
 end;
 
-rule "accept foreign"
-  cycle = 3 & !stall & port_index < PORTS & candidate[port_index].kind = Foreign
-==>
-begin
-  candidate[port_index].accepted := true;
-  port_index := port_index + 1;
-end;
-
-rule "drop or skip"
-  cycle = 3 & !stall & port_index < PORTS
-==>
-begin
-  port_index := port_index + 1;
+-- only the order within a flow matters, so flow 0 takes the lower ports
+ruleset f: Flow; b: Bank do
+  rule "place"
+    cycle = 3 & port_index < PORTS & bank_usable(b)
+    & (f = 1 | forall q: Port do !candidate[q].tracked | candidate[q].flow = 0 end)
+  ==>
+  begin
+    candidate[port_index].tracked := true;
+    candidate[port_index].flow := f;
+    candidate[port_index].place := b;
+    placed[b / 2] := placed[b / 2] + 1;
+    port_index := port_index + 1;
+  end;
 end;
 
 -- c3: last link-write slot, dequeue, enqueue
+-- the remaining ports are idle or their cells dropped
 
 rule "c3"
-  cycle = 3 & (stall | port_index = PORTS)
+  cycle = 3
 ==>
 var
   before: Count;
@@ -566,50 +499,41 @@ begin
   if winner < FLOWS then
     before := flow[winner].count;
     dequeue_flow(winner);
-    if !stall & exists p: Port do candidate[p].accepted & candidate[p].kind = Tracked & candidate[p].flow = winner end then
+    if exists p: Port do candidate[p].tracked & candidate[p].flow = winner end then
       cover "dequeue and enqueue from one" before = 1;
       cover "dequeue and enqueue from two" before = 2;
       cover "dequeue and enqueue from three or more" before >= 3;
     end;
   end;
 
-  if stall then
-    cover "enqueue stall" true;
-    if exists p: Port do candidate[p].kind = Empty end then
-      error "stall with a free port";
-    end;
-    for p: Port do
-      if candidate[p].held then
-        error "enqueue stalled in two cell times in a row";
+  for k: Macro do
+    for i: 1..PORTS do
+      if i <= foreign_links[k] then
+        push_link(k, true, 0, 0);
       end;
-      candidate[p].held := true;
     end;
-  else
-    for p: Port do
-      if candidate[p].accepted then
-        if candidate[p].kind = Tracked then
-          append_cell(candidate[p].flow, candidate[p].place * SLOTS);
-        else
-          push_link(candidate[p].target, true, 0, 0);
-        end;
-      end;
-      candidate[p].kind := Empty;
-      candidate[p].held := false;
-      candidate[p].accepted := false;
-      undefine candidate[p].flow;
-      undefine candidate[p].target;
-      undefine candidate[p].place;
+    foreign_links[k] := 0;
+    placed[k] := 0;
+  end;
+  for p: Port do
+    if candidate[p].tracked then
+      append_cell(candidate[p].flow, candidate[p].place);
     end;
+    candidate[p].tracked := false;
+    undefine candidate[p].flow;
+    undefine candidate[p].place;
   end;
 
   winner := FLOWS;
   port_index := 0;
-  stall := false;
   read_bank := BANKS;
   cycle := 0;
 end;
 
 -- properties
+
+invariant "link-write queue within its depth"
+  forall m: Macro do queue[m].level <= DEPTH end;
 
 invariant "every cell owned once"
   forall c: Cell do
@@ -631,3 +555,6 @@ invariant "record matches its list"
     & (flow[f].count = 0 | (flow[f].head = ghost[f].cell[0] & flow[f].tail = ghost[f].cell[flow[f].count-1]))
     & (!flow[f].second_valid | (flow[f].count >= 2 & flow[f].second = ghost[f].cell[1]))
   end;
+
+liveness "buffer drains"
+  forall f: Flow do flow[f].count = 0 end;

@@ -1,12 +1,13 @@
 
 const
   FLOWS: 2;
-  MACROS: 2;
-  BANKS: 4;
-  SLOTS: 1;
+  OTHERS: 3;
+  MACROS: 3;
+  BANKS: 6;
   CELLS: 4;
   PORTS: 4;
-  DEPTH: 4;
+  DEPTH: (FLOWS + OTHERS) / 2 + 3;
+  ROOM: DEPTH + PORTS;
   BYPASS: true;
 
 type
@@ -16,17 +17,15 @@ type
   Cell: 0..CELLS-1;
   Port: 0..PORTS-1;
   Count: 0..CELLS;
-  Level: 0..DEPTH;
+  Level: 0..ROOM;
 
-  Phase: enum { Arrive, Allocate };
+  Phase: enum { Schedule, Place };
   Kind: enum { Empty, Tracked, Foreign };
 
   Candidate: record
     kind: Kind;
     flow: Flow;
-    target: Macro;
-    held: boolean;
-    accepted: boolean;
+    source: Macro;
     cell: Cell;
   end;
 
@@ -44,9 +43,10 @@ type
     next: Cell;
   end;
 
+  -- room past the depth lets the depth invariant see an overflow
   LinkQueue: record
     level: Level;
-    item: array [0..DEPTH-1] of LinkWrite;
+    item: array [0..ROOM-1] of LinkWrite;
   end;
 
   RefillRequest: record
@@ -69,11 +69,10 @@ type
 var
   phase: Phase;
   port_index: 0..PORTS;
-  stall: boolean;
   winner: 0..FLOWS;
-  read_bank: Bank;
+  read_bank: 0..BANKS;
   candidate: array [Port] of Candidate;
-  taken: array [Bank] of boolean;
+  placed: array [Macro] of 0..2;
   flow: array [Flow] of FlowRecord;
   link_memory: array [Cell] of Cell;
   queue: array [Macro] of LinkQueue;
@@ -82,16 +81,19 @@ var
   owner: array [Cell] of 0..FLOWS;
   ghost: array [Flow] of GhostList;
 
--- address map
+  -- other flows, reduced to the macros that hold their tails
+  foreign_tails: array [Macro] of 0..OTHERS;
+
+-- address map, tracked cells only in banks 0 to 3
 
 function bank_of(c: Cell): Bank;
 begin
-  return c / SLOTS;
+  return c;
 end;
 
 function macro_of(c: Cell): Macro;
 begin
-  return (c / SLOTS) / 2;
+  return c / 2;
 end;
 
 function bank_macro(b: Bank): Macro;
@@ -103,9 +105,6 @@ end;
 
 procedure push_link(m: Macro; foreign: boolean; entry: Cell; next: Cell);
 begin
-  if queue[m].level = DEPTH then
-    error "link-write queue overflow";
-  end;
   queue[m].item[queue[m].level].foreign := foreign;
   if !foreign then
     if owner[entry] = FLOWS then
@@ -127,14 +126,14 @@ begin
       end;
       link_memory[queue[m].item[0].entry] := queue[m].item[0].next;
     end;
-    for i: 0..DEPTH-2 do
+    for i: 0..ROOM-2 do
       if i + 1 < queue[m].level then
         queue[m].item[i] := queue[m].item[i+1];
       else
         undefine queue[m].item[i];
       end;
     end;
-    undefine queue[m].item[DEPTH-1];
+    undefine queue[m].item[ROOM-1];
     queue[m].level := queue[m].level - 1;
   end;
 end;
@@ -142,7 +141,7 @@ end;
 function queued_for(c: Cell): boolean;
 begin
   for m: Macro do
-    for i: 0..DEPTH-1 do
+    for i: 0..ROOM-1 do
       if i < queue[m].level & !queue[m].item[i].foreign & queue[m].item[i].entry = c then
         return true;
       end;
@@ -183,7 +182,7 @@ var
   value: Cell;
 begin
   found := false;
-  for i: 0..DEPTH-1 do
+  for i: 0..ROOM-1 do
     if i < queue[macro_of(c)].level & !queue[macro_of(c)].item[i].foreign & queue[macro_of(c)].item[i].entry = c then
       found := true;
       value := queue[macro_of(c)].item[i].next;
@@ -197,7 +196,7 @@ end;
 
 function pending_written(c: Cell): boolean;
 begin
-  for i: 0..DEPTH-1 do
+  for i: 0..ROOM-1 do
     if i < queue[macro_of(c)].level & !queue[macro_of(c)].item[i].foreign & queue[macro_of(c)].item[i].entry = c then
       return true;
     end;
@@ -296,7 +295,7 @@ begin
   flow[f].count := flow[f].count - 1;
 end;
 
--- c0 to c2: refill read, link-write slots, merge
+-- refill read, the four link-write slots of the cell time, merge
 
 procedure descriptor_slots();
 var
@@ -315,7 +314,7 @@ begin
     slots[m] := 3;
     hit := false;
     if BYPASS then
-      for i: 0..DEPTH-1 do
+      for i: 0..ROOM-1 do
         if i < queue[m].level & !queue[m].item[i].foreign & queue[m].item[i].entry = refill_request.entry then
           if hit then
             error "two queued link writes match the refill address";
@@ -375,7 +374,7 @@ begin
     before := flow[winner].count;
     dequeue_flow(winner);
     for p: Port do
-      if !stall & candidate[p].kind = Tracked & candidate[p].accepted & candidate[p].flow = winner then
+      if candidate[p].kind = Tracked & candidate[p].flow = winner then
         cover "dequeue and enqueue from one" before = 1;
         cover "dequeue and enqueue from two" before = 2;
         cover "dequeue and enqueue from three or more" before >= 3;
@@ -383,72 +382,40 @@ begin
     end;
   end;
 
-  if stall then
-    cover "enqueue stall" true;
-    for p: Port do
-      if candidate[p].kind != Empty then
-        if candidate[p].held then
-          error "enqueue stalled in two cell times in a row";
-        end;
-        candidate[p].held := true;
-      end;
-    end;
-  else
-    for p: Port do
-      if candidate[p].kind = Tracked & candidate[p].accepted then
-        for q: Port do
-          if q > p & candidate[q].kind = Tracked & candidate[q].accepted & candidate[q].flow = candidate[p].flow & candidate[q].held & !candidate[p].held then
-            error "later cell passes a held cell of its flow";
-          end;
-        end;
-        append_cell(candidate[p].flow, candidate[p].cell);
-      elsif candidate[p].kind = Foreign & candidate[p].accepted then
-        push_link(candidate[p].target, true, 0, 0);
-      end;
-    end;
-    for p: Port do
-      candidate[p].kind := Empty;
-      candidate[p].held := false;
-      candidate[p].accepted := false;
-      undefine candidate[p].flow;
-      undefine candidate[p].target;
-      undefine candidate[p].cell;
-    end;
-  end;
-
   for p: Port do
-    candidate[p].accepted := false;
+    if candidate[p].kind = Tracked then
+      append_cell(candidate[p].flow, candidate[p].cell);
+    elsif candidate[p].kind = Foreign then
+      push_link(candidate[p].source, true, 0, 0);
+    end;
+    candidate[p].kind := Empty;
+    undefine candidate[p].flow;
+    undefine candidate[p].source;
     undefine candidate[p].cell;
   end;
-  for b: Bank do
-    taken[b] := false;
+
+  for k: Macro do
+    placed[k] := 0;
   end;
   winner := FLOWS;
-  undefine read_bank;
-  stall := false;
-  phase := Arrive;
-  descriptor_slots();
+  read_bank := BANKS;
+  port_index := 0;
+  phase := Schedule;
 end;
 
 -- reset
 
 startstate "reset"
 begin
-  phase := Arrive;
+  phase := Schedule;
   port_index := 0;
-  stall := false;
   winner := FLOWS;
-  undefine read_bank;
+  read_bank := BANKS;
   for p: Port do
     candidate[p].kind := Empty;
-    candidate[p].held := false;
-    candidate[p].accepted := false;
     undefine candidate[p].flow;
-    undefine candidate[p].target;
+    undefine candidate[p].source;
     undefine candidate[p].cell;
-  end;
-  for b: Bank do
-    taken[b] := false;
   end;
   for f: Flow do
     undefine flow[f].head;
@@ -463,7 +430,10 @@ begin
   for m: Macro do
     queue[m].level := 0;
     undefine queue[m].item;
+    placed[m] := 0;
+    foreign_tails[m] := 0;
   end;
+  foreign_tails[0] := OTHERS;
   refill_request.valid := false;
   undefine refill_request.flow;
   undefine refill_request.entry;
@@ -475,169 +445,100 @@ begin
   end;
 end;
 
--- arrivals, one port at a time
-
-ruleset f: Flow do
-  rule "arrive tracked"
-    phase = Arrive & port_index < PORTS & candidate[port_index].kind = Empty
-  ==>
-  begin
-    candidate[port_index].kind := Tracked;
-    candidate[port_index].flow := f;
-    port_index := port_index + 1;
-  end;
-end;
-
-ruleset m: Macro do
-  rule "arrive foreign"
-    phase = Arrive & port_index < PORTS & candidate[port_index].kind = Empty
-  ==>
-  begin
-    candidate[port_index].kind := Foreign;
-    candidate[port_index].target := m;
-    port_index := port_index + 1;
-  end;
-end;
-
-rule "port idle"
-  phase = Arrive & port_index < PORTS
-==>
-begin
-  port_index := port_index + 1;
-end;
-
--- stall test on every candidate as if accepted
-
-procedure stall_test();
-var
-  links: array [Macro] of 0..PORTS;
-  first: boolean;
-begin
-  for k: Macro do
-    links[k] := 0;
-  end;
-  for p: Port do
-    if candidate[p].kind = Foreign then
-      links[candidate[p].target] := links[candidate[p].target] + 1;
-    elsif candidate[p].kind = Tracked then
-      first := true;
-      for q: Port do
-        if q < p & candidate[q].kind = Tracked & candidate[q].flow = candidate[p].flow then
-          first := false;
-        end;
-      end;
-      if first & flow[candidate[p].flow].count >= 2 then
-        links[macro_of(flow[candidate[p].flow].tail)] := links[macro_of(flow[candidate[p].flow].tail)] + 1;
-      end;
-    end;
-  end;
-
-  stall := false;
-  for k: Macro do
-    if queue[k].level + links[k] > DEPTH then
-      stall := true;
-    end;
-  end;
-
-  -- with at most one entry left after the c3 slot, only four tail links can stall
-  if stall & exists p: Port do candidate[p].kind = Empty end then
-    error "stall with a free port";
-  end;
-
-  port_index := 0;
-  if stall then
-    commit();
-  else
-    phase := Allocate;
-  end;
-end;
-
--- min-find result, any non-empty flow
+-- slots of the cell time, then the min-find result, any non-empty flow
 
 ruleset f: Flow do
   rule "winner"
-    phase = Arrive & port_index = PORTS & flow[f].count > 0
+    phase = Schedule & flow[f].count > 0
   ==>
   begin
+    descriptor_slots();
     winner := f;
     read_bank := bank_of(flow[f].head);
-    stall_test();
+    phase := Place;
   end;
 end;
 
 rule "no winner"
-  phase = Arrive & port_index = PORTS & forall f: Flow do flow[f].count = 0 end
+  phase = Schedule & forall f: Flow do flow[f].count = 0 end
 ==>
 begin
-  winner := FLOWS;
-  undefine read_bank;
-  stall_test();
+  descriptor_slots();
+  phase := Place;
 end;
 
--- allocation, one port at a time
+-- placed cells in port order
+-- any set of distinct banks without the read bank may be taken
+
+function room_in(m: Macro): boolean;
+begin
+  if read_bank < BANKS then
+    if bank_macro(read_bank) = m then
+      return placed[m] < 1;
+    end;
+  end;
+  return placed[m] < 2;
+end;
 
 function bank_free(b: Bank): boolean;
 begin
-  if taken[b] | queue[bank_macro(b)].level > 0 then
+  if b >= CELLS | b = read_bank | !room_in(bank_macro(b)) then
     return false;
   end;
-  if winner < FLOWS then
-    if b = read_bank then
+  if owner[b] != FLOWS then
+    return false;
+  end;
+  for q: Port do
+    if q < port_index & candidate[q].kind = Tracked & candidate[q].cell = b then
       return false;
     end;
   end;
-  return exists s: 0..SLOTS-1 do owner[b * SLOTS + s] = FLOWS end;
+  return true;
 end;
 
-ruleset b: Bank do
-  rule "place in bank"
-    phase = Allocate & port_index < PORTS & candidate[port_index].kind = Tracked & bank_free(b)
+ruleset f: Flow; b: Bank do
+  rule "place tracked"
+    phase = Place & port_index < PORTS & bank_free(b)
   ==>
-  var
-    chosen: Cell;
-    found: boolean;
   begin
-    found := false;
-    for s: 0..SLOTS-1 do
-      if !found & owner[b * SLOTS + s] = FLOWS then
-        chosen := b * SLOTS + s;
-        found := true;
-      end;
-    end;
-    taken[b] := true;
-    candidate[port_index].accepted := true;
-    candidate[port_index].cell := chosen;
+    candidate[port_index].kind := Tracked;
+    candidate[port_index].flow := f;
+    candidate[port_index].cell := b;
+    placed[bank_macro(b)] := placed[bank_macro(b)] + 1;
     port_index := port_index + 1;
   end;
 end;
 
-rule "accept foreign"
-  phase = Allocate & port_index < PORTS & candidate[port_index].kind = Foreign
-==>
-begin
-  candidate[port_index].accepted := true;
-  port_index := port_index + 1;
+-- a foreign cell links behind a foreign tail and becomes that flow's tail
+ruleset source: Macro; target: Macro do
+  rule "place foreign"
+    phase = Place & port_index < PORTS & foreign_tails[source] > 0 & room_in(target)
+  ==>
+  begin
+    candidate[port_index].kind := Foreign;
+    candidate[port_index].source := source;
+    foreign_tails[source] := foreign_tails[source] - 1;
+    foreign_tails[target] := foreign_tails[target] + 1;
+    placed[target] := placed[target] + 1;
+    port_index := port_index + 1;
+  end;
 end;
 
-rule "drop or skip"
-  phase = Allocate & port_index < PORTS
+-- the remaining ports are idle or their cells dropped
+rule "commit"
+  phase = Place
 ==>
 begin
-  port_index := port_index + 1;
-end;
-
-rule "allocation done"
-  phase = Allocate & port_index = PORTS
-==>
-begin
-  port_index := 0;
   commit();
 end;
 
 -- properties
 
+invariant "link-write queue within its depth"
+  forall m: Macro do queue[m].level <= DEPTH end;
+
 invariant "lists match arrival order"
-  phase != Arrive | forall f: Flow do list_matches(f) end;
+  forall f: Flow do list_matches(f) end;
 
 invariant "every cell owned once"
   forall c: Cell do

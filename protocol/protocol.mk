@@ -39,8 +39,8 @@ grep -q '$(4)' $(protocol_faults)/$(2).log
 endef
 
 model-faults:
-	$(call protocol_fault,list_protocol,list_depth_three,s/DEPTH: 4;/DEPTH: 3;/,enqueue stalled in two cell times in a row)
-	$(call protocol_fault,list_protocol,list_no_stall,s/      stall := true;/      stall := false;/,link-write queue overflow)
+	$(call protocol_fault,list_protocol,list_depth_four,s|/ 2 + 3;|/ 2 + 2;|,link-write queue within its depth)
 	$(call protocol_fault,list_protocol,list_no_bypass,s/BYPASS: true;/BYPASS: false;/,refill read returns an unwritten entry)
+	$(call protocol_fault,flow_pipeline,pipeline_depth_four,s|/ 2 + 3;|/ 2 + 2;|,link-write queue within its depth)
 	$(call protocol_fault,flow_pipeline,pipeline_no_bypass,s/BYPASS: true;/BYPASS: false;/,refill read returns an unwritten entry)
 	$(call protocol_fault,flow_pipeline,pipeline_write_in_refill_slot,s/if !refill_macro(k) then/if true then/,link write and refill read in one cycle)
