@@ -63,7 +63,8 @@
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=late_credit"
     ]
   },
   "spec": "doc/specification.rst",

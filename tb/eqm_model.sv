@@ -4,7 +4,8 @@ package eqm_model;
 
   localparam int STAMP_MASK = (1 << 20) - 1;
   localparam int STAMP_HALF = 1 << 19;
-  localparam int STAMP_CLAMP = 516095;
+  localparam int CLAMP_OFFSET = 'h5BFFF;
+  localparam int CATCH_UP_LIMIT = 4096;
   localparam int CELL_TIME_STAMP = 16;
   localparam int BANK_CELLS = 64;
   localparam int BUFFER_CELLS = 512;
@@ -38,7 +39,6 @@ package eqm_model;
     int drop_bank;
     int drop_short;
     int drop_credit;
-    int stalls;
     bit exact;
     int count[MAX_FLOWS];
     int drops[MAX_FLOWS];
@@ -57,19 +57,28 @@ package eqm_model;
     int unsure_in [MAX_FLOWS];
     bit open_bank_drops;
     bit last_dequeued;
-    int last_link_writes;
-    bit last_stalled;
-    bit refill_now;
 
-    // placement, assuming that each port takes the lowest eligible bank
+    // earliest head stamp of the cell time before, for the catch-up of now
+    bit earliest_valid;
+    int earliest;
+    int allowance;
+    int jump;
+    int jumps;
+
+    // Placement is not visible, so it is assumed: each port takes the lowest
+    // eligible bank (order 0), the highest (order 1), or the first from its
+    // own pair on (order 2, port s from bank 2s).
+    int bank_order;
     int free_slots [8];
     int cell_bank [int];
     int placed_bank [4];
     int level [4];
+    int level_most;
+    int queued [4][$];
     int refill_macro;
     int refill_macro_next;
-    bit stall_expected;
-    int tail_macros [4];
+    int refill_entry;
+    bit bypass_expected;
     int misplaced;
 
     int enqueued;
@@ -79,7 +88,6 @@ package eqm_model;
     int drop_bank;
     int drop_short;
     int drop_credit;
-    int stalls;
 
     // results of the last cell time
     int winner_flow;
@@ -102,16 +110,23 @@ package eqm_model;
       unsure = 0;
       open_bank_drops = 0;
       last_dequeued = 0;
-      last_link_writes = 0;
-      last_stalled = 0;
-      refill_now = 0;
+      earliest_valid = 0;
+      earliest = 0;
+      allowance = CATCH_UP_LIMIT;
+      jump = 0;
+      jumps = 0;
+      bank_order = 0;
       for (int b = 0; b < 8; b++)
         free_slots[b] = BANK_CELLS;
-      for (int m = 0; m < 4; m++)
+      for (int m = 0; m < 4; m++) begin
         level[m] = 0;
+        queued[m].delete();
+      end
+      level_most = 0;
       refill_macro = -1;
       refill_macro_next = -1;
-      stall_expected = 0;
+      refill_entry = -1;
+      bypass_expected = 0;
       misplaced = 0;
       enqueued = 0;
       sent = 0;
@@ -120,7 +135,6 @@ package eqm_model;
       drop_bank = 0;
       drop_short = 0;
       drop_credit = 0;
-      stalls = 0;
       winner_flow = -1;
       winner_id = -1;
     endfunction
@@ -152,14 +166,37 @@ package eqm_model;
       return precedes(a, b) ? b : a;
     endfunction
 
+    // catch-up allowance in cell times, from the earliest head of the cell time before
+    function int catch_up_allowance();
+      int distance;
+      if (!earliest_valid)
+        return CATCH_UP_LIMIT;
+      distance = (earliest - now) & STAMP_MASK;
+      if (distance == 0 || distance >= STAMP_HALF)
+        return 0;
+      return ((distance >> 4) < CATCH_UP_LIMIT) ? (distance >> 4) : CATCH_UP_LIMIT;
+    endfunction
+
+    // how far past now a finishing time may lie in this cell time
+    function int clamp_distance();
+      return CLAMP_OFFSET + CELL_TIME_STAMP * catch_up_allowance();
+    endfunction
+
+    // the unclamped difference is below 2^20, so it compares as an unsigned number
     function int finish_time(int f, int earlier);
       int base;
       int stamp_value;
       base = later(last[f], now);
       stamp_value = (base + (earlier + 1) * rate[f]) & STAMP_MASK;
-      if (((stamp_value - now) & STAMP_MASK) > STAMP_CLAMP)
-        stamp_value = (now + STAMP_CLAMP) & STAMP_MASK;
+      if ((((stamp_value - now) & STAMP_MASK) >> 4) >= (CLAMP_OFFSET + 1) / 16 + allowance)
+        stamp_value = (now + CLAMP_OFFSET + CELL_TIME_STAMP * allowance) & STAMP_MASK;
       return stamp_value;
+    endfunction
+
+    function int catch_up_of(int stamp_value);
+      int beyond;
+      beyond = (((stamp_value - now) & STAMP_MASK) >> 4) - CLAMP_OFFSET / 16;
+      return (beyond > 0) ? beyond : 0;
     endfunction
 
     function int count(int f);
@@ -177,6 +214,14 @@ package eqm_model;
           best = f;
       end
       return best;
+    endfunction
+
+    // the min-find result of a cell time, whether or not its winner leaves
+    function void note_earliest();
+      int f;
+      f = pick();
+      earliest_valid = (f >= 0);
+      earliest = (f >= 0) ? cells[f][0].stamp : 0;
     endfunction
 
     // The earliest head, where an unsure head is kept only if the egress shows
@@ -202,30 +247,14 @@ package eqm_model;
       end
     endfunction
 
-    // A stall needs four candidates of four flows that hold two cells or more,
-    // a refill macro that starts the cell time with four queued link writes,
-    // and so three or more link writes in the c3 before.
-    function bit stall_possible(bit candidate[4], int flow[4]);
-      for (int s = 0; s < 4; s++) begin
-        if (!candidate[s] || flow[s] >= nflows || count(flow[s]) < 2)
-          return 0;
-        for (int other = 0; other < s; other++)
-          if (flow[other] == flow[s])
-            return 0;
-      end
-      return refill_now && last_link_writes >= 3 && !last_stalled;
-    endfunction
-
     // one cell time, with no dequeue while the egress holds the scheduler back
-    function void cell_time(bit dequeue_enabled, bit stalled,
-                            bit candidate[4], int flow[4], int id[4], int observed = -2);
+    function void cell_time(bit dequeue_enabled, bit candidate[4], int flow[4], int id[4], int observed = -2);
       int extra[MAX_FLOWS];
       int extra_unsure[MAX_FLOWS];
       int accepted_here;
       int accepted_unsure;
-      int link_writes;
-      int pushes [4];
       int length;
+      int tail_id;
       bit was_empty;
       bit read_next;
       entry_t entry;
@@ -234,6 +263,8 @@ package eqm_model;
         extra[f] = 0;
         extra_unsure[f] = 0;
       end
+      allowance = catch_up_allowance();
+      jump = 0;
 
       // scheduler
       winner_flow = -1;
@@ -241,10 +272,11 @@ package eqm_model;
       if (dequeue_enabled && held > 0)
         winner_flow = settle_pick(observed);
       was_empty = (held == 0);
+      note_earliest();
       if (winner_flow >= 0)
         winner_id = cells[winner_flow][0].id;
       read_next = (winner_flow >= 0);
-      expect_stall(candidate, flow);
+      drain_queues();
 
       // commit in port order
       accepted_here = 0;
@@ -252,7 +284,7 @@ package eqm_model;
       for (int s = 0; s < 4; s++) begin
         outcome[s] = ACCEPTED;
         stamp[s] = 0;
-        if (!candidate[s] || stalled)
+        if (!candidate[s])
           continue;
         if (flow[s] >= nflows) begin
           outcome[s] = DROPPED_INDEX;
@@ -269,6 +301,10 @@ package eqm_model;
           outcome[s] = UNPREDICTABLE;
           continue;
         end
+        // a cell dropped by bank still moves now
+        stamp[s] = finish_time(flow[s], extra[flow[s]]);
+        if (catch_up_of(stamp[s]) > jump)
+          jump = catch_up_of(stamp[s]);
         outcome[s] = bank_outcome(accepted_here, accepted_unsure, read_next);
         if (outcome[s] == DROPPED_BANK) begin
           drop_bank++;
@@ -280,7 +316,6 @@ package eqm_model;
           outcome[s] = UNSURE;
         if (outcome[s] == UNPREDICTABLE)
           continue;
-        stamp[s] = finish_time(flow[s], extra[flow[s]]);
         extra[flow[s]]++;
         accepted_here++;
         if (outcome[s] == UNSURE) begin
@@ -288,27 +323,22 @@ package eqm_model;
           accepted_unsure++;
         end
       end
-      if (stalled)
-        stalls++;
 
       // dequeue, then enqueue
-      place(candidate, stalled, winner_flow);
+      place(candidate, winner_flow);
       if (winner_flow >= 0) begin
         void'(cells[winner_flow].pop_front());
         held--;
         sent++;
       end
-      link_writes = 0;
-      for (int m = 0; m < 4; m++)
-        pushes[m] = 0;
       for (int s = 0; s < 4; s++) begin
-        if (!candidate[s] || stalled || !(outcome[s] inside {ACCEPTED, UNSURE}))
+        if (!candidate[s] || !(outcome[s] inside {ACCEPTED, UNSURE}))
           continue;
         length = cells[flow[s]].size();
         if (length >= 2) begin
-          link_writes++;
-          if (cell_bank.exists(cells[flow[s]][length - 1].id))
-            pushes[cell_bank[cells[flow[s]][length - 1].id] >> 1]++;
+          tail_id = cells[flow[s]][length - 1].id;
+          if (cell_bank.exists(tail_id))
+            queued[cell_bank[tail_id] >> 1].push_back(tail_id);
         end
         if (placed_bank[s] >= 0)
           cell_bank[id[s]] = placed_bank[s];
@@ -328,13 +358,32 @@ package eqm_model;
 
       if (winner_flow >= 0 || was_empty)
         now = (now + CELL_TIME_STAMP) & STAMP_MASK;
+      now = (now + CELL_TIME_STAMP * jump) & STAMP_MASK;
+      if (jump > 0)
+        jumps++;
       sweep();
-      for (int m = 0; m < 4; m++)
-        level[m] = remaining(m) + pushes[m];
+      for (int m = 0; m < 4; m++) begin
+        level[m] = queued[m].size();
+        if (level[m] > level_most)
+          level_most = level[m];
+      end
       refill_macro = refill_macro_next;
+      bypass_expected = 0;
+      if (refill_macro >= 0)
+        for (int i = 0; i < queued[refill_macro].size(); i++)
+          if (queued[refill_macro][i] == refill_entry)
+            bypass_expected = 1;
       last_dequeued = (winner_flow >= 0);
-      last_link_writes = link_writes;
-      last_stalled = stalled;
+    endfunction
+
+    // the slots of this cell time write the oldest queued link writes
+    function void drain_queues();
+      int slots;
+      for (int m = 0; m < 4; m++) begin
+        slots = (m == refill_macro) ? 3 : 4;
+        for (int k = 0; k < slots && queued[m].size() > 0; k++)
+          void'(queued[m].pop_front());
+      end
     endfunction
 
     // level left in a queue after the slots of this cell time
@@ -344,53 +393,36 @@ package eqm_model;
       return (left > 0) ? left : 0;
     endfunction
 
-    // the stall test on the assumed placement
-    function void expect_stall(bit candidate[4], int flow[4]);
-      int takers [4];
-      int f;
-      bit counted;
-      for (int m = 0; m < 4; m++)
-        takers[m] = 0;
-      for (int s = 0; s < 4; s++) begin
-        f = flow[s];
-        if (!candidate[s] || f >= nflows || count(f) < 2 || !cell_bank.exists(cells[f][count(f) - 1].id))
-          continue;
-        counted = 0;
-        for (int other = 0; other < s; other++)
-          if (candidate[other] && flow[other] == f)
-            counted = 1;
-        if (!counted)
-          takers[cell_bank[cells[f][count(f) - 1].id] >> 1]++;
-      end
-      stall_expected = 0;
-      for (int m = 0; m < 4; m++) begin
-        tail_macros[m] = takers[m];
-        if (remaining(m) + takers[m] > 4)
-          stall_expected = 1;
-      end
-    endfunction
-
-    // banks for the accepted cells, slot freed for the winner, refill macro of the next cell time
-    function void place(bit candidate[4], bit stalled, int winner);
+    // banks for the accepted cells, slot freed for the winner, refill of the next cell time
+    function void place(bit candidate[4], int winner);
       int read_bank;
       bit [7:0] used;
       int chosen;
       read_bank = -1;
       refill_macro_next = -1;
+      refill_entry = -1;
       if (winner >= 0 && cell_bank.exists(cells[winner][0].id))
         read_bank = cell_bank[cells[winner][0].id];
-      if (winner >= 0 && count(winner) >= 3 && cell_bank.exists(cells[winner][1].id))
+      if (winner >= 0 && count(winner) >= 3 && cell_bank.exists(cells[winner][1].id)) begin
         refill_macro_next = cell_bank[cells[winner][1].id] >> 1;
-      refill_now = (winner >= 0 && count(winner) >= 3);
+        refill_entry = cells[winner][1].id;
+      end
       used = 0;
       for (int s = 0; s < 4; s++) begin
         placed_bank[s] = -1;
-        if (!candidate[s] || stalled || outcome[s] != ACCEPTED)
+        if (!candidate[s] || outcome[s] != ACCEPTED)
           continue;
         chosen = -1;
-        for (int b = 0; b < 8 && chosen < 0; b++)
-          if (free_slots[b] > 0 && b != read_bank && remaining(b >> 1) == 0 && !used[b])
+        for (int k = 0; k < 8 && chosen < 0; k++) begin
+          int b;
+          case (bank_order)
+            1: b = 7 - k;
+            2: b = (2 * s + k) % 8;
+            default: b = k;
+          endcase
+          if (free_slots[b] > 0 && b != read_bank && !used[b])
             chosen = b;
+        end
         if (chosen < 0) begin
           misplaced++;
           continue;
@@ -418,9 +450,6 @@ package eqm_model;
       int occupied_most;
       int occupied_least;
       busy_banks = accepted_here + (read_next ? 1 : 0);
-      // a macro can start the cell time with four queued link writes only after three or four were pushed
-      if (last_link_writes >= 3)
-        busy_banks += 2;
       occupied_least = held - unsure + accepted_here - accepted_unsure;
       occupied_most = held + accepted_here + (last_dequeued ? 1 : 0);
       if (BUFFER_CELLS - occupied_most > BANK_CELLS * busy_banks)
@@ -430,7 +459,7 @@ package eqm_model;
       return UNPREDICTABLE;
     endfunction
 
-    // the background sweep cannot be seen at the ports, so it runs everywhere at once
+    // an empty flow whose last finishing time is behind now takes now
     function void sweep();
       for (int f = 0; f < nflows; f++)
         if (cells[f].size() == 0 && precedes(last[f], now))
@@ -450,17 +479,18 @@ package eqm_model;
       held--;
       sent++;
       now = (now + CELL_TIME_STAMP) & STAMP_MASK;
+      sweep();
       return winner_id;
     endfunction
 
     function void restart_idle(int link_time);
       now = link_time & STAMP_MASK;
-      for (int m = 0; m < 4; m++)
+      for (int m = 0; m < 4; m++) begin
         level[m] = 0;
+        queued[m].delete();
+      end
       refill_macro = -1;
-      refill_now = 0;
-      last_link_writes = 0;
-      last_stalled = 0;
+      earliest_valid = 0;
       for (int f = 0; f < nflows; f++)
         last[f] = now;
     endfunction
@@ -476,7 +506,6 @@ package eqm_model;
       snap.drop_bank = drop_bank;
       snap.drop_short = drop_short;
       snap.drop_credit = drop_credit;
-      snap.stalls = stalls;
       snap.exact = 1;
       for (int f = 0; f < MAX_FLOWS; f++) begin
         snap.count[f] = (f < nflows) ? cells[f].size() : 0;

@@ -7,7 +7,8 @@ module eqm_tb;
   localparam int RING = 64;
   localparam int ID_VALUE = 'h0045514D;
   localparam int SHORT_RETURN_CYCLES = 40;
-  localparam int INITIAL_CREDIT_CYCLES = 20;
+  localparam int INITIAL_CREDIT_FIRST = 64;
+  localparam int INITIAL_CREDIT_LAST = 72;
   localparam int READ_SLACK = 16;
   localparam int CREDIT_DELAY = 1;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
@@ -212,6 +213,9 @@ module eqm_tb;
   int driver_epoch;
   longint nocredit_start [4];
   int unsure_credit [4];
+  int crossbar_hold;
+  int crossbar_delay;
+  longint credit_usable [4][$];
   bit garbage_in_reset;
   int nocredit_sent;
 
@@ -229,6 +233,10 @@ module eqm_tb;
   int occupancy_cap;
   bit blocked [64];
   int index_percent;
+
+  // flows refilled as soon as a cell of theirs leaves, and cells sent per flow
+  int refill_stream [64];
+  int egress_cells [64];
 
   function automatic logic [511:0] make_cell(int id, int flow);
     logic [511:0] data;
@@ -292,6 +300,10 @@ module eqm_tb;
     tx_credit[s] = 0;
     if (plan.kind != PLAN_STRAY && credits[s] > 0) begin
       credits[s]--;
+      tx_credit[s] = 1;
+    end else if (plan.kind != PLAN_STRAY && credit_usable[s].size() > 0) begin
+      // a credit that the crossbar holds but has not acted on yet
+      void'(credit_usable[s].pop_front());
       tx_credit[s] = 1;
     end else if (plan.kind == PLAN_CELL) begin
       nocredit_start[s] = d;
@@ -412,6 +424,7 @@ module eqm_tb;
   bit in_reset_seen;
   longint released_at;
   int first_credit_gap;
+  int credits_lost;
 
   always @(posedge clk) begin
     if (started) begin
@@ -423,13 +436,32 @@ module eqm_tb;
         first_credit_gap = int'(cycle - released_at);
       in_reset_seen = (rst_n !== 1'b1);
       for (int s = 0; s < 4; s++) begin
-        if (rst_n === 1'b1 && xb_credit[s] === 1'b1 && cycle - nocredit_start[s] <= 1) begin
+        // the crossbar's own counter may leave reset later than the slice
+        if (rst_n === 1'b1 && cycle - released_at < crossbar_hold) begin
+          if (xb_credit[s] === 1'b1)
+            credits_lost++;
+          credits[s] = 0;
+        end else if (rst_n === 1'b1 && xb_credit[s] === 1'b1 && cycle - nocredit_start[s] <= 1) begin
           unsure_credit[s]++;
         end else if (rst_n === 1'b1 && xb_credit[s] === 1'b1) begin
+          credit_usable[s].push_back(cycle + crossbar_delay - 1);
+        end
+        if (rst_n !== 1'b1)
+          credit_usable[s].delete();
+        // a credit takes the crossbar's response time to become a word 0
+        while (credit_usable[s].size() > 0 && credit_usable[s][0] <= cycle) begin
+          void'(credit_usable[s].pop_front());
           credits[s]++;
           if (credits[s] > 3)
             fail($sformatf("stream %0d holds %0d credits, more than its three staging slots", s, credits[s]));
         end
+      end
+      if (eg_valid === 1'b1 && eg_ready === 1'b1 && eg_soc === 1'b1) begin
+        egress_cells[eg_data[5:0]]++;
+        if (refill_stream[eg_data[5:0]] >= 0)
+          plans[refill_stream[eg_data[5:0]]].push_back(cell_plan(eg_data[5:0]));
+      end
+      for (int s = 0; s < 4; s++) begin
         lane[s] = drive_stream(s, cycle + 1);
       end
       for (int s = 0; s < 4; s++) begin
@@ -506,11 +538,13 @@ module eqm_tb;
   int expected_cells [$];
   int expected_word;
   longint commit_pulse [4];
+  int initial_left [4];
+  longint initial_last [4];
+  int initial_gap_least;
+  int initial_gap_most;
   int unchecked_reads;
   int credit_drops;
   longint processed_c3;
-  bit stall_cycles [longint];
-  int placement_disagreements;
   int covers_reached;
   int covers_missed;
   bit synced;
@@ -521,8 +555,10 @@ module eqm_tb;
   int window_accepted;
   int window_sent;
   int window_cell_times;
+  int window_full_accepted;
+  int window_full_cell_times;
+  longint commit_log [4][$];
   int committed_total;
-  int stalled_total;
   int accepted_total;
   int unsure_total;
 
@@ -588,6 +624,14 @@ module eqm_tb;
       void'(snapshots.pop_front());
   endfunction
 
+  // a second pulse next to a cell sent without credit is an ordinary credit
+  function automatic void settle_credits(int s);
+    credits[s] += unsure_credit[s];
+    unsure_credit[s] = 0;
+    if (credits[s] > 3)
+      fail($sformatf("stream %0d holds %0d credits, more than its three staging slots", s, credits[s]));
+  endfunction
+
   function automatic void cell_time(longint t);
     bit candidate [4];
     int flow [4];
@@ -595,7 +639,6 @@ module eqm_tb;
     bit pulsed [4];
     int candidates;
     int pulses;
-    bit stalled;
     longint hold;
     staged_t head;
     bit resolved;
@@ -620,11 +663,9 @@ module eqm_tb;
             note($sformatf("cell %0d on stream %0d met its credit on the same cycle and was taken", head.id, s));
             if (unsure_credit[s] > 0)
               unsure_credit[s]--;
+            settle_credits(s);
           end else begin
-            if (unsure_credit[s] > 0) begin
-              unsure_credit[s]--;
-              credits[s]++;
-            end
+            settle_credits(s);
             note($sformatf("cell %0d on stream %0d met its credit on the same cycle and was dropped", head.id, s));
             void'(staged[s].pop_front());
             model.drop_credit++;
@@ -643,14 +684,9 @@ module eqm_tb;
       end
     end
 
-    stalled = 0;
-    if (candidates > 0 && pulses == 0) begin
-      stalled = 1;
-      if (!model.stall_possible(candidate, flow))
-        fail($sformatf("no credit returned for the cells of c3 %0d, and no link write could stall them", t));
-    end else if (pulses != candidates) begin
+    // every cell time commits its candidates
+    if (pulses != candidates)
       fail($sformatf("c3 %0d: %0d candidate cells but %0d credit pulses", t, candidates, pulses));
-    end
     for (int s = 0; s < 4; s++)
       if (candidate[s] && pulsed[s])
         commit_pulse[s] = t + CREDIT_DELAY;
@@ -659,7 +695,7 @@ module eqm_tb;
       if (candidates > 0)
         fail("bench: cells reached commit while the dequeues cannot be followed");
       for (int s = 0; s < 4; s++)
-        if (candidate[s] && !stalled)
+        if (candidate[s])
           void'(staged[s].pop_front());
       take_snapshot(t, 0);
       return;
@@ -674,31 +710,35 @@ module eqm_tb;
     end
 
     apply_writes(t, candidate, flow);
-    model.cell_time(mode == M_SYNC, stalled, candidate, flow, id, observed);
+    model.cell_time(mode == M_SYNC, candidate, flow, id, observed);
     processed_c3 = t;
-    if (stalled)
-      stall_cycles[t] = 1;
-    if (stalled != model.stall_expected)
-      placement_disagreements++;
 
-    if (stalled)
-      stalled_total++;
     for (int s = 0; s < 4; s++) begin
-      if (!candidate[s] || stalled)
+      if (!candidate[s])
         continue;
       void'(staged[s].pop_front());
       committed_total++;
+      // rates count only what the block confirmed with a credit
+      if (pulsed[s])
+        commit_log[s].push_back(t);
+      if (commit_log[s].size() > 256)
+        void'(commit_log[s].pop_front());
       case (model.outcome[s])
         ACCEPTED: accepted_total++;
         UNSURE: unsure_total++;
         UNPREDICTABLE: fail($sformatf("bench: c3 %0d leaves a drop open (%0d cells held)", t, model.held));
         default: cell_data.delete(id[s]);
       endcase
-      if (t >= window_from && t <= window_till && model.outcome[s] == ACCEPTED)
+      if (t >= window_from && t <= window_till && model.outcome[s] == ACCEPTED && pulsed[s]) begin
         window_accepted++;
+        if (candidates == 4)
+          window_full_accepted++;
+      end
     end
     if (t >= window_from && t <= window_till && candidates > 0) begin
       window_cell_times++;
+      if (candidates == 4)
+        window_full_cell_times++;
       if (model.winner_flow >= 0)
         window_sent++;
     end
@@ -706,7 +746,7 @@ module eqm_tb;
     if (model.winner_flow >= 0)
       expected_cells.push_back(model.winner_id);
     if (tracing)
-      trace_cell_time(t, candidate, flow, id, stalled);
+      trace_cell_time(t, candidate, flow, id);
 
     // a dequeue in c3 t is word 0 in t+4 while the egress keeps up
     if (mode == M_SYNC) begin
@@ -725,13 +765,13 @@ module eqm_tb;
     take_snapshot(t, 1);
   endfunction
 
-  function automatic void trace_cell_time(longint t, bit candidate[4], int flow[4], int id[4], bit stalled);
+  function automatic void trace_cell_time(longint t, bit candidate[4], int flow[4], int id[4]);
     string line;
     line = $sformatf("trace c3 %0d now %05h held %0d", t, model.now, model.held);
     if (model.winner_flow >= 0)
       line = {line, $sformatf(" win %0d:%0d", model.winner_flow, model.winner_id)};
-    if (stalled)
-      line = {line, " stall"};
+    if (model.jump > 0)
+      line = {line, $sformatf(" jump %0d", model.jump)};
     for (int s = 0; s < 4; s++)
       if (candidate[s])
         line = {line, $sformatf(" s%0d %0d:%0d %s %05h", s, flow[s], id[s], model.outcome[s].name(), model.stamp[s])};
@@ -761,6 +801,10 @@ module eqm_tb;
         continue;
       if (commit_pulse[s] == x)
         continue;
+      if (initial_left[s] > 0) begin
+        initial_credit(s, x);
+        continue;
+      end
       if (match_credit(s, x))
         continue;
       if (mode == M_PREPHASE && !learned) begin
@@ -771,6 +815,38 @@ module eqm_tb;
           continue;
       end
       fail($sformatf("credit pulse on stream %0d in cycle %0d that no cell explains", s, x));
+    end
+  endfunction
+
+  // three pulses on consecutive cycles, the first 64 to 72 cycles after rst_n is sampled high
+  function automatic void initial_credit(int s, longint x);
+    int gap;
+    gap = int'(x - reset_rise);
+    if (initial_left[s] == 3) begin
+      if (gap < INITIAL_CREDIT_FIRST || gap > INITIAL_CREDIT_LAST)
+        fail($sformatf("first initial credit of stream %0d came %0d cycles after rst_n was sampled high, outside %0d to %0d",
+                       s, gap, INITIAL_CREDIT_FIRST, INITIAL_CREDIT_LAST));
+      if (gap < initial_gap_least)
+        initial_gap_least = gap;
+      if (gap > initial_gap_most)
+        initial_gap_most = gap;
+    end else if (x != initial_last[s] + 1) begin
+      fail($sformatf("initial credit %0d of stream %0d in cycle %0d does not follow the one in cycle %0d",
+                     4 - initial_left[s], s, x, initial_last[s]));
+    end
+    initial_last[s] = x;
+    initial_left[s]--;
+  endfunction
+
+  function automatic void initial_credits_due(longint x);
+    for (int s = 0; s < 4; s++) begin
+      if (initial_left[s] == 3 && x > reset_rise + INITIAL_CREDIT_LAST) begin
+        fail($sformatf("stream %0d had no initial credit %0d cycles after rst_n was sampled high", s, INITIAL_CREDIT_LAST));
+        initial_left[s] = 0;
+      end else if (initial_left[s] > 0 && initial_left[s] < 3 && x > initial_last[s] + 1) begin
+        fail($sformatf("stream %0d got %0d of its three initial credits", s, 3 - initial_left[s]));
+        initial_left[s] = 0;
+      end
     end
   endfunction
 
@@ -926,7 +1002,6 @@ module eqm_tb;
       8: value = snap.drop_bank;
       9: value = snap.drop_short;
       10: value = snap.drop_credit;
-      11: value = snap.stalls;
       default: return 0;
     endcase
     return 1;
@@ -1028,6 +1103,7 @@ module eqm_tb;
     offsets.push_back(offset);
     if (ev.cells != model.held)
       fail($sformatf("CELLS %0d during the hold, model holds %0d", ev.cells, model.held));
+    model.note_earliest();
     mode = M_FROZEN;
   endfunction
 
@@ -1066,9 +1142,15 @@ module eqm_tb;
   endfunction
 
   function automatic void apply_event(bench_event_t ev);
-    credit_due_t due;
     case (ev.kind)
       EV_RESET_FALL: begin
+        // reads that ended before the reset are judged on the snapshots it clears
+        foreach (read_checks[i])
+          if (mode != M_RESET && read_checks[i].till < ev.cycle)
+            check_read(read_checks[i]);
+          else
+            unchecked_reads++;
+        read_checks.delete();
         mode = M_RESET;
         reset_fall = ev.cycle;
         checker_epoch++;
@@ -1078,6 +1160,8 @@ module eqm_tb;
         writes.delete();
         snapshots.delete();
         synced = 0;
+        for (int s = 0; s < 4; s++)
+          initial_left[s] = 0;
       end
       EV_RESET_RISE: begin
         reset_rise = ev.cycle;
@@ -1087,13 +1171,8 @@ module eqm_tb;
         offsets.delete();
         for (int s = 0; s < 4; s++) begin
           commit_pulse[s] = -1;
-          for (int k = 0; k < 3; k++) begin
-            due.stream = s;
-            // the synchronizer adds two cycles, except in test mode
-            due.from = ev.cycle + ((test_mode === 1'b1) ? 0 : 2);
-            due.till = ev.cycle + 3 + INITIAL_CREDIT_CYCLES;
-            credit_due.push_back(due);
-          end
+          initial_left[s] = 3;
+          initial_last[s] = -1;
         end
       end
       EV_HOLD: begin
@@ -1136,6 +1215,7 @@ module eqm_tb;
     if (mode != M_PREPHASE && (x % 4) == phase)
       cell_time(x);
     check_credits(x);
+    initial_credits_due(x);
     check_egress(x);
     check_stable(x);
     expire_credits(x);
@@ -1160,6 +1240,28 @@ module eqm_tb;
     end
     cycle <= cycle + 1;
   end
+
+  // The link-write queue levels come from a probe that only the bench's own
+  // builds bind in, because the netlist has no such signal.
+  int queue_level_most = -1;
+  int queue_level_window = -1;
+
+  function automatic void queue_level_seen(int macro, logic [7:0] value);
+    int level;
+    if (rst_n !== 1'b1 || !started)
+      return;
+    if (^value === 1'bx) begin
+      fail($sformatf("link-write queue level of macro %0d is unknown", macro));
+      return;
+    end
+    level = value;
+    if (level > queue_level_most)
+      queue_level_most = level;
+    if (level > queue_level_window)
+      queue_level_window = level;
+    if (level > model_flows / 2 + 3)
+      fail($sformatf("link-write queue of macro %0d holds %0d entries, more than %0d", macro, level, model_flows / 2 + 3));
+  endfunction
 
   // apb
 
@@ -1188,7 +1290,7 @@ module eqm_tb;
   // register decode: 0 none, 1 read only, 2 rate, 3 limit
   function automatic int decode(int addr, output int f);
     f = 0;
-    if (addr < 'h030)
+    if (addr < 'h02C)
       return 1;
     if (addr < 'h100)
       return 0;
@@ -1243,11 +1345,12 @@ module eqm_tb;
 
   function automatic void finish_run();
     if (model != null && mode != M_RESET)
-      $display("summary after %0d cycles: %0d committed, %0d accepted, %0d stalled cell times, %0d cells dropped for want of credit, %0d reads unchecked, %0d bank outcomes settled at the egress",
-               cycle, committed_total, accepted_total, stalled_total, credit_drops, unchecked_reads, unsure_total);
+      $display("summary after %0d cycles: %0d committed, %0d accepted, %0d cell times with a catch-up of now, %0d cells dropped for want of credit, %0d reads unchecked, %0d bank outcomes settled at the egress",
+               cycle, committed_total, accepted_total, model.jumps, credit_drops, unchecked_reads, unsure_total);
     if (covers_reached + covers_missed > 0)
-      $display("summary: %0d cover points reached, %0d missed, %0d cell times where the stall differed from the assumed placement",
-               covers_reached, covers_missed, placement_disagreements);
+      $display("summary: %0d cover points reached, %0d missed", covers_reached, covers_missed);
+    if (queue_level_most >= 0)
+      $display("summary: link-write queue level at most %0d, bound %0d", queue_level_most, model_flows / 2 + 3);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1447,7 +1550,7 @@ module eqm_tb;
       while (credits[0] < 3 || credits[1] < 3 || credits[2] < 3 || credits[3] < 3) begin
         @(posedge clk);
         waited++;
-        if (waited > 60) begin
+        if (waited > INITIAL_CREDIT_LAST + 40) begin
           fail($sformatf("initial credits %0d %0d %0d %0d after the core reset",
                          credits[0], credits[1], credits[2], credits[3]));
           break;
@@ -1474,7 +1577,6 @@ module eqm_tb;
       end
       reset_windows_till[reset_windows_till.size() - 1] = cycle + 4;
       defaults();
-      apb_transfers = 0;
     endtask
 
     task automatic apb_reset(int low_edges);
@@ -1651,6 +1753,7 @@ module eqm_tb;
 
     eqm_reference plan_base;
     eqm_reference planner;
+    int placement_order;
     longint plan_start;
     int plan_steps;
     int plan_stream [$];
@@ -1671,13 +1774,14 @@ module eqm_tb;
       quiet();
       plan_start = next_c0(8);
       plan_base = model.duplicate();
+      plan_base.bank_order = placement_order;
       for (int s = 0; s < 4; s++) begin
         none[s] = 0;
         flow[s] = 0;
         id[s] = -1;
       end
       for (longint t = processed_c3 + 4; t < plan_start + 7; t += 4)
-        plan_base.cell_time(1, 0, none, flow, id);
+        plan_base.cell_time(1, none, flow, id);
     endtask
 
     // each attempt starts from the same copy, after some empty cell times
@@ -1688,28 +1792,24 @@ module eqm_tb;
       plan_flow.delete();
       plan_step.delete();
       for (int k = 0; k < idle_steps; k++)
-        void'(plan_cells('{-1, -1, -1, -1}));
+        plan_cells('{-1, -1, -1, -1});
     endfunction
 
-    // one planned cell time, a flow or -1 for each stream; returns the stall the copy expects
-    function automatic bit plan_cells(int flows [4], bit held = 0);
+    // one planned cell time, a flow or -1 for each stream
+    function automatic void plan_cells(int flows [4]);
       bit candidate [4];
       int id [4];
-      bit stall;
       for (int s = 0; s < 4; s++) begin
         candidate[s] = (flows[s] >= 0);
         id[s] = -1000000 - 4 * plan_steps - s;
-        if (candidate[s] && !held) begin
+        if (candidate[s]) begin
           plan_stream.push_back(s);
           plan_flow.push_back(flows[s]);
           plan_step.push_back(plan_steps);
         end
       end
-      planner.expect_stall(candidate, flows);
-      stall = planner.stall_expected;
-      planner.cell_time(1, stall, candidate, flows, id);
+      planner.cell_time(1, candidate, flows, id);
       plan_steps++;
-      return stall;
     endfunction
 
     task automatic plan_send();
@@ -1718,8 +1818,8 @@ module eqm_tb;
       quiet();
     endtask
 
-    function automatic bit stalled_at(int step);
-      return stall_cycles.exists(plan_start + 7 + 4 * step);
+    function automatic longint step_c3(int step);
+      return plan_start + 7 + 4 * step;
     endfunction
 
     // flows that hold two cells or more with their tail in a macro, other than those given
@@ -1731,6 +1831,11 @@ module eqm_tb;
         found.push_back(f);
       end
       return found.size();
+    endfunction
+
+    // without the probe the level cannot be seen, and only the model's placement is known
+    function automatic bit level_reached(int level);
+      return queue_level_most < 0 || queue_level_window >= level;
     endfunction
 
     function automatic void report_cover(string name, bit planned, bit reached);
@@ -1768,40 +1873,43 @@ module eqm_tb;
       quiet();
     endtask
 
-    // four flows with tails in the macro of the winner's second cell, and then
-    // four more in the next cell time, when that macro is the refill macro
+    // four link writes queued in the macro of the winner's second cell, which
+    // is then the refill macro, and four more flows with tails in it
     task automatic list_stall_four_tails();
       int first [$];
       int second [$];
       int flows [4];
       int none [$];
+      int macro;
       bit planned;
       base_lists();
       plan_begin();
       planned = 0;
       for (int idle = 0; idle < 12 && !planned; idle++) begin
         plan_attempt(idle);
-        if (planner.pick() != 1 || planner.count(1) < 3 || planner.cell_macro(1, 1) < 0)
+        macro = planner.cell_macro(1, 1);
+        if (planner.pick() != 1 || planner.count(1) < 3 || macro < 0)
           continue;
-        if (tails_in(planner.cell_macro(1, 1), none, first) < 4)
+        if (tails_in(macro, none, first) < 4)
           continue;
         for (int s = 0; s < 4; s++)
           flows[s] = first[s];
-        if (plan_cells(flows))
-          continue;
-        if (planner.refill_macro < 0 || tails_in(planner.refill_macro, first[0:3], second) < 4)
+        plan_cells(flows);
+        if (planner.refill_macro != macro || tails_in(macro, first[0:3], second) < 4)
           continue;
         for (int s = 0; s < 4; s++)
           flows[s] = second[s];
-        planned = plan_cells(flows);
+        plan_cells(flows);
+        planned = (planner.level[macro] == 5);
       end
+      queue_level_window = -1;
       if (planned)
         plan_send();
-      report_cover("list_stall_four_tails", planned, planned && stalled_at(plan_steps - 1) && !stalled_at(plan_steps));
+      report_cover("list_stall_four_tails", planned, planned && level_reached(5));
       wait_idle();
     endtask
 
-    // with every queue empty, four tails in one macro take four link writes without a stall
+    // with every queue empty, four tails in one macro take four link writes in one cell time
     task automatic list_stall_four_tails_empty_queue();
       int found [$];
       int none [$];
@@ -1817,15 +1925,17 @@ module eqm_tb;
             continue;
           for (int s = 0; s < 4; s++)
             flows[s] = found[s];
-          planned = !plan_cells(flows) && planner.tail_macros[m] == 4;
+          plan_cells(flows);
+          planned = (planner.level[m] == 4);
         end
+      queue_level_window = -1;
       if (planned)
         plan_send();
-      report_cover("list_stall_four_tails_empty_queue", planned, planned && !stalled_at(plan_steps - 1));
+      report_cover("list_stall_four_tails_empty_queue", planned, planned && level_reached(4));
       wait_idle();
     endtask
 
-    // a refill that must take its entry from the link-write queue
+    // a refill whose entry is still queued takes its data from the queue
     task automatic list_refill_from_queue();
       int found [$];
       int more [$];
@@ -1837,27 +1947,29 @@ module eqm_tb;
       planned = 0;
       for (int idle = 0; idle < 12 && !planned; idle++) begin
         plan_attempt(idle);
-        void'(plan_cells('{0, -1, -1, -1}));
+        plan_cells('{0, -1, -1, -1});
         if (planner.pick() != 0)
           continue;
-        void'(plan_cells('{0, 0, 0, -1}));
+        plan_cells('{0, 0, 0, -1});
         macro = planner.cell_macro(0, 1);
         if (planner.count(0) != 3 || macro < 0 || planner.cell_macro(0, 2) != macro)
           continue;
         if (planner.pick() != 0 || tails_in(macro, '{0}, found) < 3)
           continue;
-        void'(plan_cells('{found[0], found[1], found[2], 0}));
+        plan_cells('{found[0], found[1], found[2], 0});
         if (planner.refill_macro != macro || planner.level[macro] != 4 || planner.pick() != 0)
           continue;
         if (tails_in(macro, '{found[0], found[1], found[2]}, more) < 4)
           continue;
         for (int s = 0; s < 4; s++)
           flows[s] = more[s];
-        planned = plan_cells(flows);
+        plan_cells(flows);
+        planned = planner.bypass_expected && planner.level[macro] == 5;
       end
+      queue_level_window = -1;
       if (planned)
         plan_send();
-      report_cover("list_refill_from_queue", planned, planned && stalled_at(plan_steps - 1));
+      report_cover("list_refill_from_queue", planned, planned && level_reached(5));
       wait_idle();
     endtask
 
@@ -1878,7 +1990,7 @@ module eqm_tb;
           continue;
         for (int s = 0; s < 4; s++)
           flows[s] = (s < found.size()) ? found[s] : -1;
-        void'(plan_cells(flows));
+        plan_cells(flows);
         planned = (planner.refill_macro == macro && planner.level[macro] >= 2 && planner.pick() == 1);
       end
       if (planned)
@@ -1887,51 +1999,122 @@ module eqm_tb;
       wait_idle();
     endtask
 
-    // The worst pattern. Cells go to flows whose tails lie in the macro of the
-    // winner's second cell, which makes it the refill macro of the next cell
-    // time with four queued link writes, and then to four flows with tails in
-    // that refill macro, which stall.
-    task automatic worst_pattern(int cell_times);
+    // The worst pattern. Every stream carries a cell in every cell time, each
+    // to a flow whose tail lies in the target macro, while flow 0 wins with
+    // its second cell there, which leaves that macro three write slots a cell
+    // time. The lists are built first, with the tails sent on the streams
+    // whose cells take the target macro's banks, and flow 1 takes the
+    // dequeues meanwhile. Flow 0's stamps lie behind those of the other
+    // flows, whose rate is the slowest, and ahead of flow 1's.
+    task automatic worst_pattern(int order, inout real slowest, inout int deepest, inout int confirmed);
+      int flows [4];
+      int need [$];
+      int fresh [$];
       int found [$];
       int none [$];
-      int flows [4];
-      int macro;
-      bit stall;
-      int steps;
-      base_lists();
-      for (int k = 0; k < 24; k++)
-        send_cell(k % 2, 1, 0);
+      int target;
+      int winner_cells;
+      int pattern_from;
+      int refills;
+      real accepted;
+      eqm_reference trial;
+      target = (order == 1) ? 3 : 0;
+      quiet();
+      apb_write('h100, 'h1000);
+      apb_write('h104, 100);
+      apb_write('h110, 16);
+      apb_write('h114, 100);
+      for (int f = 2; f < model_flows; f++) begin
+        apb_write('h100 + 16 * f, 'hFFFF);
+        apb_write('h104 + 16 * f, 100);
+      end
+      wait_idle();
+      placement_order = order;
+      model.bank_order = order;
       plan_begin();
       plan_attempt(0);
-      stall = 0;
-      for (int k = 0; k < cell_times; k++) begin
-        if (stall) begin
-          stall = plan_cells(flows, 1);
-          continue;
+
+      // a second cell in the target macro for every flow from 2 up, then flow 0's list
+      winner_cells = 0;
+      for (int k = 0; k < 200; k++) begin
+        need.delete();
+        fresh.delete();
+        for (int f = 2; f < model_flows; f++) begin
+          if (planner.count(f) == 0)
+            fresh.push_back(f);
+          else if (planner.count(f) < 2 || planner.tail_macro(f) != target)
+            need.push_back(f);
         end
-        macro = planner.refill_macro;
-        if (macro < 0 || planner.remaining(macro) == 0 || tails_in(macro, none, found) < 4) begin
-          macro = planner.cell_macro(planner.pick(), 1);
-          if (macro < 0 || tails_in(macro, none, found) < 4)
-            break;
+        if (need.size() + fresh.size() == 0 && winner_cells >= 16)
+          break;
+
+        // which streams reach the target macro when all four carry a cell
+        trial = planner.duplicate();
+        trial.cell_time(1, '{1, 1, 1, 1}, '{2, 3, 4, 1}, '{-1, -2, -3, -4});
+        flows = '{-1, -1, -1, 1};
+        for (int s = 0; s < 3; s++) begin
+          if (trial.placed_bank[s] >= 0 && trial.placed_bank[s] >> 1 == target) begin
+            if (need.size() > 0)
+              flows[s] = need.pop_front();
+            else if (fresh.size() == 0 && winner_cells < 16) begin
+              flows[s] = 0;
+              winner_cells++;
+            end
+          end else if (fresh.size() > 0) begin
+            flows[s] = fresh.pop_front();
+          end
         end
+        plan_cells(flows);
+      end
+
+      // every stream at full rate into the target macro
+      pattern_from = plan_steps;
+      planner.level_most = 0;
+      refills = 0;
+      for (int k = 0; k < 40; k++) begin
+        void'(tails_in(target, none, found));
+        if (planner.count(0) >= 2 && planner.tail_macro(0) == target)
+          found.push_back(0);
+        if (found.size() < 4)
+          break;
         for (int s = 0; s < 4; s++)
           flows[s] = found[s];
-        stall = plan_cells(flows);
+        plan_cells(flows);
+        if (planner.refill_macro == target)
+          refills++;
       end
-      if (stall)
-        void'(plan_cells(flows, 1));
-      steps = plan_steps;
-      window_from = plan_start + 7;
-      window_till = plan_start + 7 + 4 * (steps - 1);
+      note($sformatf("worst pattern into macro %0d (bank order %0d): %0d cell times to build the lists, %0d at full rate, %0d of them with it as the refill macro",
+                     target, order, pattern_from, plan_steps - pattern_from, refills));
+      if (plan_steps - pattern_from < 4)
+        fail($sformatf("bench: the worst pattern found only %0d cell times with four tails in macro %0d", plan_steps - pattern_from, target));
+
+      window_from = step_c3(pattern_from);
+      window_till = step_c3(plan_steps - 1);
       window_accepted = 0;
       window_cell_times = 0;
-      stalled_total = 0;
+      window_full_accepted = 0;
+      window_full_cell_times = 0;
+      queue_level_window = -1;
       plan_send();
-      $display("FIGURE queue_stall_accepted_per_cell_time %0.2f", real'(window_accepted) / window_cell_times);
-      $display("FIGURE queue_stall_stalls %0d", stalled_total);
-      note($sformatf("worst pattern over %0d cell times", window_cell_times));
-      report_cover("worst pattern", steps > 0, stalled_total > 0);
+      wait_cycles(2 * LAG);
+      note($sformatf("worst pattern into macro %0d: %0d of %0d planned cell times had a cell on every stream, queue level %0d (%0d planned)",
+                     target, window_full_cell_times, plan_steps - pattern_from, queue_level_window, planner.level_most));
+      if (window_full_cell_times == 0) begin
+        fail("no cell time of the worst pattern had a cell on every stream");
+        slowest = 0.0;
+      end else begin
+        accepted = real'(window_full_accepted) / window_full_cell_times;
+        if (accepted < slowest)
+          slowest = accepted;
+        if (window_full_accepted != 4 * window_full_cell_times)
+          fail($sformatf("the worst pattern accepted %0d cells in %0d cell times with a cell on every stream",
+                         window_full_accepted, window_full_cell_times));
+      end
+      if (queue_level_window > deepest)
+        deepest = queue_level_window;
+      if (queue_level_most >= 0 && queue_level_window >= planner.level_most && confirmed < 0)
+        confirmed = order;
+      report_cover($sformatf("worst pattern with bank order %0d", order), 1, level_reached(planner.level_most));
       wait_idle();
     endtask
 
@@ -2168,16 +2351,33 @@ module eqm_tb;
       apb_read_check('h020);
     endtask
 
+    // The specification leaves open which eligible bank a cell takes, so the
+    // worst pattern is planned for each assumed order, and the directed tests
+    // below use the first order that the queue levels bore out.
     task automatic run_queue_stall();
+      real slowest;
+      int deepest;
+      int confirmed;
       probe();
-      worst_pattern(40);
+      slowest = 4.0;
+      deepest = -1;
+      confirmed = -1;
+      for (int order = 0; order < 3; order++)
+        worst_pattern(order, slowest, deepest, confirmed);
+      $display("FIGURE queue_stall_accepted_per_cell_time %0.2f", slowest);
+      if (queue_level_most >= 0)
+        $display("FIGURE queue_stall_queue_level %0d", deepest);
+      else
+        note("no probe in this build, so the link-write queue level was not measured");
+      note($sformatf("bank order borne out by the queue levels: %0d", confirmed));
+      placement_order = (confirmed >= 0) ? confirmed : 0;
+      model.bank_order = placement_order;
       apb_read_check('h02C);
 
       // the counterexamples of the list protocol
       list_stall_four_tails_empty_queue();
       list_stall_four_tails();
       list_refill_from_queue();
-      apb_read_check('h02C);
       check_all_registers();
     endtask
 
@@ -2208,7 +2408,7 @@ module eqm_tb;
         send_cell(s, 0, c0);
       wait_cycles(24);
 
-      // conforming flows overtake the backlog
+      // conforming flows against the backlog, whose stamps now follows
       for (int k = 0; k < 20; k++) begin
         send_cell(2, 1, next_c0(8) + 64 * k);
         if (k % 4 == 0)
@@ -2221,6 +2421,7 @@ module eqm_tb;
       random_apb_reads(4);
       clear_traffic();
       wait_idle(40000);
+      two_flow_clamp(4, 5);
 
       // finishing times on either side of the clamp
       clamp_edges(6, 40, 16);
@@ -2228,15 +2429,54 @@ module eqm_tb;
       check_all_registers();
     endtask
 
-    // The cells of flows low and high always meet the clamp, so in one c3 both
-    // take now + 516,095. Flow a lies between them by index, and its cells are
-    // sent where their own finishing time lands just below or just above that
-    // value. The egress order of the three then shows on which side of the
-    // clamp each cell fell, since equal stamps go to the lower index.
+    // Flows a and b run far above their rates (1/64 and 1/1,024 of the link),
+    // each held at its limit of eight, alone on the link. Their stamps reach
+    // the clamp after about 550 cell times, and from then on only the catch-up
+    // of now keeps the virtual clock's ratio of 16 to 1.
+    task automatic two_flow_clamp(int a, int b);
+      int a_before;
+      int b_before;
+      int a_cells;
+      int b_cells;
+      real ratio;
+      program_flow(a, 1024, 8);
+      program_flow(b, 16384, 8);
+      refill_stream[a] = 0;
+      refill_stream[b] = 1;
+      for (int k = 0; k < 8; k++) begin
+        send_cell(0, a);
+        send_cell(1, b);
+      end
+      wait_cycles(4 * 2100);
+      a_before = egress_cells[a];
+      b_before = egress_cells[b];
+      wait_cycles(4 * 1000);
+      a_cells = egress_cells[a] - a_before;
+      b_cells = egress_cells[b] - b_before;
+      refill_stream[a] = -1;
+      refill_stream[b] = -1;
+      ratio = (b_cells > 0) ? real'(a_cells) / b_cells : 1000.0;
+      note($sformatf("two flows past the clamp: %0d and %0d cells in the last 1000 cell times, %0d cell times with a catch-up of now",
+                     a_cells, b_cells, model.jumps));
+      $display("FIGURE clamp_two_flow_ratio %0.2f", ratio);
+      if (ratio < 15.0 || ratio > 17.0)
+        fail($sformatf("flows %0d and %0d were served %0d to %0d (%0.2f), outside 15.0 to 17.0", a, b, a_cells, b_cells, ratio));
+      wait_idle(40000);
+    endtask
+
+    // Flow pacer, at the whole link, takes a cell on stream 3 in every cell
+    // time and holds the earliest head, which keeps the catch-up allowance at
+    // 0 and the clamp at now + 376,831. The cells of flows low and high always
+    // meet the clamp, so in one c3 both take the clamped stamp. Flow a lies
+    // between them by index, and its cells are sent where their own finishing
+    // time lands just below or just above that value. The egress order of the
+    // three then shows on which side of the clamp each cell fell, since equal
+    // stamps go to the lower index.
     task automatic clamp_edges(int a, int rate, int trials);
       longint c0;
       int low;
       int high;
+      int pacer;
       int flows [4];
       int gap;
       bit below;
@@ -2244,45 +2484,53 @@ module eqm_tb;
       int climbs;
       low = a - 1;
       high = a + 1;
+      pacer = a - 2;
       for (int f = low; f <= high; f++)
         program_flow(f, 'hFFFF, 1023);
+      program_flow(pacer, 16, 1023);
 
-      // eight cells take each flow to the clamp
+      // eight cells take each flow to the clamp, flow a last so that no jump follows its own
       c0 = next_c0(8);
       for (int k = 0; k < 6; k++)
         for (int s = 0; s < 4; s++)
-          send_cell(s, low + k / 2, c0 + 4 * k);
+          send_cell(s, (k < 2) ? low : (k < 4) ? high : a, c0 + 4 * k);
       quiet();
       program_flow(a, rate, -1);
 
       plan_begin();
       plan_attempt(0);
+      for (int k = 0; k < 2; k++)
+        plan_cells('{-1, -1, -1, pacer});
+      for (int k = 0; k < 8 && !(meets_clamp(low) && meets_clamp(high)); k++)
+        plan_cells('{low, high, -1, pacer});
       placed = 0;
       climbs = 0;
       for (int n = 0; n < trials; n++) begin
         case (n % 8)
-          0, 5: flows = '{a, a, low, high};
-          1: flows = '{a, low, high, -1};
-          2: flows = '{low, a, high, -1};
-          3: flows = '{low, high, a, -1};
-          4: flows = '{high, low, -1, a};
-          6: flows = '{a, a, a, high};
-          default: flows = '{low, a, a, a};
+          0: flows = '{a, a, low, pacer};
+          1: flows = '{a, low, high, pacer};
+          2: flows = '{low, a, high, pacer};
+          3: flows = '{low, high, a, pacer};
+          4: flows = '{high, low, a, pacer};
+          5, 6: flows = '{a, a, high, pacer};
+          default: flows = '{low, a, a, pacer};
         endcase
         below = (n % 8) inside {0, 5, 7};
         for (int attempt = 0; attempt < 12; attempt++) begin
-          gap = edge_gap(flows, a, below);
+          gap = edge_gap(flows, a, pacer, below);
           if (gap >= 0)
             break;
-          // four cells of flow a in one c3 bring it back up to the clamp
-          void'(plan_cells('{a, a, a, a}));
+          // three cells of flow a in one c3 bring it back up to the clamp
+          plan_cells('{a, a, a, pacer});
           climbs++;
         end
         if (gap < 0)
           continue;
         for (int k = 0; k < gap; k++)
-          void'(plan_cells('{-1, -1, -1, -1}));
-        void'(plan_cells(flows));
+          plan_cells('{-1, -1, -1, pacer});
+        if (planner.catch_up_allowance() != 0)
+          fail($sformatf("bench: flow %0d did not hold the earliest head ahead of clamp-edge pattern %0d", pacer, n));
+        plan_cells(flows);
         placed++;
       end
       plan_send();
@@ -2292,18 +2540,23 @@ module eqm_tb;
         fail($sformatf("bench: only %0d of %0d clamp-edge patterns found a cell time", placed, trials));
     endtask
 
-    // Idle cell times before the pattern, such that the last cell of flow a
-    // lands 1 to 31 below the clamp or 1 to 2,047 above it; -1 if none does.
-    function automatic int edge_gap(int flows [4], int a, bit below);
+    function automatic bit meets_clamp(int f);
+      return ((eqm_reference::later(planner.last[f], planner.now) - planner.now) & STAMP_MASK) + planner.rate[f]
+             > planner.clamp_distance();
+    endfunction
+
+    // Cell times with only the pacer's cell before the pattern, such that the
+    // last cell of flow a lands 1 to 31 below the clamp or 1 to 2,047 above
+    // it; -1 if none does.
+    function automatic int edge_gap(int flows [4], int a, int pacer, bit below);
       eqm_reference probe;
-      bit none [4];
+      bit paced [4];
       int idle [4];
       int id [4];
       int earlier;
       int distance;
-      none = '{0, 0, 0, 0};
-      idle = '{0, 0, 0, 0};
-      id = '{-1, -1, -1, -1};
+      paced = '{0, 0, 0, 1};
+      idle = '{0, 0, 0, pacer};
       earlier = -1;
       foreach (flows[s])
         if (flows[s] == a)
@@ -2311,10 +2564,11 @@ module eqm_tb;
       probe = planner.duplicate();
       for (int gap = 0; gap < 12; gap++) begin
         distance = ((eqm_reference::later(probe.last[a], probe.now) - probe.now) & STAMP_MASK)
-                 + (earlier + 1) * probe.rate[a] - STAMP_CLAMP;
+                 + (earlier + 1) * probe.rate[a] - probe.clamp_distance();
         if (below ? (distance >= -31 && distance <= -1) : (distance >= 1 && distance <= 2047))
           return gap;
-        probe.cell_time(1, 0, none, idle, id);
+        id = '{-1, -1, -1, -2000000 - gap};
+        probe.cell_time(1, paced, idle, id);
       end
       return -1;
     endfunction
@@ -2361,6 +2615,44 @@ module eqm_tb;
       check_all_registers();
     endtask
 
+    // A short cell of each length on each stream, then twelve cells on that
+    // stream as fast as its credits allow. The crossbar takes the four cycles
+    // that it may take to answer a credit, so a credit kept by the short cell
+    // would leave two, which cannot carry one cell every cell time.
+    task automatic short_then_full_rate();
+      plan_t plan;
+      real rate;
+      real slowest;
+      slowest = 1.0;
+      crossbar_delay = 4;
+      note("short cells then full rate, stream by stream");
+      for (int s = 0; s < 4; s++)
+        for (int words = 1; words <= 3; words++)
+          for (int by_soc = 0; by_soc < 2; by_soc++) begin
+            wait_idle();
+            commit_log[s].delete();
+            plan = cell_plan(5, 0);
+            plan.kind = by_soc ? PLAN_SHORT_SOC : PLAN_SHORT_GAP;
+            plan.words = words;
+            plans[s].push_back(plan);
+            for (int k = 0; k < 12; k++)
+              send_cell(s, 8 + k, 0);
+            wait_idle();
+            if (commit_log[s].size() != 12) begin
+              fail($sformatf("stream %0d committed %0d of twelve cells after a short cell of %0d words",
+                             s, commit_log[s].size(), words));
+              continue;
+            end
+            rate = 44.0 / (commit_log[s][11] - commit_log[s][0]);
+            if (rate < slowest)
+              slowest = rate;
+            if (rate < 1.0)
+              fail($sformatf("stream %0d carried %0.2f cells a cell time after a short cell of %0d words (ended by a new cell: %0d)",
+                             s, rate, words, by_soc));
+          end
+      $display("FIGURE short_cells_full_rate %0.2f", slowest);
+    endtask
+
     task automatic run_short_cells();
       longint c0;
       plan_t plan;
@@ -2381,6 +2673,9 @@ module eqm_tb;
             clear_traffic();
             wait_idle();
           end
+      // a second write of the response time in the same task can be lost in Verilator
+      short_then_full_rate();
+      crossbar_delay = 1;
 
       // words outside a cell
       for (int s = 0; s < 4; s++) begin
@@ -2430,6 +2725,7 @@ module eqm_tb;
       // identity, decode and errors
       apb_read_check('h000);
       apb_read_check('h003);
+      apb_read_check('h02C);
       apb_read_check('h030);
       apb_read_check('h0FC);
       apb_read_check('h100 + 16 * model_flows);
@@ -2437,6 +2733,7 @@ module eqm_tb;
       apb_read_check('hFFC);
       apb_write('h000, 'h12345678);
       apb_write('h010, 0);
+      apb_write('h02C, 0);
       apb_write('h108, 0);
       apb_write('h10C + 16 * 3, 5);
       apb_write('h100 + 16 * model_flows, 32);
@@ -2525,6 +2822,91 @@ module eqm_tb;
       wait_idle();
     endtask
 
+    // A core reset of six cycles between two rising pclk edges, placed after
+    // the given number of edges of a pending write of RATE. The APB end never
+    // sees it. A write that reaches the core end during the reset fails; one
+    // answered before it, or arriving after it, takes effect once. Either way
+    // the handshake keeps its parity, so the next access is served alone.
+    task automatic short_core_reset_case(bit odd, int edges, output bit failed);
+      int value;
+      int rate_value;
+      bit error;
+      bit read_error;
+      bit aborted;
+      bit pending;
+      longint from;
+      longint till;
+      longint read_from;
+      longint read_till;
+      write_t update;
+      int f;
+      f = 6;
+      failed = 0;
+      while ((apb_transfers % 2) != (odd ? 1 : 0))
+        apb_read_check('h000);
+      blocked[f] = 1;
+      use_flows(0, 7);
+      traffic(90, 90);
+      wait_cycles(200);
+      pending = 1;
+      fork
+        begin
+          apb_transfer(1'b1, 'h100 + 16 * f, 'h1234, value, error, from, till, aborted);
+          pending = 0;
+        end
+        begin
+          repeat (edges) @(posedge pclk);
+          clear_traffic();
+          if (pending)
+            core_reset(6);
+        end
+      join
+      if (!overlaps_core_reset(from, till)) begin
+        note($sformatf("write ended before a core reset %0d pclk edges into it", edges));
+        apb_judge(1'b1, 'h100 + 16 * f, 'h1234, value, error, from, till);
+        blocked[f] = 0;
+        wait_idle();
+        return;
+      end
+
+      // the write took effect never, before the reset, or after it
+      apb_transfer(1'b0, 'h100 + 16 * f, 0, rate_value, read_error, read_from, read_till, aborted);
+      failed = (error === 1'b1);
+      if (read_error !== 1'b0) begin
+        fail($sformatf("RATE read after a core reset of six cycles failed, pslverr %b", read_error));
+      end else if (error === 1'b1 && value !== 0) begin
+        fail($sformatf("a write failed by a core reset of six cycles returned prdata %h", value));
+      end else if (error !== 1'b0 && error !== 1'b1) begin
+        fail($sformatf("a write pending across a core reset of six cycles ended with pslverr %b", error));
+      end else if (rate_value == 'h1234 && error === 1'b0) begin
+        update.flow = f;
+        update.is_limit = 0;
+        update.value = 'h1234;
+        update.from = from;
+        update.till = read_till;
+        writes.push_back(update);
+        reg_rate[f] = 'h1234;
+      end else if (rate_value != 'h0200) begin
+        fail($sformatf("RATE of flow %0d read %h after a write across a core reset of six cycles ended with pslverr %b",
+                       f, rate_value, error));
+      end
+      note($sformatf("write with a core reset of six cycles %0d pclk edges into it: pslverr %b, RATE then %h",
+                     edges, error, rate_value));
+
+      // no access is replayed, and the next ones are served normally
+      apb_read_check('h000);
+      apb_read_check('h100 + 16 * f);
+      wait_credits();
+      apb_read_check('h104 + 16 * f);
+      apb_read_check('h010);
+      blocked[f] = 0;
+      use_flows(0, 7);
+      traffic(90, 90);
+      wait_cycles(200);
+      clear_traffic();
+      wait_idle();
+    endtask
+
     task automatic run_core_reset();
       int value;
       bit error;
@@ -2536,8 +2918,25 @@ module eqm_tb;
       core_reset_case(1, 0);
       core_reset_case(0, 0);
       core_reset_case(1, 1);
-      note($sformatf("first initial credit %0d cycles after rst_n rose; %0d cells dropped for want of credit",
-                     first_credit_gap, credit_drops));
+
+      // a short core reset at each pclk period of a pending write, after an even and an odd count
+      for (int odd = 0; odd < 2; odd++) begin
+        int failed_at [$];
+        bit failed;
+        for (int edges = 1; edges <= 5; edges++) begin
+          short_core_reset_case(odd, edges, failed);
+          if (failed)
+            failed_at.push_back(edges);
+        end
+        if (failed_at.size() == 0)
+          fail($sformatf("no core reset of six cycles during a pending write ended it with pslverr (%0d accesses before, mod 2)", odd));
+        else
+          note($sformatf("writes failed by a core reset of six cycles %0d to %0d pclk edges into them (%0d accesses before, mod 2)",
+                         failed_at[0], failed_at[$], odd));
+      end
+      note($sformatf("first initial credit %0d to %0d cycles after rst_n was sampled high; %0d cells dropped for want of credit",
+                     initial_gap_least, initial_gap_most, credit_drops));
+      $display("FIGURE initial_credit_cycles %0d", initial_gap_most);
 
       // an access that starts while the core is in reset fails
       fork
@@ -2590,6 +2989,36 @@ module eqm_tb;
       random_apb_reads(6);
     endtask
 
+    // presetn low for 4 ns, between two rising pclk edges (neither end of the
+    // crossing resets) or across one (both ends reset); either way the bus
+    // must see no access that it did not make
+    task automatic short_apb_reset_case(bit odd, bit across_edge);
+      int f;
+      f = 7;
+      program_flow(f, 'h0456, -1);
+      while ((apb_transfers % 2) != (odd ? 1 : 0))
+        apb_read_check('h004);
+      @(posedge pclk);
+      #(across_edge ? 7.5 : 3.5);
+      presetn = 1'b0;
+      #4.0;
+      presetn = 1'b1;
+      if (across_edge)
+        apb_transfers = 0;
+
+      // the bus stays idle, so nothing may answer it
+      repeat (4) begin
+        @(posedge pclk);
+        if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)
+          fail($sformatf("apb_pready %b apb_pslverr %b on an idle bus after a presetn pulse of 4 ns", apb_pready, apb_pslverr));
+      end
+      apb_read_check('h000);
+      program_flow(f, 'h0789, -1);
+      apb_read_check('h100 + 16 * f);
+      apb_read_check('h104 + 16 * f);
+      random_apb_reads(2);
+    endtask
+
     task automatic run_apb_reset();
       for (int f = 0; f < model_flows; f++) begin
         apb_write('h100 + 16 * f, 16 * (1 + (f % 9)));
@@ -2602,6 +3031,10 @@ module eqm_tb;
       apb_reset_case(0, 0);
       apb_reset_case(1, 0);
       apb_reset_case(0, 1);
+      short_apb_reset_case(1, 0);
+      short_apb_reset_case(0, 0);
+      short_apb_reset_case(1, 1);
+      short_apb_reset_case(0, 1);
       clear_traffic();
       wait_idle();
       check_all_registers();
@@ -2634,6 +3067,77 @@ module eqm_tb;
       join
       repeat (3) @(posedge clk);
       wait_credits();
+    endtask
+
+    // twenty cell times with a cell on every stream in each, over all flows
+    task automatic full_rate_streams(string when, inout real slowest);
+      longint from;
+      longint till;
+      int committed;
+      real accepted;
+      use_flows(0, model_flows - 1);
+      auto_round_robin = 1;
+      traffic(100, 1000);
+      wait_cycles(4 * 16);
+      from = cycle;
+      while ((from % 4) != phase)
+        from++;
+      till = from + 4 * 19;
+      window_from = from;
+      window_till = till;
+      window_accepted = 0;
+      wait_cycles(int'(till - cycle) + LAG + 4);
+      clear_traffic();
+      for (int s = 0; s < 4; s++) begin
+        committed = 0;
+        for (int i = 0; i < commit_log[s].size(); i++)
+          if (commit_log[s][i] >= from && commit_log[s][i] <= till)
+            committed++;
+        if (committed != 20)
+          fail($sformatf("stream %0d committed %0d cells in 20 cell times %s", s, committed, when));
+      end
+      accepted = real'(window_accepted) / 20;
+      note($sformatf("%0.2f cells accepted a cell time %s", accepted, when));
+      if (accepted < slowest)
+        slowest = accepted;
+      wait_idle();
+    endtask
+
+    // The bench's crossbar keeps its credit counters in reset for 60 cycles
+    // after rst_n rises, as a crossbar whose own reset leaves later would, and
+    // takes the four cycles that it may take to answer a credit.
+    task automatic run_late_credit();
+      real slowest;
+      slowest = 4.0;
+      for (int f = 0; f < model_flows; f++)
+        apb_write('h104 + 16 * f, 'h080);
+      full_rate_streams("after power-up", slowest);
+
+      // a core reset in mid-traffic
+      use_flows(0, model_flows - 1);
+      traffic(90, 90);
+      wait_cycles(400);
+      clear_traffic();
+      core_reset(30);
+      wait_credits();
+      for (int f = 0; f < model_flows; f++)
+        apb_write('h104 + 16 * f, 'h080);
+      full_rate_streams("after a core reset in mid-traffic", slowest);
+      note($sformatf("%0d credit pulses came while the crossbar's counters were held in reset", credits_lost));
+      $display("FIGURE late_credit_accepted_per_cell_time %0.2f", slowest);
+      check_all_registers();
+    endtask
+
+    // Once the traffic has drained every credit is back, so the crossbar
+    // holds three on every stream.
+    task automatic credit_conservation();
+      clear_traffic();
+      wait_idle();
+      wait_cycles(SHORT_RETURN_CYCLES + 8);
+      for (int s = 0; s < 4; s++)
+        if (credits[s] != 3 || unsure_credit[s] != 0 || tx_active[s])
+          fail($sformatf("credit conservation: stream %0d holds %0d credits after the traffic drained, expected 3 (%0d %0d %0d)",
+                         s, credits[s] + unsure_credit[s], credits[s], unsure_credit[s], tx_active[s]));
     endtask
 
     task automatic run_wrap();
@@ -2685,6 +3189,11 @@ module eqm_tb;
     in_reset_seen = 1;
     released_at = 0;
     first_credit_gap = -1;
+    crossbar_hold = 0;
+    crossbar_delay = 1;
+    credits_lost = 0;
+    initial_gap_least = 1000000;
+    initial_gap_most = -1;
     garbage_in_reset = 0;
     nocredit_sent = 0;
     auto_percent = 0;
@@ -2706,7 +3215,6 @@ module eqm_tb;
     unchecked_reads = 0;
     credit_drops = 0;
     processed_c3 = 0;
-    placement_disagreements = 0;
     covers_reached = 0;
     covers_missed = 0;
     synced = 0;
@@ -2715,8 +3223,9 @@ module eqm_tb;
     window_accepted = 0;
     window_sent = 0;
     window_cell_times = 0;
+    window_full_accepted = 0;
+    window_full_cell_times = 0;
     committed_total = 0;
-    stalled_total = 0;
     accepted_total = 0;
     unsure_total = 0;
     apb_transfers = 0;
@@ -2734,11 +3243,16 @@ module eqm_tb;
       tx_kind[s] = PLAN_CELL;
       auto_on[s] = 0;
       commit_pulse[s] = -1;
+      initial_left[s] = 0;
+      initial_last[s] = -1;
       nocredit_start[s] = -100;
       unsure_credit[s] = 0;
     end
-    for (int f = 0; f < 64; f++)
+    for (int f = 0; f < 64; f++) begin
       blocked[f] = 0;
+      refill_stream[f] = -1;
+      egress_cells[f] = 0;
+    end
     for (int i = 0; i < RING; i++) begin
       seen_credit[i] = 0;
       seen_valid[i] = 0;
@@ -2780,6 +3294,10 @@ module eqm_tb;
       "wrap": watchdog_cycles = 420000;
       default: watchdog_cycles = 80000;
     endcase
+    if (test_name == "late_credit") begin
+      crossbar_hold = 60;
+      crossbar_delay = 4;
+    end
     steps = new();
     steps.start_up();
     case (test_name)
@@ -2794,8 +3312,10 @@ module eqm_tb;
       "core_reset": steps.run_core_reset();
       "apb_reset": steps.run_apb_reset();
       "wrap": steps.run_wrap();
+      "late_credit": steps.run_late_credit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    steps.credit_conservation();
     finish_run();
   end
 

@@ -2,6 +2,8 @@ VERILATOR ?= verilator
 TB_BUILD = $(BUILD)/tb
 TB_TOP = eqm_tb
 TB_SOURCES = tb/eqm_model.sv tb/eqm_tb.sv
+# the probe reads a signal inside the block, so only these builds bind it in
+TB_PROBES = tb/eqm_queue_probe.sv
 TB_MODELS = models/fakeram_256x128.v models/fakeram7_128x64.v models/ICGx1_ASAP7_75t_L.v
 TB_RTL = $(sort $(wildcard rtl/*.sv))
 TB_PERIOD = +period_ns=1
@@ -18,13 +20,14 @@ TB_RUNS = \
   test=apb \
   test=core_reset \
   test=apb_reset \
-  test=wrap
+  test=wrap \
+  test=late_credit
 
 .PHONY: bench bench-sim bench-build
 
-$(TB_BUILD)/files.f: $(TB_MODELS) $(TB_RTL) $(TB_SOURCES)
+$(TB_BUILD)/files.f: $(TB_MODELS) $(TB_RTL) $(TB_SOURCES) $(TB_PROBES)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(abspath $(TB_MODELS) $(TB_RTL) $(TB_SOURCES)) > $@
+	@printf '%s\n' $(abspath $(TB_MODELS) $(TB_RTL) $(TB_SOURCES) $(TB_PROBES)) > $@
 
 bench-build: $(TB_BUILD)/verilator/V$(TB_TOP)
 
