@@ -81,14 +81,17 @@ proc macro_feeders {macro clock_pin} {
 # none may arrive after the latest arrival, if one is given. Nets nearer
 # than 30 um are tried first, so that the tree's other branches slow down
 # little. The delay is first taken as given, then as the last try measured,
-# and the best try, or the pin's own net, is kept. Returns the net and the
-# arrival.
-proc hang_on_tree {iterm root measured wanted latest corner delay} {
+# and the best try, or the pin's own net, is kept. Nets in avoid are never
+# tried. Returns the net and the arrival.
+proc hang_on_tree {iterm root measured wanted latest corner delay {avoid {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] found x y
   set nets {}
   foreach net [tree_nets $root] {
+    if {[lsearch -exact $avoid $net] >= 0} {
+      continue
+    }
     set best {}
     foreach pin_iterm [$net getITerms] {
       if {$pin_iterm eq $iterm} {
