@@ -1,5 +1,7 @@
 include = ["signoff/eqm.limits.toml", "signoff/$variant.toml", "signoff/bumps.toml"]
 name = "eqm-$variant"
+# the port census of the timing audit takes about 70 minutes a mode at SS, over the 60 that the time-out allows
+patience = 3
 
 [vars]
 variant = "frozen"
