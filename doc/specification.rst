@@ -361,7 +361,27 @@ The outline is a rectangle of width W = 1.3 H. The keep-out is a square of side 
 
 The planned A_std of 9,000 um² gives H = 181.8 um, W = 236.4 um and a keep-out of 45.5 um. Standard cells then fill about 32% of the area that the macros and the keep-out leave. The outline is set from the standard-cell area of the first synthesis, which replaces the planned 9,000 um² in the formula, and is frozen at RTL freeze.
 
-The floorplan stage solves the same balance with a core margin of 1.08 um at the top and bottom and 1.3 times that at the sides, takes the keep-out as a quarter of the die height, counts flip-flops at the area of their scan versions, and snaps the core to whole row pairs. For 9,000 um² this gives a core of about 236 x 181 um in a die of about 239 x 184 um. The figures in this section are those of the planned outline.
+The floorplan stage solves the same balance with a core margin of 1.08 um at the top and bottom and 1.3 times that at the sides, takes the keep-out as a quarter of the die height, counts flip-flops at the area of their scan versions, and snaps the core to whole row pairs. For 9,000 um² this gives a core of about 236 x 181 um in a die of about 239 x 184 um. The other figures in this section are those of the planned outline.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline was frozen with the RTL (RTL freeze below). The frozen netlist has 11,064.8 um² of standard cells with its flip-flops counted as scan flip-flops, so the formula gives H = sqrt((11,064.8 + 12,680.4) / (0.53 x 1.2375)) = 190.3 um and W = 247.4 um. Snapped to row pairs and the site, the floorplan stage gives the boxes below, which are set in the layout settings and no longer derived.
+
+================  ============================================  ==============
+box               corners (um)                                  size (um)
+================  ============================================  ==============
+die               (0, 0) to (249.912, 192.240)                  249.912 x 192.240
+core              (1.404, 1.080) to (248.508, 191.160)          247.104 x 190.080
+keep-out          (201.852, 144.180) to (249.912, 192.240)      48.060 x 48.060
+================  ============================================  ==============
+
+The die area is 48,043 um², and the core less the keep-out is 44,777.6 um², which the cells and macros fill to 53.03% at the floorplan.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that sets the frozen outline, after the second design review (R13 to R17) and a pass of its netlist to GDS with setup, hold and the flow's clock checks met. From then on an RTL change needs a reason from a report, a review or a failing test, and is recorded in the run records with it.
 
 Bank row
 ~~~~~~~~

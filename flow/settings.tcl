@@ -8,10 +8,10 @@ set design       eqm
 set tool_hooks   [file join $flow_dir .. tools layout_hooks.tcl]
 
 # outline
-# Until RTL freeze the outline is derived from the netlist. The floorplan
-# stage prints the die and core boxes, which are pasted here at freeze.
-set frozen_die_area  {}
-set frozen_core_area {}
+# Frozen at RTL freeze from the boxes that the floorplan stage derived for the
+# frozen netlist at 53% utilization. Empty boxes derive them again.
+set frozen_die_area  {0.000 0.000 249.912 192.240}
+set frozen_core_area {1.404 1.080 248.508 191.160}
 set target_utilization 0.53
 set aspect_ratio       1.3
 set core_margin_y      1.08
