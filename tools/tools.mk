@@ -68,7 +68,7 @@ $(DESIGN_DIR)/%.equiv: $(DESIGN_DIR)/%.equiv.stamp
 	sed -e "s|@LIBERTY@|$$libraries|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" \
 	  tools/eqcheck.yaml > $$work/job.yaml && \
 	cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { tail -5 $$work/eqcheck.out; exit 1; }; \
-	grep 'Verdict' $$work/eqcheck.out | tee $(CURDIR)/$@
+	grep 'Verdict' $$work/eqcheck.out | tee $(abspath $@)
 
 # the including Makefile names the default goal
 .DEFAULT_GOAL :=
