@@ -22,12 +22,13 @@ include tests/xprop/xprop.mk
 # sign-off command and the landing check
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/eqm.toml
+SIGNOFF_JOBS ?= 8
 
 .PHONY: ci early signoff
 
 # the whole landing check; its parts stop on the first failure
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 	$(MAKE) place check-floorplan check-floorplan-bad
 	$(MAKE) $(BUILD)/eqm/3_place.equiv
 	$(MAKE) early
@@ -43,4 +44,4 @@ signoff/bumps.toml: $(BUILD)/eqm/power_sources.toml
 
 # every stage to GDS, the hand-off views, the project's own checks and the whole sign-off run
 signoff: final handoff check-backend check-floorplan scan-shift-final xprop
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
