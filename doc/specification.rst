@@ -112,7 +112,7 @@ c3     link write       link write
 
 A flow with one cell holds it as head. With two it holds head and second, and the second is the tail. Only the third and later cells of a flow cause a link write, into the entry of the current tail in the macro of the tail's bank. Up to four link writes are pushed in each c3, in port order. Each macro has a link-write queue of D = NFLOWS/2 + 3 entries in front of it (15 at NFLOWS 24, 21 at 36), and each slot of the macro writes the oldest queued entry. A refill read whose entry is still queued takes the queued data, not the macro's. An entry is written only once while it is queued, so at most one queued write matches.
 
-The queue is deep enough for any pattern, so every cell time commits its candidates and nothing waits for a queue. The refill macro has three write slots in its cell time and the others have four. A link write goes into the macro of a flow's tail and moves that tail to the new cell, so it uses up one tail in the macro. A cell time adds at most two new tails to one macro, because the four new cells take distinct banks and a macro serves two banks, and a flow with two new cells in one c3 links the second behind the first in that same c3. Take n consecutive cell times in which a queue never empties. It receives at most 4n writes, and at most NFLOWS + 2n, since no more than NFLOWS tails can lie in it at the start. Up to the n-th push it has had at least 3(n - 1) slots. After the n-th push it therefore holds at most min(n + 3, NFLOWS - n + 3) entries, which is largest at n = NFLOWS/2 and there equals NFLOWS/2 + 3. The project's testbench builds assert this bound on every queue in every run (the sign-off command's bench reads only the ports and leaves it out), and test=queue_stall drives a pattern that aims link writes at one macro. The bank that a cell takes is not visible at the ports, so that run reaches a level of 5, not the bound. The model check of the protocol document reaches the bound at its own size. The protocol document gives the exact rules of the queues, the bypass and the refill, and the model check of the depth.
+The queue is deep enough for any pattern, so every cell time commits its candidates and nothing waits for a queue. The refill macro has three write slots in its cell time and the others have four. A link write goes into the macro of a flow's tail and moves that tail to the new cell, so it uses up one tail in the macro. A cell time adds at most two new tails to one macro, because the four new cells take distinct banks and a macro serves two banks, and a flow with two new cells in one c3 links the second behind the first in that same c3. Take n consecutive cell times in which a queue never empties. It receives at most 4n writes, and at most NFLOWS + 2n, since no more than NFLOWS tails can lie in it at the start. Up to the n-th push it has had at least 3(n - 1) slots. After the n-th push it therefore holds at most min(n + 3, NFLOWS - n + 3) entries, which is largest at n = NFLOWS/2 and there equals NFLOWS/2 + 3. The project's testbench builds assert this bound on every queue in every run (the sign-off command's bench reads only the ports and leaves it out), and test=queue_stall drives a pattern that aims link writes at one macro. The bank that a cell takes is not visible at the ports, so that run steers its cells by the bank order above and reaches a level of 8, not the bound. The model check of the protocol document reaches the bound at its own size. The protocol document gives the exact rules of the queues, the bypass and the refill, and the model check of the depth.
 
 An earlier form of the design had queues of four entries, steered new cells away from a macro whose queue was not empty, and held every enqueue of a cell time that could overflow a queue. That stall cost a whole cell time on all four streams, so the worst-case rate fell to 2.0 cells per cell time, below the four of the requirements (Requirements, item 3). It was removed with the deeper queues.
 
@@ -183,7 +183,7 @@ Allocation
 
 Each bank has a 64-bit bitmap of free slots. A slot is freed when its cell is dequeued in c3, because that bank is the read bank of the next cell time and takes no write before the read is done. A cell takes the lowest free slot of its bank.
 
-The bank that a cell may take depends on the winner, which is known only in c2. The allocator therefore computes the whole assignment for each of the eight banks that could be read in the next cell time, and a ninth for a cell time without a read, during c0 to c2. Each assignment gives the candidates, in port order, distinct banks that have a free slot and are not that read bank. In c3 the winner's head bank (a 32-to-1 multiplexer of three bits) selects one of them, so c3 holds only that multiplexer and a 9-to-1 select. The selected bank and slot are registered in the bank channels. Seven banks are open to the four writers whenever they have free slots (eight in a cell time without a read), and at most five banks are busy in a cell time. A cell is dropped by bank only when every bank left to it is full, which needs four full banks, so no cell is dropped by bank while fewer than 256 cells are held.
+The bank that a cell may take depends on the winner, which is known only in c2. The allocator therefore computes the whole assignment for each of the eight banks that could be read in the next cell time, and a ninth for a cell time without a read, during c0 to c2. Each assignment gives the candidates, in port order, distinct banks that have a free slot and are not that read bank, each candidate taking the first such bank in the order 0, 2, 4, 6, 1, 3, 5, 7. The order spreads the cells of one cell time, and the link writes that later follow them, over the four descriptor macros. In c3 the winner's head bank (a 32-to-1 multiplexer of three bits) selects one of them, so c3 holds only that multiplexer and a 9-to-1 select. The selected bank and slot are registered in the bank channels. Seven banks are open to the four writers whenever they have free slots (eight in a cell time without a read), and at most five banks are busy in a cell time. A cell is dropped by bank only when every bank left to it is full, which needs four full banks, so no cell is dropped by bank while fewer than 256 cells are held.
 
 Latency
 -------

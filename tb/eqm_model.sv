@@ -66,8 +66,9 @@ package eqm_model;
     int jumps;
 
     // Placement is not visible, so it is assumed: each port takes the lowest
-    // eligible bank (order 0), the highest (order 1), or the first from its
-    // own pair on (order 2, port s from bank 2s).
+    // eligible bank (order 0), the highest (order 1), the first from its own
+    // pair on (order 2, port s from bank 2s), or the lowest with the even
+    // banks ahead of the odd ones (order 3, one bank of each macro first).
     int bank_order;
     int free_slots [8];
     int cell_bank [int];
@@ -418,6 +419,7 @@ package eqm_model;
           case (bank_order)
             1: b = 7 - k;
             2: b = (2 * s + k) % 8;
+            3: b = 2 * (k % 4) + k / 4;
             default: b = k;
           endcase
           if (free_slots[b] > 0 && b != read_bank && !used[b])

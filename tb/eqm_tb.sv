@@ -2005,20 +2005,27 @@ module eqm_tb;
     // time. The lists are built first, with the tails sent on the streams
     // whose cells take the target macro's banks, and flow 1 takes the
     // dequeues meanwhile. Flow 0's stamps lie behind those of the other
-    // flows, whose rate is the slowest, and ahead of flow 1's.
+    // flows, whose rate is the slowest, and ahead of flow 1's. With the even
+    // banks first (order 3) a cell reaches banks 4 and 5 only as the third of
+    // its cell time, or as the second while the read bank is 0 or 2, so flow 1
+    // rides stream 0 there. Its cells then alternate between banks 0 and 2,
+    // and stream 1 always reaches macro 2.
     task automatic worst_pattern(int order, inout real slowest, inout int deepest, inout int confirmed);
       int flows [4];
+      int trial_flows [4];
       int need [$];
       int fresh [$];
       int found [$];
       int none [$];
       int target;
+      int taker;
       int winner_cells;
       int pattern_from;
       int refills;
       real accepted;
       eqm_reference trial;
-      target = (order == 1) ? 3 : 0;
+      target = (order == 1) ? 3 : (order == 3) ? 2 : 0;
+      taker = (order == 3) ? 0 : 3;
       quiet();
       apb_write('h100, 'h1000);
       apb_write('h104, 100);
@@ -2049,10 +2056,15 @@ module eqm_tb;
           break;
 
         // which streams reach the target macro when all four carry a cell
+        trial_flows = '{2, 3, 4, 5};
+        trial_flows[taker] = 1;
         trial = planner.duplicate();
-        trial.cell_time(1, '{1, 1, 1, 1}, '{2, 3, 4, 1}, '{-1, -2, -3, -4});
-        flows = '{-1, -1, -1, 1};
-        for (int s = 0; s < 3; s++) begin
+        trial.cell_time(1, '{1, 1, 1, 1}, trial_flows, '{-1, -2, -3, -4});
+        flows = '{-1, -1, -1, -1};
+        flows[taker] = 1;
+        for (int s = 0; s < 4; s++) begin
+          if (s == taker)
+            continue;
           if (trial.placed_bank[s] >= 0 && trial.placed_bank[s] >> 1 == target) begin
             if (need.size() > 0)
               flows[s] = need.pop_front();
@@ -2067,7 +2079,11 @@ module eqm_tb;
         plan_cells(flows);
       end
 
-      // every stream at full rate into the target macro
+      // flow 1 sends its last cell, so that flow 0 wins from the first cell time of the pattern
+      while (planner.count(1) > 0)
+        plan_cells('{-1, -1, -1, -1});
+
+      // every stream at full rate into the target macro, the last cell time possibly with three
       pattern_from = plan_steps;
       planner.level_most = 0;
       refills = 0;
@@ -2075,10 +2091,10 @@ module eqm_tb;
         void'(tails_in(target, none, found));
         if (planner.count(0) >= 2 && planner.tail_macro(0) == target)
           found.push_back(0);
-        if (found.size() < 4)
+        if (found.size() < 3)
           break;
         for (int s = 0; s < 4; s++)
-          flows[s] = found[s];
+          flows[s] = (s < found.size()) ? found[s] : -1;
         plan_cells(flows);
         if (planner.refill_macro == target)
           refills++;
@@ -2362,7 +2378,7 @@ module eqm_tb;
       slowest = 4.0;
       deepest = -1;
       confirmed = -1;
-      for (int order = 0; order < 3; order++)
+      for (int order = 0; order < 4; order++)
         worst_pattern(order, slowest, deepest, confirmed);
       $display("FIGURE queue_stall_accepted_per_cell_time %0.2f", slowest);
       if (queue_level_most >= 0)
@@ -3156,8 +3172,10 @@ module eqm_tb;
       wait_cycles(64);
 
       // at three quarters of the circle, flows 0 to 3 have been idle past 2^19
+      // and flow 20 since the reset
       wait_cycles(4 * cell_times_to('hC0000));
       use_flows(8, 11);
+      auto_flows.push_back(20);
       traffic(60, 60);
       wait_cycles(4 * 40);
       use_flows(0, 11);
