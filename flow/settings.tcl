@@ -88,8 +88,10 @@ set slvt_aim        0.22
 
 # routing
 # After routing, ends under the small hold margin get delay cells one by one.
+# The margin covers the few ps by which sign-off's hold at FF reads below the
+# flow's extraction on port paths (xb_data[2] by 2.7 ps in run 8).
 set route_iterations 64
-set late_hold_margin 2
+set late_hold_margin 5
 
 # fill
 # Every gap takes decap or filler cells of the threshold flavour beside it.
