@@ -500,22 +500,22 @@ Planned and measured figures
 
 Every figure in this document is planned unless a run is named for it. Measured figures are added here with the run that gave them.
 
-======================================  ==========================  ==================  =============
-figure                                  planned                     limit               measured
-======================================  ==========================  ==================  =============
-placed cells                            about 52,000                                    not yet run
-standard-cell area                      9,000 um²                                       not yet run
-outline                                 236.4 x 181.8 um                                not yet run
-utilization                             53%                                             not yet run
-SLVT share at freeze                    22%                         28%                 not yet run
-setup slack on buses and read chain     30 ps or more at SS                             not yet run
-macro clock offset                      35 ps at FF, 65 ps at SS    35 ps at FF         not yet run
-static IR drop                                                      2% on each rail     not yet run
-accepted cells per cell time            4.0                         4.0                 not yet run
-sent cells per cell time                1.0                         1.0                 not yet run
-worst-pattern accepted rate             2.0 or more                                     not yet run
-empty-buffer latency                    12 to 15 cycles             16 cycles           not yet run
-======================================  ==========================  ==================  =============
+======================================  ==========================  ==================  ==============================
+figure                                  planned                     limit               measured (run)
+======================================  ==========================  ==================  ==============================
+placed cells                            about 52,000                                    82,902 after routing (7)
+standard-cell area                      9,000 um²                                       9,774 um², 11,065 um² as scan (7)
+outline                                 236.4 x 181.8 um                                249.9 x 192.2 um, frozen (7)
+utilization                             53%                                             53.03%, 54.97% placed (7)
+SLVT share at freeze                    22%                         28%                 1.99% (7)
+setup slack on buses and read chain     30 ps or more at SS                             +74.5 ps and +353.8 ps (7)
+macro clock offset                      35 ps at FF, 65 ps at SS    35 ps at FF         40.4 ps at FF, 73.6 at SS (7)
+static IR drop                                                      2% on each rail     1.41% VDD, 1.33% VSS (8)
+accepted cells per cell time            4.0                         4.0                 4.00 (bench)
+sent cells per cell time                1.0                         1.0                 1.00 (bench)
+worst-pattern accepted rate             4.0                                             4.00 (bench)
+empty-buffer latency                    12 to 15 cycles             16 cycles           12 to 15 (bench)
+======================================  ==========================  ==================  ==============================
 
 References
 ----------

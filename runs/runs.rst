@@ -12,6 +12,8 @@ run   RTL commit  stage reached      WNS (ps)     TNS (ns)   hold (ps)  overflow
 4     1a97b65     coverage           n/a          n/a        n/a        n/a       n/a         n/a    n/a
 5     d680447     GDS                +51.2        0          +2.2 (FF)  0         0 (router)  71602  flow figures, see record
 6     d680447     sign-off, partial  met          0          met        0         0 (deck)    71602  IR drop 1.37%, see record
+7     84f585a     GDS                +28.1        0          +5.0 (FF)  0         0 (router)  82902  54.97% placed (53.03% at floorplan)
+8     84f585a     sign-off, whole    +37.6        0          +2.5 (FF)  0         0 (deck)    82902  SIGNOFF PASS, IR drop 1.41%, see record
 ====  ==========  =================  ===========  =========  =========  ========  ==========  =====  ==============================
 
-Run 1 is the first testbench run on the whole RTL (record ``01_bench_integration.rst``). Run 2 is the trial netlist through placement, with ideal clocks (record ``02_trial_place.rst``). Run 3 is the sign-off mutants check after the bench was given the stimulus that its survivors needed (record ``03_mutants.rst``). Run 4 is the sign-off coverage check on the bench of run 3, which covered 837 of 837 lines and 264 of 264 branches, with no exclusion. Run 5 takes the netlist to GDS (record ``05_first_route.rst``). Run 6 is the first whole sign-off run, of which the clocks and constraint checks had not ended (record ``06_signoff_first.rst``).
+Run 1 is the first testbench run on the whole RTL (record ``01_bench_integration.rst``). Run 2 is the trial netlist through placement, with ideal clocks (record ``02_trial_place.rst``). Run 3 is the sign-off mutants check after the bench was given the stimulus that its survivors needed (record ``03_mutants.rst``). Run 4 is the sign-off coverage check on the bench of run 3, which covered 837 of 837 lines and 264 of 264 branches, with no exclusion. Run 5 takes the netlist to GDS (record ``05_first_route.rst``). Run 6 is the first whole sign-off run, of which the clocks and constraint checks had not ended (record ``06_signoff_first.rst``). Run 7 takes the RTL of the second design review to GDS and freezes the outline (record ``07_frozen_route.rst``). Run 8 is the whole sign-off run on it, which passed (record ``08_signoff_frozen.rst``, figures in ``signoff.csv``).

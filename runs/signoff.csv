@@ -1,0 +1,22 @@
+name,figure,value
+eqm-frozen,bench_accepted_per_cell_time,4
+eqm-frozen,bench_clamp_two_flow_ratio,15.95
+eqm-frozen,bench_empty_latency_cycles,15
+eqm-frozen,bench_initial_credit_cycles,67
+eqm-frozen,bench_late_credit_accepted_per_cell_time,4
+eqm-frozen,bench_queue_stall_accepted_per_cell_time,4
+eqm-frozen,bench_sent_per_cell_time,1
+eqm-frozen,bench_short_cells_full_rate,1
+eqm-frozen,cell_area_um2,12438.2
+eqm-frozen,core_area_um2,46969.5
+eqm-frozen,die_area_um2,48043.1
+eqm-frozen,excepted_endpoints,6084
+eqm-frozen,exceptions,10
+eqm-frozen,hold_slack_ns,0.002497
+eqm-frozen,max_delays_ns,11
+eqm-frozen,period_ns,1
+eqm-frozen,power_mw,81.3133
+eqm-frozen,setup_slack_ns,0.037565
+eqm-frozen,synth_cells,69865
+eqm-frozen,timed_endpoints,73887
+eqm-frozen,wire_length_um,812295

@@ -4,42 +4,51 @@ The EQM is the output-queued cell buffer of one fabric output link: four crossba
 
 ![routed layout](runs/final_route.png)
 
-The routed layout of run 5 (RTL of commit `d680447`, layout scripts of `9d46454`): eight banks in mirrored pairs along the north edge with the crossbar buses over them on M6, the empty northeast keep-out, and the four descriptor macros in the logic band.
+The routed layout of run 7 (frozen RTL and outline of commit `84f585a`, layout scripts of `c91e0df`): eight banks in mirrored pairs along the north edge with the crossbar buses over them on M6, the empty northeast keep-out, and the four descriptor macros in the logic band.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +51.2 ps routed (flow's extraction) | run 5 |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +2.2 ps routed (flow's extraction) | run 5 |
-| accepted cells per cell time | at least 4.0 | 4.00 | bench `test=workload` |
+| core clock setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +37.6 ps | run 8 (flow: +28.1 ps, run 7) |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +2.5 ps | run 8 (flow: +5.0 ps, run 7) |
+| accepted cells per cell time | at least 4.0 | 4.00, and 4.00 in the worst link-write pattern | bench `test=workload`, `test=queue_stall` |
 | sent cells per cell time | at least 1.0 | 1.00 | bench `test=workload` |
 | first word in to first word out, empty buffer | at most 16 cycles | 15 (12 to 15 by phase) | bench `test=workload` |
-| starting utilization of the core less the keep-out | 53% | 53.1% at the floorplan, 54.8% placed | run 2 |
-| SLVT share of standard cells | at most 28% | 1.0% routed | run 5 |
-| clock skew, register farthest from the mean | 30 ps (5% of the period) | 27.1 ps at SS | run 5 |
-| clock-pin slew at TT | at most 60 ps | 37.3 ps | run 5 |
-| macro clock lead at FF (design review R9) | at least 35 ps | 48.9 ps or more | run 5 |
-| RTL lines and branches covered by the bench | 90% each | 100% of 837 lines, 100% of 264 branches | run 4 |
-| mutants caught, all modules and control logic | 85% and 70% | 29 of 30 (96.7%), 17 of 20 (85%) | run 3 |
-| scan shift, every chain, routed netlist | pattern and order | 16 chains, 15,984 flip-flops, all in order | `make scan-shift-final` |
-| no control output unknown after reset | four-state | passes on the RTL and the synthesized netlist | `make xprop` |
-| placed cells | about 52,000 (estimate) | 69,440 at NFLOWS 24 | run 2 |
-| router violations | 0 | 0 | run 5 |
-| static IR drop per rail, banks 2.5 mW and descriptor macros 1.2 mW | at most 2% | 1.37% on VDD and VSS (estimate) | run 6 |
-| sign-off command, whole run | SIGNOFF PASS | 22 checks pass and structure failed on unread APB bits since allowed (slack in every mode and corner, DRC, LVS, IR, gate-level simulation, crossings, equivalence, mutants); clocks, sdc, constrained, exceptions, goals and record without a verdict | run 6 |
+| virtual-clock sharing above rate (design review R13) | 16:1 for increments 1,024 and 16,384 | 15.95:1 | bench `test=clamp` |
+| starting utilization of the core less the keep-out | 53% | 53.03% at the floorplan, 54.97% placed | run 7 |
+| frozen outline | derived at 53% | die 249.912 x 192.240 um, core 247.104 x 190.080 um, keep-out 48.06 um | run 7 |
+| SLVT share of standard cells | at most 28% (aim 22% at freeze) | 1.99% routed | run 7 |
+| clock skew, register farthest from the mean | 30 ps (5% of the period) | 26.7 ps at SS, 18.4 at TT, 19.7 at FF | run 7 |
+| clock-pin slew at TT | at most 60 ps | 32.7 ps | run 7 |
+| macro clock lead at FF (design review R9) | at least 35 ps | 40.4 ps or more | run 7 |
+| RTL lines and branches covered by the bench | 90% each | 100% of 850 lines, 100% of 265 branches | run 8 |
+| mutants caught, all modules and control logic | 85% and 70% | 29 of 30 (96.7%), 17 of 20 (85%) | run 8 |
+| scan shift, every chain, routed netlist | pattern and order | 16 chains, 17,708 flip-flops, all in order | `make scan-shift-final`, run 7 |
+| no control output unknown after reset | four-state | passes on the RTL and the synthesized netlist | `make xprop`, run 7 |
+| placed cells | about 52,000 (estimate) | 82,902 at NFLOWS 24 (listed in `signoff/pending`) | run 7 |
+| router violations | 0 | 0 | run 7 |
+| static IR drop per rail, banks 2.5 mW and descriptor macros 1.2 mW | at most 2% | 1.41% on VDD, 1.33% on VSS (estimate: macro power as stated) | run 8 |
+| sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 with nothing to judge | run 8 |
 
-The figures come from the run table in `runs/runs.rst`, on the RTL of the commit named there. The design is not signed off.
+The figures come from the run table in `runs/runs.rst`. Flow figures are the flow's own timing on its extraction; the sign-off command's are those of run 8, recorded in `runs/signoff.csv`. The design is signed off by run 8, on the layout of commit `c91e0df` with the sign-off configuration and pending list of commit `a5aab6e`.
 
 ## Status
 
-Closed: the specification and interface, the model checks of the list protocol, the RTL at full size, the self-checking testbench (eleven runs, passing in both simulators and in the sign-off command's bench and mutants checks), synthesis and the placed netlist proved equal to the RTL, the layout through placement with scan stitched, and a first pass to GDS with setup and hold met by the flow's own extraction in both modes.
+RTL freeze is declared at commit `84f585a`, with the frozen outline above (derivation in `doc/specification.rst`, Frozen outline). After it an RTL change needs a reason from a report, a review or a failing test.
 
-Open: a whole sign-off run that ends (run 6 was cut short in its clocks check), RTL freeze and the frozen outline, and the kit-update ECO. Items that fail are listed in `signoff/pending`.
+Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol with queues of NFLOWS/2 + 3 entries and no stall, the RTL at full size, the self-checking testbench (twelve runs, passing in both simulators and in the sign-off command's bench), synthesis and the placed netlist proved equal to the RTL, the layout to GDS with setup, hold and clock checks met, and the project's own checks (floorplan and keep-out, scan shift on the routed netlist, four-state reset simulation, SLVT share, clock skew and macro leads, pin sides). The whole sign-off run 8 passed in both modes at SS, TT and FF.
 
-Known weaknesses: since the allocator takes only banks whose descriptor macro has an empty queue, the bench's worst queue pattern no longer stalls, so the global enqueue stall is reached only by the model checks and not by any bench run. Four surviving mutants change no port behaviour (run 3 record).
+Open: the planned cell count (an estimate; `signoff/pending`) and the kit-update ECO. Items that fail stand in `signoff/pending`.
 
-The placed count is 69,440 cells at NFLOWS 24, the smallest size in range, against the planned 52,000. The plan's 12,600 flip-flops are fewer than the storage that the specification itself needs (staging, flow records, egress FIFO and bank write registers alone hold 13,200), so the planned size is corrected to the measured one. The design is neither padded nor cut.
+Known weaknesses:
+- The bank that a cell takes is not visible at the ports, so the bench's worst link-write pattern reaches a queue level of 8, not the bound of 15; the bound is shown by the model check at its own size and asserted in every run of the project's bench builds (the sign-off command's bench reads only the ports and leaves it out).
+- Four surviving mutants change no port behaviour (bank 1's word order, and three registers loaded every cycle with the value they load in their phase); run 8 record.
+- An APB access that overlaps a short core reset may be served before or after it instead of ending with an error; it is never lost or repeated (interface, Resets).
+- Equivalence runs with two clocks and x in the RTL treated as free, so glitches and crossings are not proved by it. The scan check covers shift only, at zero delay.
+- The landing check takes about 25 minutes, over the 20 aimed at, mostly in the mutants check and the early sign-off run.
+
+The placed count is 82,902 cells at NFLOWS 24, the smallest size in range, against the planned 52,000. The plan's 12,600 flip-flops are fewer than the storage that the specification itself needs (staging, flow records, egress FIFO and bank write registers alone hold 13,200), and the link-write queues that the second review called for added about 9,000 cells, so the planned size is corrected to the measured one. The design is neither padded nor cut.
 
 ## Building and testing
 
@@ -51,11 +60,12 @@ The placed count is 69,440 cells at NFLOWS 24, the smallest size in range, again
 | `make model` | the list-protocol model checks (outside CI, needs rumur) |
 | `make scan-shift`, `make scan-shift-final` | scan shift through all 16 chains of the placed or routed netlist |
 | `make xprop` | four-state reset simulation of the RTL and the synthesized netlist |
-| `make signoff` | every stage to GDS, the hand-off views, the project's own checks and the whole sign-off run (outside CI) |
+| `make signoff` | every stage to GDS, the hand-off views, the project's own checks and the whole sign-off run (outside CI, about 80 minutes for the sign-off run; add `--record` by hand to renew `runs/signoff.csv`) |
+| `make model-faults` | the model checks' expected failures, such as a link-write queue one entry short |
 | `make synth`, `make floorplan`, `make place` | the implementation stages, each rerun only when the content of its inputs changes |
 
 The test command is `make ci`, which `.ci/run` calls. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
 
 ## Documents
 
-The specification is `doc/specification.rst`, the port and register behaviour `doc/interface.rst`, the list protocol and its model checks `doc/protocol.rst`, and the review table `doc/design_review.rst`.
+The specification is `doc/specification.rst`, the port and register behaviour `doc/interface.rst`, the list protocol and its model checks `doc/protocol.rst`, the review table `doc/design_review.rst`, and the notes for the chip team `doc/integration.rst`. Each run that decided something has a record in `runs/`.
