@@ -76,3 +76,9 @@ min = 1.0
 [[goal]]
 figure = "bench_empty_latency_cycles"
 max = 16
+
+# outline frozen at rtl freeze: 249.912 x 192.240 um from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 48042
+max = 48044
