@@ -12,24 +12,31 @@ NFLOWS was planned at 32 and may be set from 24 to 36. After the first synthesis
 Units
 -----
 
-=====================  ==============  ==========================================================  ==============
-unit                   module          contents                                                    planned cells
-=====================  ==============  ==========================================================  ==============
-ingress (four)         eqm_ingress     input flip-flops at the pins, three staging slots,          9,500
+=====================  ==============  ==========================================================  ==============  =================  ==========
+unit                   module          contents                                                    planned cells   synthesized cells  flip-flops
+=====================  ==============  ==========================================================  ==============  =================  ==========
+ingress (four)         eqm_ingress     input flip-flops at the pins, three staging slots,          9,500           8,155              6,928
                                        alignment to the cell time, header decode, credit return
-stamping               eqm_stamp       finishing times and limit checks of up to four cells        9,000
+stamping               eqm_stamp       finishing times and limit checks of up to four cells        9,000           7,397              825
                                        in a cell time
-allocator              eqm_alloc       eight 64-bit free-cell bitmaps, bank choice                 3,000
-buffer                 eqm_buffer      eight banks, write crossbar, read AND-OR chain              4,500
-descriptors            eqm_desc        four macros, link-write queues, refill reads                2,000
-flow state             eqm_flows       NFLOWS flow records, four enqueue ports, one dequeue        17,500
+allocator              eqm_alloc       eight 64-bit free-cell bitmaps, bank choice                 3,000           6,029              931
+buffer                 eqm_buffer      eight banks, write crossbar, read AND-OR chain              4,500           8,679              1,153
+descriptors            eqm_desc        four macros, link-write queues, refill reads                2,000           12,576             2,248
+flow state             eqm_flows       NFLOWS flow records, four enqueue ports, one dequeue        17,500          16,403             3,435
                                        port, idle flows raised to ``now``
-scheduler              eqm_sched       min-find over NFLOWS head stamps                            5,000
-egress                 eqm_egress      output FIFO of two cells, two-entry output slice            2,200
-control                eqm_apb         APB registers, counters, clock-domain crossings             3,500
-=====================  ==============  ==========================================================  ==============
+scheduler              eqm_sched       min-find over NFLOWS head stamps                            5,000           3,057              325
+egress                 eqm_egress      output FIFO of two cells, two-entry output slice            2,200           3,223              1,437
+control                eqm_apb         APB registers, counters, clock-domain crossings             3,500           2,308              410
+resets                 eqm_reset       reset synchronizers of both clocks and of the APB                           7                  7
+                                       reset into ``clk``
+top level              eqm             cell-time phase, credit release, and the cells that                         2,031              9
+                                       synthesis did not name after a unit
+total                                                                                              56,200          69,865             17,708
+=====================  ==============  ==========================================================  ==============  =================  ==========
 
 The planned counts are for NFLOWS 32 and add up to about 56,000 cells before clock tree and repair. About 12,600 of them are flip-flops, which take about 4,600 um² as scan flip-flops. The standard-cell area is therefore near 9,000 um², and this figure sizes the floorplan below. Stamping is part of the ingress unit of the requirements, and egress and control serve the whole block.
+
+The last two columns count the synthesized netlist of the frozen RTL at NFLOWS 24, as synthesis builds it with ``make synth``, without its 12 macros. The requirements estimate about 52,000 placed cells, while this netlist has 69,865 cells and the routed layout holds 82,902 core cells (run 7 in the run records). The descriptor unit has grown most, because the link-write queues of the second design review hold 15 entries each and compare every entry for the refill bypass.
 
 Memories, clock gates and synchronizers are instantiated only through wrappers.
 
@@ -41,6 +48,33 @@ eqm_sram_desc     one fakeram7_128x64 descriptor macro, same chip-enable rule
 eqm_clock_gate    one LVT integrated clock gate (ICGx1_ASAP7_75t_L) with a test enable
 eqm_sync          two-flip-flop synchronizer
 ================  =========================================================================
+
+Flip-flops
+~~~~~~~~~~
+
+The flip-flop count follows from the storage of the units. In the formulas, D = NFLOWS/2 + 3 is the depth of a link-write queue, and n1 and n2 are the numbers of min-find nodes in levels 1 and 2 (6 and 2 at NFLOWS 24).
+
+================================  ==================================  ==========
+storage                           formula                             NFLOWS 24
+================================  ==================================  ==========
+staging slots                     4 x 3 x 4 x 128                     6,144
+flow records                      141 x NFLOWS                        3,384
+link-write queues                 4 x (36 D + 4)                      2,176
+bank write registers              8 x 128                             1,024
+egress FIFO                       8 x 129                             1,032
+port registers                    4 x 130 + 3 x 130                   910
+free-cell bitmaps and allocation  8 x 64 + 9 x 40 + 59                931
+stamping pipeline                 constant                            825
+min-find pipeline                 32 n1 + 34 n2 + NFLOWS + 41         325
+other pipeline and control        4 x NFLOWS + 444                    540
+APB registers and counters        constant                            406
+synchronizers                     5 x 2 + 1                           11
+total                                                                 17,708
+================================  ==================================  ==========
+
+A flow record has the 141 bits of the flow-state table. Its second-valid bit is held as a refill flag of the flow, beside the record. A queue entry holds a 7-bit descriptor entry, a 20-bit stamp and a 9-bit pointer, and each queue has a level counter, which takes 5 bits from NFLOWS 26 on. The port registers are the input flip-flops of the four streams (128 data bits, valid and start of cell) and the capture, output and slice registers of the egress. The allocation row holds the bitmaps, the nine precomputed assignments of four picks and the lowest free slot of each bank. The other pipeline and control registers are the candidate selects of each stream (NFLOWS bits), the staging and credit control, the addresses and enables of the bank channels, the refill and bypass registers, the FIFO pointers and the cell-time phase. The synchronizers are the five eqm_sync instances and the ``pclk`` register of the APB reset that feeds one of them.
+
+The derived total equals the measured 17,708, and each row matches the netlist registers of its storage, so synthesis neither removed nor duplicated a flip-flop. The first five rows alone hold 13,760 flip-flops at NFLOWS 24, more than the 12,600 planned at NFLOWS 32.
 
 Cell time
 ---------
@@ -298,7 +332,7 @@ APB transfer registers                 4         the request, held request, read
 Scan
 ----
 
-Every flip-flop is a scan flip-flop and lies on one of 16 chains. Chains 0 to 14 hold ``clk`` flip-flops and chain 15 holds ``pclk`` flip-flops, so no chain crosses a clock and none needs a lockup latch. With about 12,600 flip-flops a ``clk`` chain is about 840 long, and one load takes about 8.4 us at 10 ns.
+Every flip-flop is a scan flip-flop and lies on one of 16 chains. Chains 0 to 14 hold ``clk`` flip-flops and chain 15 holds ``pclk`` flip-flops, so no chain crosses a clock and none needs a lockup latch. The 17,708 flip-flops of NFLOWS 24 give 1,173 or 1,174 on each ``clk`` chain and 99 on chain 15, so one load takes about 11.7 us at 10 ns.
 
 Scan flip-flops are swapped in after the floorplan and stitched by location after the first global placement. The ``clk`` chains take columns of equal length from west to east, each in strips that run up and down in turn, so both ends of a chain face its pins on the south edge. The layout flow writes the chain order. No chain ends on the first stage of a synchronizer, because the wire to ``scan_out`` would load the flip-flop that has to resolve metastability. While ``scan_en`` is 1 every macro's chip enable is held low in its wrapper, so shifting neither writes nor reads a memory. ``scan_en`` reaches every scan flip-flop and clock gate and is given a buffer tree.
 
