@@ -18,6 +18,7 @@ include tb/tb.mk
 include flow/flow.mk
 include tests/scan/scan.mk
 include tests/xprop/xprop.mk
+include eco/eco.mk
 
 # sign-off command and the landing check
 SIGNOFF = signoff

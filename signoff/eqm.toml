@@ -90,12 +90,6 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and the pins are held inactive while the chains shift"
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and chained after the first global placement"
-
 
 # the registers are word-aligned and at most 20 bits wide
 [[allow]]

@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+# Holds a layout to the frozen one: die, rows, pins and pin order, macros
+# and their places, and the keep-out's blockages.
+
+import argparse
+import re
+import sys
+
+
+def statements(path, section):
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(rf"^{section} \d+ ;\n(.*?)^END {section}", text, re.M | re.S)
+    if not match:
+        raise SystemExit(f"compare_floorplan: {path} has no {section} section")
+    return [" ".join(item.split()) for item in match.group(1).split(";") if item.strip()]
+
+
+def read_layout(path, macro_masters):
+    with open(path) as handle:
+        text = handle.read()
+    layout = {}
+    die = re.search(r"^DIEAREA (.*?) ;", text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not die or not units:
+        raise SystemExit(f"compare_floorplan: {path} has no DIEAREA or UNITS")
+    layout["die"] = die.group(1)
+    layout["units"] = int(units.group(1))
+    layout["rows"] = sorted(" ".join(line.split()[2:]) for line in re.findall(r"^ROW .*? ;", text, re.M))
+    pins = {}
+    for item in statements(path, "PINS"):
+        name = item.split()[1]
+        if "USE POWER" in item or "USE GROUND" in item:
+            continue
+        shape = re.search(r"\+ LAYER (\S+) (\( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))", item)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
+        if not shape or not place:
+            raise SystemExit(f"compare_floorplan: pin {name} of {path} has no layer or place")
+        pins[name] = (shape.group(1), shape.group(2), int(place.group(1)), int(place.group(2)), place.group(3))
+    layout["pins"] = pins
+    macros = {}
+    for item in statements(path, "COMPONENTS"):
+        fields = item.split()
+        if fields[2] in macro_masters:
+            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
+            if not place:
+                raise SystemExit(f"compare_floorplan: macro {fields[1]} of {path} is not placed")
+            macros[fields[1]] = (fields[2], int(place.group(2)), int(place.group(3)), place.group(4))
+    layout["macros"] = macros
+    blockages = re.search(r"^BLOCKAGES \d+ ;\n(.*?)^END BLOCKAGES", text, re.M | re.S)
+    layout["blockages"] = sorted(" ".join(item.split()) for item in blockages.group(1).split(";")
+                                 if item.strip()) if blockages else []
+    return layout
+
+
+def edge_order(pins, die):
+    # pins by the die edge that their shape touches, each edge in order along it
+    numbers = [int(value) for value in re.findall(r"-?\d+", die)]
+    x0, y0, x1, y1 = numbers[0], numbers[1], numbers[2], numbers[3]
+    edges = {}
+    for name, (layer, shape, x, y, orient) in pins.items():
+        if orient != "N":
+            raise SystemExit(f"compare_floorplan: pin {name} is placed {orient}, only N is read")
+        corners = [int(value) for value in re.findall(r"-?\d+", shape)]
+        left, bottom, right, top = x + corners[0], y + corners[1], x + corners[2], y + corners[3]
+        if left <= x0:
+            edge, key = "west", bottom
+        elif right >= x1:
+            edge, key = "east", bottom
+        elif bottom <= y0:
+            edge, key = "south", left
+        elif top >= y1:
+            edge, key = "north", left
+        else:
+            raise SystemExit(f"compare_floorplan: pin {name} touches no edge of the die")
+        edges.setdefault(edge, []).append((key, name))
+    return {edge: [name for key, name in sorted(items)] for edge, items in edges.items()}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--frozen", required=True)
+    parser.add_argument("--layout", required=True)
+    parser.add_argument("--macros", nargs="+", required=True)
+    arguments = parser.parse_args()
+    frozen = read_layout(arguments.frozen, arguments.macros)
+    layout = read_layout(arguments.layout, arguments.macros)
+    failures = 0
+
+    def verdict(passed, name, detail):
+        nonlocal failures
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        failures += not passed
+
+    verdict(frozen["units"] == layout["units"] and frozen["die"] == layout["die"], "frozen.die",
+            f"{layout['die']} at {layout['units']} units a micron")
+    verdict(frozen["rows"] == layout["rows"], "frozen.rows",
+            f"{len(layout['rows'])} rows, {sum(a != b for a, b in zip(frozen['rows'], layout['rows']))} differ")
+    moved = sorted(name for name in frozen["pins"] if frozen["pins"][name] != layout["pins"].get(name))
+    added = sorted(set(layout["pins"]) - set(frozen["pins"]))
+    verdict(not moved and not added, "frozen.pins",
+            f"{len(layout['pins'])} signal pins, {len(moved)} moved or missing {moved[:5]}, {len(added)} added {added[:5]}")
+    frozen_order = edge_order(frozen["pins"], frozen["die"])
+    order = edge_order(layout["pins"], layout["die"])
+    verdict(frozen_order == order, "frozen.pin_order",
+            ", ".join(f"{edge} {len(names)}" for edge, names in sorted(order.items())))
+    moved = sorted(name for name in frozen["macros"] if frozen["macros"][name] != layout["macros"].get(name))
+    verdict(len(frozen["macros"]) > 0 and not moved and len(frozen["macros"]) == len(layout["macros"]),
+            "frozen.macros", f"{len(layout['macros'])} macros, {len(moved)} moved or missing {moved[:5]}")
+    verdict(frozen["blockages"] == layout["blockages"], "frozen.blockages",
+            f"{len(layout['blockages'])} blockages as frozen" if frozen["blockages"] == layout["blockages"]
+            else "blockages differ")
+    print(f"compare_floorplan: {failures} failed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
