@@ -477,13 +477,57 @@ The block is signed off as one level, so its whole IR-drop allowance of 2% on ea
 Kit update and ECO
 ------------------
 
-After closure the foundry's late release is applied. A script builds the updated kit from the installed ASAP7 kit into the build folder. The update does the following.
+After closure the foundry's late release is applied. ``make kit`` builds the updated kit from the installed ASAP7 platform into the build folder, and nothing of the kit is kept in the repository. The update bans some cells and raises the unit-length wire capacitance of M2 to M7 by 15%, while M1, M8 and M9 and every resistance stay as they are.
 
-* It bans SLVT flip-flops, latches and clock gates.
-* It bans inverting AND-OR and OR-AND gates with more than four inputs in every Vt (AOI221, AOI33, OAI222 and A2O1A1O1I, for example).
-* It raises the unit-length wire capacitance of M2 to M7 by 15% in the technology LEF, in the layer RC values and in the extraction rules.
+Banned cells
+~~~~~~~~~~~~
 
-The ECO is a script that runs on the closed routed database of the frozen design. The frozen RTL and scripts stay as they are, so the frozen database can be rebuilt. The script swaps any banned SLVT sequential cell to LVT in place, replaces each banned gate by an equivalent pair of allowed cells nearby, extracts with the new rules, and repairs setup, hold and slew by sizing and buffering within the SLVT limit. Outline, pins, keep-out and macro placement stay fixed. The ECO database must hold no banned instance, meet every target on the updated kit and be proved equivalent to the frozen netlist. It has its own sign-off configuration with the same limits.
+The banned list is derived from the Liberty files of the three flavours that the flow uses (RVT, LVT and SLVT) at SS, TT and FF, by rule and not by name.
+
+* A cell of an SLVT library with an ``ff`` or ``latch`` group or a ``clock_gating_integrated_cell`` attribute is a banned sequential cell. Scan flip-flops are flip-flops by this rule.
+* A single-output cell of any flavour whose function is negative unate in every input, depends on every input, and whose complement has at least two prime implicants, one of them with two or more literals, is an inverting AND-OR or OR-AND gate. Plain NAND and NOR gates fail the last condition. Such a gate with more than four inputs is banned.
+
+The rule gives 99 masters: 17 SLVT flip-flops, 6 SLVT latches, 10 SLVT clock gates and 22 gates in each flavour (AOI221, AOI222, AOI311, AOI32, AOI321, AOI322, AOI33, AOI331, AOI332, AOI333, OAI221, OAI222, OAI311, OAI32, OAI321, OAI322, OAI33, OAI331, OAI332, OAI333, A2O1A1O1I, in each drive). The updated Liberty files mark every banned master ``dont_use``, so that no repair of the ECO or of a later flow can choose one.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+The installed technology LEF gives no wire capacitance and no resistance, so the update writes one term on each of M2 to M7 and nothing on the other layers. It is ``CAPACITANCE CPERSQDIST`` equal to the platform's layer RC capacitance per micron, raised by 15%, divided by the layer's default width. A wire of default width then has exactly the per-micron capacitance that the flow's estimates use, and no edge term is written. No tool of the flow reads these values (the flow sets layer RC values and extracts with rules), but a tool that reads the LEF alone sees the update.
+
+==========  =================  ==================  ==================  ===================
+layer       width (um)         kit (fF/um)         updated (fF/um)     CPERSQDIST (pF/um²)
+==========  =================  ==================  ==================  ===================
+M2          0.018              0.1845              0.2122              1.179E-02
+M3          0.018              0.1540              0.1770              9.836E-03
+M4          0.024              0.1894              0.2178              9.077E-03
+M5          0.024              0.1716              0.1973              8.222E-03
+M6          0.032              0.1761              0.2026              6.330E-03
+M7          0.032              0.1470              0.1691              5.284E-03
+==========  =================  ==================  ==================  ===================
+
+The layer RC values of M2 to M7 are raised by 15%, and so are the flow's averaged signal and clock wire values, which stand for routes on those layers. The extraction rules tabulate a wire's capacitance under its own layer, as coupling to its neighbours and fringe to the layers around it, against spacing. In every table of a wire on M2 to M7 both the coupling and the fringe terms are raised by 15%, so the total capacitance of each such wire rises by exactly 15% whatever its neighbours. The resistance column and the resistance tables are unchanged, and the tables of wires on M1, M8 and M9 are copied unchanged. The capacitance between an M1 wire and an M2 wire is tabulated twice, under each wire's layer, and only the M2 entry is raised.
+
+Replacement of banned gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each banned gate is replaced by two allowed cells of its own flavour: an inner cell over some of its input groups (the pins that share a letter) feeding an outer cell over the rest. ``make kit`` finds, for each way of splitting the groups, the pair of least area whose function equals the gate's over all input values, or the non-inverting twin of the gate followed by an inverter, and proves each pair again in every flavour. AOI221, for example, becomes AND2 into AOI211 when A1 and A2 are the inner inputs, AO21 into AOI21 for A1, A2 and C, AO22 into NOR2 for A1 to B2, or AO221 into an inverter. The ECO takes, for each instance, the way whose inner inputs have the most setup slack, so that the latest input keeps one stage to the output. The outer cell takes the gate's name and place, and the inner cell is placed beside it.
+
+ECO stage
+~~~~~~~~~
+
+``make eco`` runs on the frozen routed database as ``make`` builds it, and writes its own database into the build folder. The frozen database, RTL and scripts are not changed. The ECO changes no RTL and no test, so it needs no patch.
+
+1. The frozen database takes the updated LEF's capacitance, the updated Liberty files and the new layer RC values, and is extracted with the new rules. Extraction takes the wire resistance from the rules and the via resistance from the kit's layer RC values, as a fresh session that reads the DEF does, so that the ECO's own timing equals that of the database it writes.
+2. Every SLVT sequential cell is swapped to its LVT twin in place (the frozen design has none).
+3. Every banned gate is replaced as above. The fill is taken out, and only new and changed cells are legalized, with every other cell locked.
+4. Setup, slew, capacitance and fanout are repaired on global routes by sizing and buffering, and again only new and changed cells are legalized.
+5. The rows are filled, the nets on new, changed or moved cells lose their wires and are routed again, and the design is extracted with the new rules.
+6. Rounds on the extracted wires follow, up to four, until setup has 5 ps to spare and no end is under 5 ps of hold. Each repairs slew and capacitance, then setup with a margin of 10 ps, puts delay cells in front of ends under 5 ps of hold, legalizes the new cells, routes their nets again and extracts. The delay cells serve hold alone and are barred from every other repair. A round that does not improve a negative setup slack stops the ECO with an error, and so does an SLVT share over 28%.
+7. The ECO database is written as DEF, netlist, SPEF on the new rules and GDS.
+
+Outline, rows, pins and their order, the keep-out and the macros are not touched, and ``make check-eco`` compares them with the frozen database. The clock tree is changed only where a measured skew or macro lead needs it, and the updated kit's extraction needs no change (run 11). The thread count is fixed by ``THREADS``, so the ECO repeats exactly.
+
+The ECO database has its own sign-off variant, ``eco``, with the same locked limits, the updated kit's LEF, Liberty and extraction rules at SS, TT and FF, and a frozen table that starts from the frozen routed database and keeps its pins, pin order and outline. Its equivalence check proves the ECO netlist equal to the frozen routed netlist, scan included. Its own target, no banned instance, is the project's check ``banned instances``.
 
 Verification
 ------------
