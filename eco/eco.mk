@@ -65,9 +65,11 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_
 	echo "eco: $$(( $$(date +%s) - started )) s"
 
 # GDS and picture of the ECO database
-ECO_STREAM_LEFS = $(KIT_DIR)/asap7_tech_1x_201209.lef $(filter-out %/asap7_tech_1x_201209.lef,$(STREAM_LEFS))
+# The stream script finds a relative LEF from the DEF's folder, so the
+# technology LEF is given by its absolute path.
+ECO_STREAM_LEFS = $(abspath $(KIT_DIR)/asap7_tech_1x_201209.lef) $(filter-out %/asap7_tech_1x_201209.lef,$(STREAM_LEFS))
 
-$(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.png &: $(ECO_DIR)/6_final.def flow/stream.py flow/picture.tcl
+$(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.png &: $(ECO_DIR)/6_final.def $(KIT_DIR)/banned.txt flow/stream.py flow/picture.tcl eco/eco.mk
 	$(KLAYOUT) -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lefs=$(ECO_STREAM_LEFS)" \
 	  -rd "gds=$(STREAM_GDS)" -rd 'allow_empty=fakeram.*' -rd top=eqm -rd def_file=$(ECO_DIR)/6_final.def \
 	  -rd out=$(ECO_DIR)/6_final.gds > $(ECO_DIR)/logs/6_final_stream.log 2>&1 \
