@@ -94,7 +94,7 @@ $(ECO_DIR)/after/summary.txt: $(ECO_DIR)/6_final.def $(KIT_DIR)/banned.txt $(ECO
 MACRO_MASTERS = fakeram_256x128 fakeram7_128x64
 
 .PHONY: check-eco check-eco-bad eco-final
-check-eco: $(ECO_DIR)/check_eco.log
+check-eco: $(ECO_DIR)/check_eco.log $(DESIGN_DIR)/eco_final.equiv
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_CHAINS=$(DESIGN_DIR)/4_cts_scan_chains.txt \
 	  SCAN_RUN=$(BUILD)/tests/scan/eco_final
 
@@ -128,3 +128,10 @@ check-eco-bad: $(DESIGN_DIR)/6_final.def $(KIT_DIR)/banned.txt
 	@grep -q '^FAIL frozen.pins' $(ECO_DIR)/logs/compare_floorplan_bad.log
 	@grep -E '^FAIL' $(ECO_DIR)/logs/compare_floorplan_bad.log
 	@echo "check-eco-bad: both checks failed as they must"
+
+# the ECO netlist proved equal to the RTL, by the same rule as the frozen netlists
+$(DESIGN_DIR)/eco_final.v: $(ECO_DIR)/6_final.v
+	cp $< $@
+
+eco-equiv: $(DESIGN_DIR)/eco_final.equiv
+.PHONY: eco-equiv
