@@ -45,7 +45,7 @@ signoff/bumps.toml: $(BUILD)/eqm/power_sources.toml
 
 # both databases to GDS, the kit update, the hand-off views, the project's
 # own checks and the whole sign-off run of each database
-signoff: final handoff check-backend check-floorplan scan-shift-final xprop \
-  kit kit-eco eco-before eco-after check-eco check-eco-bad
+signoff: final handoff check-views check-views-bad check-backend check-floorplan scan-shift-final xprop \
+  kit kit-eco eco-before eco-after check-eco check-eco-bad eco-handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=eco -j $(SIGNOFF_JOBS)

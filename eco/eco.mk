@@ -69,7 +69,7 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_
 # technology LEF is given by its absolute path.
 ECO_STREAM_LEFS = $(abspath $(KIT_DIR)/asap7_tech_1x_201209.lef) $(filter-out %/asap7_tech_1x_201209.lef,$(STREAM_LEFS))
 
-$(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.png &: $(ECO_DIR)/6_final.def $(KIT_DIR)/banned.txt flow/stream.py flow/picture.tcl eco/eco.mk
+$(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.png &: $(ECO_DIR)/6_final.def $(KIT_DIR)/banned.txt flow/stream.py flow/picture.tcl
 	$(KLAYOUT) -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lefs=$(ECO_STREAM_LEFS)" \
 	  -rd "gds=$(STREAM_GDS)" -rd 'allow_empty=fakeram.*' -rd top=eqm -rd def_file=$(ECO_DIR)/6_final.def \
 	  -rd out=$(ECO_DIR)/6_final.gds > $(ECO_DIR)/logs/6_final_stream.log 2>&1 \
@@ -135,3 +135,7 @@ $(DESIGN_DIR)/eco_final.v: $(ECO_DIR)/6_final.v
 
 eco-equiv: $(DESIGN_DIR)/eco_final.equiv
 .PHONY: eco-equiv
+
+# hand-off views of the ECO database and their check, by the frozen database's rules
+.PHONY: eco-handoff
+eco-handoff: $(call handoff_views,$(ECO_DIR)) $(ECO_DIR)/check_views.log
