@@ -3,6 +3,84 @@ Integration notes
 
 These notes are for the chip team that places 64 copies of the EQM, one at each fabric output link. The behaviour at the ports is given in the interface document, and the block's floorplan and clocking in the specification.
 
+Two databases are handed over. The frozen database is the block as signed off on the installed kit. The ECO database is the same block after the kit update, signed off on the updated kit, and it is the one to integrate with that kit.
+
+Views
+-----
+
+``make handoff`` writes the views of the frozen database into ``build/eqm/handoff``, and ``make eco-handoff`` those of the ECO database into ``build/eco/handoff``. ``make check-views`` and the ECO target check them. The views are built, not committed.
+
+======================  ==========================================================================================
+file                    contents
+======================  ==========================================================================================
+eqm.gds                 the block merged with the standard cells' layouts; the 12 macros (fakeram_256x128,
+                        fakeram7_128x64) are abstract only in the kit and stay empty cells, to be filled by the
+                        chip's stream with the kit's macro views
+eqm.lef                 abstract: 774 signal pins on their edges and layers, VDD and VSS on M9 as the grid gives
+                        them, obstructions over M1 to M8 but the northeast keep-out, which is open on M1 to M4
+eqm_slow.lib,           timing models at SS, TT and FF for the functional mode, written one corner a session
+eqm_typical.lib,        from the constraints without driving cells; the ECO database's models use the updated
+eqm_fast.lib            kit's extraction
+eqm.v                   the routed netlist, scan included, without taps and fill
+eqm.spef                parasitics; ASAP7 has one set of extraction rules, so one SPEF serves every corner
+eqm_func.sdc,           plain constraints of each mode (numbers only, no file outside itself, the reason of each
+eqm_shift.sdc           exception as a comment)
+======================  ==========================================================================================
+
+The kit update and the ECO are scripts of this repository (``eco/kit.py``, ``eco/eco.tcl``). ``make kit`` builds the updated kit into ``build/kit`` from the installed platform, and ``make kit-eco`` builds the ECO database from the frozen one.
+
+The timing models carry no on-chip-variation derate, so the chip applies its own 5%, and the macro paths inside them rest on the macros' typical-only views with a 10% derate. They model the block with its propagated clock, so a port arc already holds the block's clock insertion.
+
+Floorplan
+---------
+
+=================================  ==========================================================================
+item                               value
+=================================  ==========================================================================
+die                                249.912 x 192.240 um (48,043 um²), origin at the southwest corner
+core                               247.104 x 190.080 um, 1.404 um in from the east and west edges,
+                                   1.080 um from the north and south edges
+keep-out                           48.06 um square at the northeast corner, from (201.852, 144.180) um
+pins, west                         xb_valid, xb_soc, xb_data, xb_credit on M4 and M6, stream 0 at the north
+pins, east                         eg_valid, eg_soc, eg_data, eg_ready on M4 and M6, below the keep-out
+pins, south                        APB, clocks, resets, test pins and scan on M5
+signal layers                      M1 to M7; M8 and M9 hold power only
+supply                             VDD and VSS on M9 straps of 10.8 um pitch, fed from bumps in rows 27 um
+                                   apart with VDD and VSS alternating, 16 um pads
+=================================  ==========================================================================
+
+The keep-out holds no cell, row or M1 to M4 shape, so the chip can route the process monitor's and thermal sensor's sense lines through it on M1 to M4. The block's own signals cross it on M5 to M7.
+
+The static drop was analysed with the supply entering at the bump points that the floorplan stage writes (``signoff/bumps.toml``, 128 points on VDD and 124 on VSS) and with each bank at 2.5 mW and each descriptor macro at 1.2 mW, as the macro power of the requirements states. The macros have no power views, so the drop is an estimate: 1.41% on VDD and 1.33% on VSS in the frozen database (run 9), 1.42% on VDD in the ECO database (run 13). A chip grid that feeds the block other than at these points needs its own analysis.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``pclk`` at up to 100 MHz, asynchronous to each other. Each has its own tree inside the block, rooted at its pin. The insertion delay is the mean arrival at the block's registers from the clock pin, as the sign-off command measured it.
+
+=========  ==================  ==================  ==================  ========================
+clock      frozen, SS          frozen, TT          frozen, FF          ECO, SS / TT / FF
+=========  ==================  ==================  ==================  ========================
+clk        316.6 ps            239.4 ps            196.6 ps            331.8 / 250.8 / 205.7 ps
+pclk       121.1 ps            89.6 ps             71.8 ps             123.9 / 91.4 / 73.2 ps
+=========  ==================  ==================  ==================  ========================
+
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. In the plain constraints each port delay names a reference register (``-reference_pin``), the register nearest the mean arrival at all three corners, so the block's insertion delay is part of each constraint. Seen from the clock pin, a crossbar input may arrive up to 550 ps after the edge plus the insertion delay of the corner (866.6 ps at SS and 746.6 ps at FF in the frozen database), and an output is valid at the pin by the insertion delay plus the period less its budget. The chip's tree must therefore deliver ``clk`` to the block's pin ahead of the crossbar's and the PCS's registers by the block's insertion delay, as if the pin were a register, for them to see the budgets below.
+
+=======================================  =======================  =============================
+ports                                    clock                    budget (max, from mean arrival)
+=======================================  =======================  =============================
+xb_valid, xb_soc, xb_data (in)           clk                      550 ps
+xb_credit (out)                          clk                      500 ps
+eg_ready (in), eg_valid, eg_soc,         clk                      350 ps
+eg_data (out)
+apb_* (in and out)                       pclk                     4.5 ns
+scan_in[0..14], scan_out[0..14]          clk                      450 ps in functional timing
+scan_in[15], scan_out[15]                pclk                     4.5 ns
+=======================================  =======================  =============================
+
+Every minimum delay is 0. ``rst_n`` and ``presetn`` are bounded to one ``clk`` period into their synchronizers and have no hold check.
+
 Crossbar
 --------
 
@@ -10,22 +88,27 @@ The crossbar must clear its credit counter for this slice whenever ``rst_n`` is 
 
 The crossbar may send a cell only while it holds a credit for that stream, and must answer a credit pulse with the word 0 that uses it within four cycles to keep the full rate of one cell a cell time on every stream. The slice returns a credit in the cycle after the cell's commit, which is at most seven cycles after its word 0.
 
-``xb_valid``, ``xb_soc`` and ``xb_data`` are sampled by flip-flops next to the west edge. Their budget is 550 ps of the 1,000 ps cycle, counted from the mean clock arrival at the block's registers, because the streams cross the die.
+``xb_valid``, ``xb_soc`` and ``xb_data`` are sampled by flip-flops next to the west edge, because the streams cross the die.
 
 Link PCS
 --------
 
-The PCS abuts the east edge. ``eg_valid``, ``eg_soc`` and ``eg_data`` come from the output slice flip-flops at the pins and need 350 ps at the PCS. ``eg_ready`` drives only the enables of the two-entry output slice, and has 350 ps of the cycle before the block. Holding ``eg_ready`` low stops the link time ``now``, so a PCS that pauses the link for any length of time leaves the stamp order intact.
+The PCS abuts the east edge. ``eg_valid``, ``eg_soc`` and ``eg_data`` come from the output slice flip-flops at the pins. ``eg_ready`` drives only the enables of the two-entry output slice. Holding ``eg_ready`` low stops the link time ``now``, so a PCS that pauses the link for any length of time leaves the stamp order intact.
 
 APB
 ---
 
-``pclk`` is asynchronous to ``clk`` and runs at up to 100 MHz. Every access crosses to the core, so an access takes several ``pclk`` cycles. ``presetn`` must be held low for at least three ``pclk`` cycles. An access that is pending when the core is reset ends with ``apb_pslverr``. The APB ports have 4.5 ns each way.
+Every access crosses to the core, so an access takes several ``pclk`` cycles. ``presetn`` must be held low for at least three ``pclk`` cycles. An access that is pending when the core is reset ends with ``apb_pslverr``, or, if it overlaps a short core reset, is served before or after it. It is never lost or repeated.
 
 Resets and test pins
 --------------------
 
-``rst_n`` and ``presetn`` are asynchronous at the pins, and both clocks must run while either is low. At power-up ``rst_n`` must stay low until at least six ``pclk`` cycles after ``presetn`` has gone low. Only the APB reset clears the core end of the APB crossing, and it takes about four ``pclk`` cycles to get there, so a shorter overlap could let the core see a request that the APB never made. The four-state reset simulation holds the first core reset for 60 ``clk`` cycles for this reason. ``test_mode`` and ``scan_en`` are static in each mode. In functional mode both are 0. In scan shift both are 1, both clocks run at 10 ns, and chain 15 is on ``pclk``.
+``rst_n`` and ``presetn`` are asynchronous at the pins, and both clocks must run while either is low. At power-up ``rst_n`` must stay low until at least six ``pclk`` cycles after ``presetn`` has gone low. Only the APB reset clears the core end of the APB crossing, and it takes about four ``pclk`` cycles to get there, so a shorter overlap could let the core see a request that the APB never made. ``test_mode`` and ``scan_en`` are static in each mode. In functional mode both are 0.
+
+Scan
+----
+
+Every flip-flop is on one of 16 chains. Chains 0 to 14 hold the ``clk`` flip-flops, 1,173 on chain 0 and 1,174 on each of the others, and chain 15 holds the 99 ``pclk`` flip-flops. In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns, so one load takes 1,174 cycles, 11.7 us. The chains invert in the order that the chain file gives: chains 0 and 15 deliver the complement of what was shifted in, the others the same value. ``test_mode`` bypasses the reset synchronizers, and ``rst_n`` and ``presetn`` must be held high while the chains shift. The shift constraints are ``eqm_shift.sdc``. Every macro's chip enable is held low while ``scan_en`` is 1, so shifting neither reads nor writes a memory. The ECO database keeps the frozen chains and their order.
 
 Drivers and loads
 -----------------
@@ -35,18 +118,32 @@ The constraints assume the drivers and loads below at the ports. A different dri
 ===============================================  =====================  ========
 ports                                            driver                 load
 ===============================================  =====================  ========
-every input, clocks and resets included          BUFx4_ASAP7_75t_L      
+every input, clocks and resets included          BUFx4_ASAP7_75t_L
 xb_credit, apb_prdata, apb_pready, apb_pslverr                          4 fF
 scan_out                                                                4 fF
 eg_valid, eg_soc, eg_data                                               2 fF
 ===============================================  =====================  ========
 
-Supply
-------
+Estimates
+---------
 
-The block takes VDD and VSS on M9 from bumps on a 27 um checkerboard, in the pattern that the floorplan stage writes with the power grid. M8 and M9 carry power only, and the block's signals stay on M1 to M7, so a chip route may cross it on M8 and M9 with power alone. The static drop inside the block is held within the share of the 2% limit per rail that the chip grants it.
+The bank and descriptor macros have typical-only timing views and no power views. Every path that starts or ends at a macro is therefore timed on the typical view with a 10% derate at all corners, and the block's power and static drop take the macros at the power stated above. These figures are estimates until the macros have views at each corner.
 
-Keep-out
---------
+Kit update and the ECO database
+-------------------------------
 
-The northeast corner holds a square keep-out of one quarter of the block height on a side for the chip's process monitor and thermal sensor sense lines. It has no cells and no routing on M1 to M4. The block routes signals over it on M5 to M7 only.
+The updated kit bans SLVT flip-flops, latches and clock gates, and inverting AND-OR and OR-AND gates of more than four inputs, and raises the wire capacitance of M2 to M7 by 15%. The frozen database held 12,452 banned gates and no banned sequential cell. In the ECO database each is replaced by two allowed cells, and setup and hold were repaired on the new parasitics (runs 10 and 11).
+
+=====================================  =========================================================================
+what                                   in the ECO database
+=====================================  =========================================================================
+outline, rows, pins and their order    as frozen
+macros, keep-out, blockages            as frozen
+clock tree and flip-flops              as frozen; ``clk`` insertion 331.8 ps at SS against 316.6 ps, from the
+                                       new wire capacitance
+scan chains                            as frozen, same order
+standard cells                         95,424, of which 13,112 new, 2,292 resized and 426 moved; 58.50% of the
+                                       core less the keep-out, against 56.10% frozen
+SLVT share                             1.62%
+netlist                                proved equal to the frozen routed netlist, scan included
+=====================================  =========================================================================

@@ -171,7 +171,7 @@ drops               16     drops by limit or bank (DROPS register)
 valid               2      head valid, and second valid (low while a refill is outstanding)
 ==================  =====  ================================================================
 
-A record is 141 flip-flops, and 32 records are 4,512. The second cell's pointer and stamp are kept beside the head's, so a winning flow moves to its next cell in c3 without a memory read and can win again in the next cell time. The refill read of the new head's entry, addressed by the old second pointer registered in c3, is issued in c0 of the next cell time and merged in c2, before the flow can be dequeued again. This is the four-cycle loop of the requirements (Requirements, item 3).
+A record is 141 flip-flops, and 24 records are 3,384. The second cell's pointer and stamp are kept beside the head's, so a winning flow moves to its next cell in c3 without a memory read and can win again in the next cell time. The refill read of the new head's entry, addressed by the old second pointer registered in c3, is issued in c0 of the next cell time and merged in c2, before the flow can be dequeued again. This is the four-cycle loop of the requirements (Requirements, item 3).
 
 The four enqueue ports and the dequeue port may all name one flow in one c3. The dequeue is then applied first and the accepted cells are appended after it in port order, so a flow that held two cells takes a new cell as its second without a link write.
 
@@ -567,7 +567,10 @@ scan shift simulation               a pattern shifted through every chain in shi
 four-state reset simulation         no control output unknown after either reset
 keep-out                            no cell, row, tap or M1 to M4 shape inside the keep-out
 SLVT share                          SLVT cells at most 28%, and no SLVT sequential cell
-banned instances                    none on the updated kit (ECO database)
+banned instances                    none on the updated kit (ECO database), and seen to fail on the frozen one
+frozen floorplan                    die, rows, pins and their order, macros and blockages of the ECO database
+                                    equal to the frozen database's
+ECO netlist equivalence             the ECO netlist proved equal to the RTL with ``scan_en`` at 0
 utilization                         53% of the core less the keep-out
 clock skew and insertion delay      both clocks, and the macro clock offset at FF and SS
 pin sides                           every port on its edge and layer as in the pin table
@@ -587,6 +590,11 @@ outline                                 236.4 x 181.8 um                        
 utilization                             53%                                             53.03%, 54.97% placed (7)
 SLVT share at freeze                    22%                         28%                 1.99% (7)
 setup slack on buses and read chain     30 ps or more at SS                             +74.5 ps and +353.8 ps (7)
+same, frozen database on updated kit                                                    +47.5 ps and +308.3 ps (10)
+same, ECO database on updated kit                                                       +31.0 ps and +304.5 ps (11)
+banned instances on the updated kit                                 0                   12,452 frozen (10), 0 ECO (11)
+standard cells of the ECO database                                                      95,424 (11)
+SLVT share of the ECO database          22%                         28%                 1.62% (11)
 macro clock offset                      35 ps at FF, 65 ps at SS    35 ps at FF         40.4 ps at FF, 73.6 at SS (7)
 static IR drop                                                      2% on each rail     1.41% VDD, 1.33% VSS (8)
 accepted cells per cell time            4.0                         4.0                 4.00 (bench)

@@ -61,11 +61,12 @@ register farthest from the clock mean          25.5 ps SS, 20.9 FF           25.
 least macro clock lead                         39.3 ps FF, 77.7 SS           40.0 ps FF, 78.6 SS
 largest clock-pin slew at TT                   34.7 ps                       34.7 ps
 standard cells                                 83,042                        95,424
+utilization, routed, without taps and fill     56.10%                        58.50%
 cells added, changed, moved, removed           n/a                           13,112, 14,744, 426, 730
 nets routed again                              n/a                           50,167, then 48
 SLVT share                                     1.99%                         1.62%
 =============================================  ============================  ============================
 
-Shift mode keeps over 5 ns of setup slack and the same hold figures. The sign-off figures come from ``signoff run signoff/eqm.toml -D variant=eco --only slack,electrical,parasitics,corners`` (all passed) and ``--only equiv,frozen,placement,routing,grid,macros,antenna``; the whole sign-off run of the ECO database is run 12.
+Shift mode keeps over 5 ns of setup slack and the same hold figures. The sign-off figures come from ``signoff run signoff/eqm.toml -D variant=eco --only slack,electrical,parasitics,corners`` (all passed) and ``--only equiv,frozen,placement,routing,grid,macros,antenna``; the whole sign-off runs of the ECO database are runs 12 and 13.
 
 ``make check-eco`` passed: no banned instance; die, rows, the 774 signal pins and their order on each edge, the 12 macros and the 9 blockages as frozen; keep-out empty of cells, rows and M1 to M4 shapes; SLVT 1.62% with none in sequential or clock cells; and the scan shift simulation through all 16 chains of the ECO netlist (17,708 flip-flops in their order). ``make check-eco-bad`` saw the banned-cell check fail on the frozen database and the comparison fail on a copy with a bank moved 48 nm and a pin moved 288 nm.

@@ -1,4 +1,25 @@
 name,figure,value
+eqm-eco,bench_accepted_per_cell_time,4
+eqm-eco,bench_clamp_two_flow_ratio,15.95
+eqm-eco,bench_empty_latency_cycles,15
+eqm-eco,bench_initial_credit_cycles,67
+eqm-eco,bench_late_credit_accepted_per_cell_time,4
+eqm-eco,bench_queue_stall_accepted_per_cell_time,4
+eqm-eco,bench_sent_per_cell_time,1
+eqm-eco,bench_short_cells_full_rate,1
+eqm-eco,cell_area_um2,13514.2
+eqm-eco,core_area_um2,46969.5
+eqm-eco,die_area_um2,48043.1
+eqm-eco,excepted_endpoints,6084
+eqm-eco,exceptions,10
+eqm-eco,hold_slack_ns,0.004634
+eqm-eco,max_delays_ns,11
+eqm-eco,period_ns,1
+eqm-eco,power_mw,82.1577
+eqm-eco,setup_slack_ns,0.024407
+eqm-eco,synth_cells,83042
+eqm-eco,timed_endpoints,73887
+eqm-eco,wire_length_um,832259
 eqm-frozen,bench_accepted_per_cell_time,4
 eqm-frozen,bench_clamp_two_flow_ratio,15.95
 eqm-frozen,bench_empty_latency_cycles,15

@@ -4,51 +4,57 @@ The EQM is the output-queued cell buffer of one fabric output link: four crossba
 
 ![routed layout](runs/final_route.png)
 
-The routed layout of run 7 (frozen RTL and outline of commit `84f585a`, layout scripts of `c91e0df`): eight banks in mirrored pairs along the north edge with the crossbar buses over them on M6, the empty northeast keep-out, and the four descriptor macros in the logic band.
+The routed layout of the frozen database (run 7: frozen RTL and outline of commit `84f585a`, layout scripts of `c91e0df`): eight banks in mirrored pairs along the north edge with the crossbar buses over them on M6, the empty northeast keep-out, and the four descriptor macros in the logic band. The ECO database keeps this floorplan (`runs/eco_route.png`).
+
+Two databases are signed off. The frozen database is the block on the installed kit. The ECO database is the frozen one taken through the kit update by ECO (`eco/`): the updated kit bans SLVT sequential cells and inverting AND-OR and OR-AND gates of more than four inputs and adds 15% to the wire capacitance of M2 to M7, and the ECO replaced the frozen database's 12,452 banned gates and repaired timing on the new wires.
 
 ## Targets and results
 
-| target | limit | measured | run |
+| target | limit | frozen database, installed kit | ECO database, updated kit |
 |---|---|---|---|
-| core clock setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +37.6 ps | run 8 (flow: +28.1 ps, run 7) |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +2.5 ps | run 8 (flow: +5.0 ps, run 7) |
-| accepted cells per cell time | at least 4.0 | 4.00, and 4.00 in the worst link-write pattern | bench `test=workload`, `test=queue_stall` |
-| sent cells per cell time | at least 1.0 | 1.00 | bench `test=workload` |
-| first word in to first word out, empty buffer | at most 16 cycles | 15 (12 to 15 by phase) | bench `test=workload` |
-| virtual-clock sharing above rate (design review R13) | 16:1 for increments 1,024 and 16,384 | 15.95:1 | bench `test=clamp` |
-| starting utilization of the core less the keep-out | 53% | 53.03% at the floorplan, 54.97% placed | run 7 |
-| frozen outline | derived at 53% | die 249.912 x 192.240 um, core 247.104 x 190.080 um, keep-out 48.06 um | run 7 |
-| SLVT share of standard cells | at most 28% (aim 22% at freeze) | 1.99% routed | run 7 |
-| clock skew, register farthest from the mean | 30 ps (5% of the period) | 26.7 ps at SS, 18.4 at TT, 19.7 at FF | run 7 |
-| clock-pin slew at TT | at most 60 ps | 32.7 ps | run 7 |
-| macro clock lead at FF (design review R9) | at least 35 ps | 40.4 ps or more | run 7 |
-| RTL lines and branches covered by the bench | 90% each | 100% of 850 lines, 100% of 265 branches | run 8 |
-| mutants caught, all modules and control logic | 85% and 70% | 29 of 30 (96.7%), 17 of 20 (85%) | run 8 |
-| scan shift, every chain, routed netlist | pattern and order | 16 chains, 17,708 flip-flops, all in order | `make scan-shift-final`, run 7 |
-| no control output unknown after reset | four-state | passes on the RTL and the synthesized netlist | `make xprop`, run 7 |
-| placed cells | about 52,000 (estimate) | 82,902 at NFLOWS 24 (listed in `signoff/pending`) | run 7 |
-| router violations | 0 | 0 | run 7 |
-| static IR drop per rail, banks 2.5 mW and descriptor macros 1.2 mW | at most 2% | 1.41% on VDD, 1.33% on VSS (estimate: macro power as stated) | run 8 |
-| sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 with nothing to judge | run 8 |
+| core clock setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +37.6 ps (run 9) | +24.4 ps (run 13) |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +2.5 ps (run 9) | +4.6 ps (run 13) |
+| accepted cells per cell time | at least 4.0 | 4.00, and 4.00 in the worst link-write pattern (run 9) | the same RTL, 4.00 and 4.00 (run 13) |
+| sent cells per cell time | at least 1.0 | 1.00 (run 9) | 1.00 (run 13) |
+| first word in to first word out, empty buffer | at most 16 cycles | 15, 12 to 15 by phase (run 9) | 15 (run 13) |
+| virtual-clock sharing above rate (design review R13) | 16:1 for increments 1,024 and 16,384 | 15.95:1 (run 9) | 15.95:1 (run 13) |
+| starting utilization of the core less the keep-out | 53% | 53.03% at the floorplan, 54.97% placed, 56.10% routed (run 7) | the same floorplan, 58.50% routed (run 11) |
+| frozen outline (die area goal) | 48,042 to 48,044 um² | 48,043 um², 249.912 x 192.240 um (run 9) | 48,043 um², outline, pins and macros as frozen (runs 11, 13) |
+| SLVT share of standard cells | at most 28% | 1.99% (run 7) | 1.62% (run 11) |
+| banned instances on the updated kit | 0 | 12,452 (run 10) | 0 (run 11) |
+| equivalence | to the RTL; ECO to the frozen netlist | proved to the RTL (run 9) | proved to the frozen routed netlist, scan included, and to the RTL (runs 11, 13) |
+| clock skew, register farthest from the mean | 30 ps (5% of the period) | 26.7 ps at SS, 18.4 at TT, 19.7 at FF (run 7) | 25.7 ps at SS, 19.0 at TT, 20.9 at FF (run 11) |
+| clock-pin slew at TT | at most 60 ps | 32.7 ps own, 33.4 sign-off (runs 7, 9) | 34.7 ps own, 35.8 ps sign-off (runs 11, 13) |
+| macro clock lead at FF (design review R9) | at least 35 ps | 40.4 ps or more (run 7) | 40.0 ps or more (run 11) |
+| RTL lines and branches covered by the bench | 90% each | 100% of lines and branches (run 9) | 100% (run 13) |
+| mutants caught, all modules and control logic | 85% and 70% | 96.7% and 90% (run 9) | 96.7% and 90% (run 13) |
+| scan shift, every chain, routed netlist | pattern and order | 16 chains, 17,708 flip-flops, all in order (run 7) | the same (run 11) |
+| no control output unknown after reset | four-state | passes on the RTL and the synthesized netlist (run 7) | not run on the ECO netlist; the RTL is unchanged |
+| placed cells | about 52,000 (estimate) | 83,042 (run 9; listed in `signoff/pending`) | 95,424 (run 13) |
+| router violations | 0 | 0 (run 9) | 0 (run 13) |
+| static IR drop per rail, banks 2.5 mW and descriptor macros 1.2 mW | at most 2% | 1.41% on VDD (run 9, estimate) | 1.42% on VDD (run 13, estimate) |
+| sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run 9) | SIGNOFF PASS, 29 checks passed (run 13) |
 
-The figures come from the run table in `runs/runs.rst`. Flow figures are the flow's own timing on its extraction; the sign-off command's are those of run 8, recorded in `runs/signoff.csv`. The design is signed off by run 8, on the layout of commit `c91e0df` with the sign-off configuration and pending list of commit `a5aab6e`.
+The figures come from the run table in `runs/runs.rst` and the records beside it, and the sign-off command's main figures of both databases are in `runs/signoff.csv`. Own figures (runs 7, 10 and 11) are the project's scripts on their own extraction; sign-off figures are the command's. Figures that rest on the macros' typical-only views (timing of macro paths, power, drop) are estimates. The frozen database is signed off by run 9 on the layout scripts of commit `c91e0df`; the ECO database by run 13, on the ECO scripts of commit `d0641d9`.
 
 ## Status
 
-RTL freeze is declared at commit `84f585a`, with the frozen outline above (derivation in `doc/specification.rst`, Frozen outline). After it an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit `84f585a`, with the frozen outline above (derivation in `doc/specification.rst`, Frozen outline). After it an RTL change needs a reason from a report, a review or a failing test. The kit update changed no RTL and no test.
 
-Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol with queues of NFLOWS/2 + 3 entries and no stall, the RTL at full size, the self-checking testbench (twelve runs, passing in both simulators and in the sign-off command's bench), synthesis and the placed netlist proved equal to the RTL, the layout to GDS with setup, hold and clock checks met, and the project's own checks (floorplan and keep-out, scan shift on the routed netlist, four-state reset simulation, SLVT share, clock skew and macro leads, pin sides). The whole sign-off run 8 passed in both modes at SS, TT and FF.
+Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol, the RTL at full size, the self-checking testbench (twelve runs), synthesis and the placed netlist proved equal to the RTL, the frozen database to GDS and signed off, the kit update and the ECO database signed off on it, the hand-off views of both databases with their own check, and the project's own checks (floorplan and keep-out, frozen floorplan of the ECO database, banned instances, scan shift on both routed netlists, four-state reset simulation, SLVT share, clock skew and macro leads, pin sides).
 
-Open: the planned cell count (an estimate; `signoff/pending`) and the kit-update ECO. Items that fail stand in `signoff/pending`.
+Open: the planned cell count (an estimate; `signoff/pending`) and the release run (a clean clone through `make signoff` end to end).
 
 Known weaknesses:
 - The bank that a cell takes is not visible at the ports, so the bench's worst link-write pattern reaches a queue level of 8, not the bound of 15; the bound is shown by the model check at its own size and asserted in every run of the project's bench builds (the sign-off command's bench reads only the ports and leaves it out).
-- Four surviving mutants change no port behaviour (bank 1's word order, and three registers loaded every cycle with the value they load in their phase); run 8 record.
+- Surviving mutants change no port behaviour (bank 1's word order, and registers loaded every cycle with the value they load in their phase); run 8 and run 9 records.
 - An APB access that overlaps a short core reset may be served before or after it instead of ending with an error; it is never lost or repeated (interface, Resets).
-- Equivalence runs with two clocks and x in the RTL treated as free, so glitches and crossings are not proved by it. The scan check covers shift only, at zero delay.
+- Equivalence with the RTL runs with two clocks and x in the RTL treated as free, so glitches and crossings are not proved by it. The scan check covers shift only, at zero delay. The four-state reset simulation was not run on the ECO netlist.
+- Hold at FF keeps only 2.5 ps in the frozen database and 4.6 ps in the ECO database, both at scan or port registers.
 - A stage's stamp holds its inputs' paths as well as their SHA-256 sums, so a stage runs again when `BUILD` is spelled another way (a link, or the folder it names), with the same result.
+- `make signoff` has not yet been run end to end from a clean checkout; its parts were, each on the build of this session.
 
-The placed count is 82,902 cells at NFLOWS 24, the smallest size in range, against the planned 52,000. The plan's 12,600 flip-flops are fewer than the storage that the specification itself needs (staging, flow records, egress FIFO and bank write registers alone hold 13,200), and the link-write queues that the second review called for added about 9,000 cells, so the planned size is corrected to the measured one. The design is neither padded nor cut.
+The placed count is 83,042 cells at NFLOWS 24 (82,902 logic cells and 140 tie cells), the smallest size in range, against the planned 52,000. The plan's 12,600 flip-flops are fewer than the storage that the specification itself needs (17,708 at NFLOWS 24, derived in the specification, Units), and the link-write queues that the second review called for added about 9,000 cells, so the planned size is corrected to the measured one. The design is neither padded nor cut. The ECO database holds 95,424 placed cells, because every banned gate became two.
 
 ## Building and testing
 
@@ -60,7 +66,12 @@ The placed count is 82,902 cells at NFLOWS 24, the smallest size in range, again
 | `make model` | the list-protocol model checks (outside CI, needs rumur) |
 | `make scan-shift`, `make scan-shift-final` | scan shift through all 16 chains of the placed or routed netlist |
 | `make xprop` | four-state reset simulation of the RTL and the synthesized netlist |
-| `make signoff` | every stage to GDS, the hand-off views, the project's own checks and the whole sign-off run (outside CI, about 80 minutes for the sign-off run; add `--record` by hand to renew `runs/signoff.csv`) |
+| `make signoff` | both databases to GDS, the kit update, the hand-off views of both, the project's own checks and the whole sign-off run of each database (outside CI, about 55 minutes for each sign-off run; add `--record` by hand to renew `runs/signoff.csv`) |
+| `make kit`, `make kit-eco` | the updated kit into `build/kit`, and the ECO database into `build/eco` |
+| `make eco-before`, `make eco-after` | the frozen and the ECO database measured on the updated kit |
+| `make check-eco`, `make check-eco-bad` | the project's checks of the ECO database, and their failing cases on the frozen database and a spoiled copy |
+| `make handoff`, `make eco-handoff` | the hand-off views of each database, into `build/eqm/handoff` and `build/eco/handoff` (`doc/integration.rst`) |
+| `make check-views`, `make check-views-bad` | the views held to the layout and the block's timing, and the check's failing cases |
 | `make model-faults` | the model checks' expected failures, such as a link-write queue one entry short |
 | `make synth`, `make floorplan`, `make place` | the implementation stages, each rerun only when the content of its inputs changes |
 
