@@ -24,6 +24,8 @@ include eco/eco.mk
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/eqm.toml
 SIGNOFF_JOBS ?= 8
+# --release for the release bars, --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci early signoff
 
@@ -47,5 +49,7 @@ signoff/bumps.toml: $(BUILD)/eqm/power_sources.toml
 # own checks and the whole sign-off run of each database
 signoff: final handoff check-views check-views-bad check-backend check-floorplan scan-shift-final xprop \
   kit kit-eco eco-before eco-after check-eco check-eco-bad eco-handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=eco -j $(SIGNOFF_JOBS)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
