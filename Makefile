@@ -46,10 +46,13 @@ signoff/bumps.toml: $(BUILD)/eqm/power_sources.toml
 	  echo "[power]"; grep -v '^#' $<; } > $@
 
 # both databases to GDS, the kit update, the hand-off views, the project's
-# own checks and the whole sign-off run of each database
+# own checks and the whole sign-off run of each database; the four-state runs
+# of the routed netlists come last, since they fail on scan_out (a listed miss)
 signoff: final handoff check-views check-views-bad check-backend check-floorplan scan-shift-final xprop \
   kit kit-eco eco-before eco-after check-eco check-eco-bad eco-handoff
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) xprop-final || status=1; \
+	$(MAKE) eco-xprop || status=1; \
 	exit $$status

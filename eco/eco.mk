@@ -139,3 +139,9 @@ eco-equiv: $(DESIGN_DIR)/eco_final.equiv
 # hand-off views of the ECO database and their check, by the frozen database's rules
 .PHONY: eco-handoff
 eco-handoff: $(call handoff_views,$(ECO_DIR)) $(ECO_DIR)/check_views.log
+
+# four-state reset simulation of the ECO netlist, in a folder of its own; it
+# fails on scan_out as the frozen routed netlist does (a listed miss)
+.PHONY: eco-xprop
+eco-xprop: $(ECO_DIR)/6_final.v
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(ECO_DIR)/6_final.v XPROP_BUILD=$(BUILD)/tests/xprop_eco

@@ -53,3 +53,10 @@ xprop-bad: $(RTL) $(SIM_MODELS) $(XPROP_BENCH)
 	if [ $$status -eq 0 ] || ! grep -q '^eg_valid is x' $(XPROP_BUILD)/bad/xprop.log; then \
 	  echo "xprop-bad: the check passed an egress FIFO count without reset"; exit 1; fi; \
 	echo "xprop-bad: the check failed on the RTL copy, as it must"
+
+# The routed netlist, in a folder of its own. Its scan_out follows the last
+# flip-flop of each chain, which holds no reset, so this run fails on
+# scan_out while the control outputs are known; it is a listed miss.
+.PHONY: xprop-final
+xprop-final: $(DESIGN_DIR)/6_final.v
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(DESIGN_DIR)/6_final.v XPROP_BUILD=$(BUILD)/tests/xprop_final

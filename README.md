@@ -29,7 +29,7 @@ Two databases are signed off. The frozen database is the block on the installed 
 | RTL lines and branches covered by the bench | 90% each | 100% of lines and branches (run 9) | 100% (run 13) |
 | mutants caught, all modules and control logic | 85% and 70% | 96.7% and 90% (run 9) | 96.7% and 90% (run 13) |
 | scan shift, every chain, routed netlist | pattern and order | 16 chains, 17,708 flip-flops, all in order (run 7) | the same (run 11) |
-| no control output unknown after reset | four-state | passes on the RTL and the synthesized netlist (run 7) | not run on the ECO netlist; the RTL is unchanged |
+| no control output unknown after reset | four-state | control outputs known on the RTL, the synthesized and the routed netlist; the routed netlist's scan_out is unknown (listed miss) | control outputs known; scan_out unknown as in the frozen routed netlist (listed miss) |
 | placed cells | about 52,000 (estimate) | 83,042 (run 9; listed in `signoff/pending`) | 95,424 (run 13) |
 | router violations | 0 | 0 (run 9) | 0 (run 13) |
 | static IR drop per rail, banks 2.5 mW and descriptor macros 1.2 mW | at most 2% | 1.41% on VDD (run 9, estimate) | 1.42% on VDD (run 13, estimate) |
@@ -43,13 +43,14 @@ RTL freeze is declared at commit `84f585a`, with the frozen outline above (deriv
 
 Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol, the RTL at full size, the self-checking testbench (twelve runs), synthesis and the placed netlist proved equal to the RTL, the frozen database to GDS and signed off, the kit update and the ECO database signed off on it, the hand-off views of both databases with their own check, and the project's own checks (floorplan and keep-out, frozen floorplan of the ECO database, banned instances, scan shift on both routed netlists, four-state reset simulation, SLVT share, clock skew and macro leads, pin sides).
 
-Open: the planned cell count (an estimate; `signoff/pending`) and the release run (a clean clone through `make signoff` end to end).
+Open: the planned cell count (an estimate) and the four-state simulation of the routed netlists, which finds `scan_out` unknown (both in `signoff/pending`), and the release run (a clean clone through `make signoff` end to end).
 
 Known weaknesses:
 - The bank that a cell takes is not visible at the ports, so the bench's worst link-write pattern reaches a queue level of 8, not the bound of 15; the bound is shown by the model check at its own size and asserted in every run of the project's bench builds (the sign-off command's bench reads only the ports and leaves it out).
 - Surviving mutants change no port behaviour (bank 1's word order, and registers loaded every cycle with the value they load in their phase); run 8 and run 9 records.
 - An APB access that overlaps a short core reset may be served before or after it instead of ending with an error; it is never lost or repeated (interface, Resets).
-- Equivalence with the RTL runs with two clocks and x in the RTL treated as free, so glitches and crossings are not proved by it. The scan check covers shift only, at zero delay. The four-state reset simulation was not run on the ECO netlist.
+- Equivalence with the RTL runs with two clocks and x in the RTL treated as free, so glitches and crossings are not proved by it. The scan check covers shift only, at zero delay.
+- The four-state reset simulation fails on both routed netlists (`make xprop-final`, `make eco-xprop`, listed in `signoff/pending`): each `scan_out` follows the last flip-flop of its chain, which has no reset, so it is unknown in functional mode until that flip-flop is written. Every control output is known. The RTL and the synthesized netlist, which has no chains yet, pass. `make signoff` runs both and ends with their failure.
 - Hold at FF keeps only 2.5 ps in the frozen database and 4.6 ps in the ECO database, both at scan or port registers.
 - A stage's stamp holds its inputs' paths as well as their SHA-256 sums, so a stage runs again when `BUILD` is spelled another way (a link, or the folder it names), with the same result.
 - `make signoff` has not yet been run end to end from a clean checkout; its parts were, each on the build of this session.
