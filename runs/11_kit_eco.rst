@@ -65,8 +65,11 @@ utilization, routed, without taps and fill     56.10%                        58.
 cells added, changed, moved, removed           n/a                           13,112, 14,744, 426, 730
 nets routed again                              n/a                           50,167, then 48
 SLVT share                                     1.99%                         1.62%
+IR drop on VDD, sign-off                       1.41% (run 9, installed kit)  1.42% (run 13)
 =============================================  ============================  ============================
 
 Shift mode keeps over 5 ns of setup slack and the same hold figures. The sign-off figures come from ``signoff run signoff/eqm.toml -D variant=eco --only slack,electrical,parasitics,corners`` (all passed) and ``--only equiv,frozen,placement,routing,grid,macros,antenna``; the whole sign-off runs of the ECO database are runs 12 and 13.
 
 ``make check-eco`` passed: no banned instance; die, rows, the 774 signal pins and their order on each edge, the 12 macros and the 9 blockages as frozen; keep-out empty of cells, rows and M1 to M4 shapes; SLVT 1.62% with none in sequential or clock cells; and the scan shift simulation through all 16 chains of the ECO netlist (17,708 flip-flops in their order). ``make check-eco-bad`` saw the banned-cell check fail on the frozen database and the comparison fail on a copy with a bank moved 48 nm and a pin moved 288 nm.
+
+The four-state reset simulation of the ECO netlist (``make eco-xprop``), written after this run, keeps every control output known after reset but finds ``scan_out`` unknown in functional mode, exactly as on the frozen routed netlist (``make xprop-final``): each chain ends on a flip-flop without reset. Both runs are listed misses in ``signoff/pending``.
