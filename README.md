@@ -41,7 +41,7 @@ The figures come from the run table in `runs/runs.rst` and the records beside it
 
 RTL freeze is declared at commit `84f585a`, with the frozen outline above (derivation in `doc/specification.rst`, Frozen outline). After it an RTL change needs a reason from a report, a review or a failing test. The kit update changed no RTL and no test.
 
-Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol, the RTL at full size, the self-checking testbench (twelve runs), synthesis and the placed netlist proved equal to the RTL, the frozen database to GDS and signed off, the kit update and the ECO database signed off on it, the hand-off views of both databases with their own check, and the project's own checks (floorplan and keep-out, frozen floorplan of the ECO database, banned instances, scan shift on both routed netlists, four-state reset simulation, SLVT share, clock skew and macro leads, pin sides).
+Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol, the RTL at full size, the self-checking testbench (twelve runs), synthesis and the placed netlist proved equal to the RTL, the frozen database to GDS and signed off, the kit update and the ECO database signed off on it, the hand-off views of both databases with their own check, and the project's own checks (floorplan and keep-out, frozen floorplan of the ECO database, banned instances, scan shift on both routed netlists, four-state reset simulation of the RTL and the synthesized netlist, SLVT share, clock skew and macro leads, pin sides).
 
 Open: the planned cell count (an estimate) and the four-state simulation of the routed netlists, which finds `scan_out` unknown (both in `signoff/pending`), and the release run (a clean clone through `make signoff` end to end).
 
@@ -51,7 +51,7 @@ Known weaknesses:
 - An APB access that overlaps a short core reset may be served before or after it instead of ending with an error; it is never lost or repeated (interface, Resets).
 - Equivalence with the RTL runs with two clocks and x in the RTL treated as free, so glitches and crossings are not proved by it. The scan check covers shift only, at zero delay.
 - The four-state reset simulation fails on both routed netlists (`make xprop-final`, `make eco-xprop`, listed in `signoff/pending`): each `scan_out` follows the last flip-flop of its chain, which has no reset, so it is unknown in functional mode until that flip-flop is written. Every control output is known. The RTL and the synthesized netlist, which has no chains yet, pass. `make signoff` runs both and ends with their failure.
-- Hold at FF keeps only 2.5 ps in the frozen database and 4.6 ps in the ECO database, both at scan or port registers.
+- Hold at FF keeps only 2.5 ps in the frozen database (at the first flip-flop of scan_in[7]) and 4.6 ps in the ECO database.
 - A stage's stamp holds its inputs' paths as well as their SHA-256 sums, so a stage runs again when `BUILD` is spelled another way (a link, or the folder it names), with the same result.
 - `make signoff` has not yet been run end to end from a clean checkout; its parts were, each on the build of this session.
 
