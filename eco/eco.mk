@@ -11,7 +11,7 @@ ECO_COMMON = $(LAYOUT_COMMON) flow/corners.tcl flow/timing.tcl eco/kit.tcl $(KIT
 
 kit: $(KIT_DIR)/banned.txt
 
-$(KIT_DIR)/kit.stamp: FORCE
+$(KIT_DIR)/kit.stamp: $(KIT_INPUTS) FORCE
 	$(call content_stamp,$(KIT_INPUTS),)
 
 $(KIT_DIR)/banned.txt $(KIT_DIR)/replacements.tcl &: $(KIT_DIR)/kit.stamp
@@ -53,7 +53,7 @@ KIT_ECO_INPUTS = $(DESIGN_DIR)/6_final.odb $(ECO_COMMON) $(KIT_DIR)/replacements
 .PHONY: kit-eco
 kit-eco: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
 
-$(ECO_DIR)/eco.stamp: FORCE
+$(ECO_DIR)/eco.stamp: $(KIT_ECO_INPUTS) FORCE
 	$(call content_stamp,$(KIT_ECO_INPUTS),THREADS=$(THREADS))
 
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef &: $(ECO_DIR)/eco.stamp
