@@ -94,7 +94,7 @@ $(ECO_DIR)/after/summary.txt: $(ECO_DIR)/6_final.def $(KIT_DIR)/banned.txt $(ECO
 MACRO_MASTERS = fakeram_256x128 fakeram7_128x64
 
 .PHONY: check-eco check-eco-bad eco-final
-check-eco: $(ECO_DIR)/check_eco.log $(DESIGN_DIR)/eco_final.equiv
+check-eco: $(ECO_DIR)/check_eco.log $(DESIGN_DIR)/eco_final.equiv $(CELL_VIEWS)
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_CHAINS=$(DESIGN_DIR)/4_cts_scan_chains.txt \
 	  SCAN_RUN=$(BUILD)/tests/scan/eco_final
 
@@ -143,5 +143,5 @@ eco-handoff: $(call handoff_views,$(ECO_DIR)) $(ECO_DIR)/check_views.log
 # four-state reset simulation of the ECO netlist, in a folder of its own; it
 # fails on scan_out as the frozen routed netlist does (a listed miss)
 .PHONY: eco-xprop
-eco-xprop: $(ECO_DIR)/6_final.v
+eco-xprop: $(ECO_DIR)/6_final.v $(CELL_VIEWS)
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(ECO_DIR)/6_final.v XPROP_BUILD=$(BUILD)/tests/xprop_eco

@@ -44,7 +44,9 @@ scan-shift: $(CELL_VIEWS) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	echo "scan-shift: PASS on $(SCAN_NETLIST)"
 
 # the routed netlist, whose chains were ordered again after the clock tree
-scan-shift-final:
+# Its inputs are named here, so that a parallel make builds them once, before
+# the inner make starts.
+scan-shift-final: $(CELL_VIEWS) $(DESIGN_DIR)/6_final.v $(DESIGN_DIR)/4_cts_scan_chains.txt
 	$(MAKE) scan-shift SCAN_NETLIST=$(DESIGN_DIR)/6_final.v SCAN_CHAINS=$(DESIGN_DIR)/4_cts_scan_chains.txt
 
 # A broken link shortens the chain and must show at scan_out. Two swapped

@@ -58,5 +58,5 @@ xprop-bad: $(RTL) $(SIM_MODELS) $(XPROP_BENCH)
 # flip-flop of each chain, which holds no reset, so this run fails on
 # scan_out while the control outputs are known; it is a listed miss.
 .PHONY: xprop-final
-xprop-final: $(DESIGN_DIR)/6_final.v
+xprop-final: $(DESIGN_DIR)/6_final.v $(CELL_VIEWS)
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(DESIGN_DIR)/6_final.v XPROP_BUILD=$(BUILD)/tests/xprop_final
