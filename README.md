@@ -29,13 +29,17 @@ Two databases are signed off. The frozen database is the block on the installed 
 | RTL lines and branches covered by the bench | 90% each | 100% of lines and branches (run 9) | 100% (run 13) |
 | mutants caught, all modules and control logic | 85% and 70% | 96.7% and 90% (run 9) | 96.7% and 90% (run 13) |
 | scan shift, every chain, routed netlist | pattern and order | 16 chains, 17,708 flip-flops, all in order (run 7) | the same (run 11) |
-| no control output unknown after reset | four-state | control outputs known on the RTL, the synthesized and the routed netlist; the routed netlist's scan_out is unknown (listed miss) | control outputs known; scan_out unknown as in the frozen routed netlist (listed miss) |
+| no control output unknown after reset | four-state | control outputs known on the RTL, the synthesized and the routed netlist; the routed netlist's scan_out is unknown (listed miss; runs 7, 14) | control outputs known; scan_out unknown as in the frozen routed netlist (listed miss; run 14) |
 | placed cells | about 52,000 (estimate) | 83,042 (run 9; listed in `signoff/pending`) | 95,424 (run 13) |
 | router violations | 0 | 0 (run 9) | 0 (run 13) |
 | static IR drop per rail, banks 2.5 mW and descriptor macros 1.2 mW | at most 2% | 1.41% on VDD (run 9, estimate) | 1.42% on VDD (run 13, estimate) |
-| sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run 9) | SIGNOFF PASS, 29 checks passed (run 13) |
+| sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run 9); 29 with the release bars (run 14) | SIGNOFF PASS, 29 checks passed (run 13); 30 with the release bars (run 14) |
 
-The figures come from the run table in `runs/runs.rst` and the records beside it, and the sign-off command's main figures of both databases are in `runs/signoff.csv`. Own figures (runs 7, 10 and 11) are the project's scripts on their own extraction; sign-off figures are the command's. Figures that rest on the macros' typical-only views (timing of macro paths, power, drop) are estimates. The frozen database is signed off by run 9 on the layout scripts of commit `c91e0df`; the ECO database by run 13, on the ECO scripts of commit `d0641d9`.
+The figures come from the run table in `runs/runs.rst` and the records beside it, and the sign-off command's main figures of both databases are in `runs/signoff.csv`. Own figures (runs 7, 10 and 11) are the project's scripts on their own extraction; sign-off figures are the command's. Figures that rest on the macros' typical-only views (timing of macro paths, power, drop) are estimates. The frozen database is signed off by run 9 on the layout scripts of commit `c91e0df`, the ECO database by run 13 on the ECO scripts of commit `d0641d9`, and both again by the release run 14 from a clean clone of commit `96ab702`, with the same figures.
+
+## Release 1.0
+
+Release 1.0 is commit `96ab702` (tag `v1.0`). It signs off the frozen database on the installed kit and the ECO database on the updated kit. Its release run (run 14) built everything from a clean clone with an empty build folder by one command, `make -j2 signoff SIGNOFF_FLAGS=--release` in 129 minutes: the frozen database, its views and own checks, the kit update, the ECO database, its views and own checks, and the sign-off command with the release bars on each database. The frozen database gave SIGNOFF PASS with 29 checks passed, the ECO database SIGNOFF PASS with 30 checks passed (the frozen-layout comparison among them), and every figure equals the table above. The run ends with the listed miss of the four-state runs of both routed netlists (`scan_out` unknown in functional mode). Record: `runs/14_release.rst`.
 
 ## Status
 
@@ -43,7 +47,7 @@ RTL freeze is declared at commit `84f585a`, with the frozen outline above (deriv
 
 Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol, the RTL at full size, the self-checking testbench (twelve runs), synthesis and the placed netlist proved equal to the RTL, the frozen database to GDS and signed off, the kit update and the ECO database signed off on it, the hand-off views of both databases with their own check, and the project's own checks (floorplan and keep-out, frozen floorplan of the ECO database, banned instances, scan shift on both routed netlists, four-state reset simulation of the RTL and the synthesized netlist, SLVT share, clock skew and macro leads, pin sides).
 
-Open: the planned cell count (an estimate) and the four-state simulation of the routed netlists, which finds `scan_out` unknown (both in `signoff/pending`), and the release run (a clean clone through `make signoff` end to end).
+Open: the planned cell count (an estimate) and the four-state simulation of the routed netlists, which finds `scan_out` unknown (both in `signoff/pending`).
 
 Known weaknesses:
 - The bank that a cell takes is not visible at the ports, so the bench's worst link-write pattern reaches a queue level of 8, not the bound of 15; the bound is shown by the model check at its own size and asserted in every run of the project's bench builds (the sign-off command's bench reads only the ports and leaves it out).
@@ -53,7 +57,6 @@ Known weaknesses:
 - The four-state reset simulation fails on both routed netlists (`make xprop-final`, `make eco-xprop`, listed in `signoff/pending`): each `scan_out` follows the last flip-flop of its chain, which has no reset, so it is unknown in functional mode until that flip-flop is written. Every control output is known. The RTL and the synthesized netlist, which has no chains yet, pass. `make signoff` runs both and ends with their failure.
 - Hold at FF keeps only 2.5 ps in the frozen database (at the first flip-flop of scan_in[7]) and 4.6 ps in the ECO database.
 - A stage's stamp holds its inputs' paths as well as their SHA-256 sums, so a stage runs again when `BUILD` is spelled another way (a link, or the folder it names), with the same result.
-- `make signoff` has not yet been run end to end from a clean checkout; its parts were, each on the build of this session.
 
 The placed count is 83,042 cells at NFLOWS 24 (82,902 logic cells and 140 tie cells), the smallest size in range, against the planned 52,000. The plan's 12,600 flip-flops are fewer than the storage that the specification itself needs (17,708 at NFLOWS 24, derived in the specification, Units), and the link-write queues that the second review called for added about 9,000 cells, so the planned size is corrected to the measured one. The design is neither padded nor cut. The ECO database holds 95,424 placed cells, because every banned gate became two.
 
@@ -67,7 +70,7 @@ The placed count is 83,042 cells at NFLOWS 24 (82,902 logic cells and 140 tie ce
 | `make model` | the list-protocol model checks (outside CI, needs rumur) |
 | `make scan-shift`, `make scan-shift-final` | scan shift through all 16 chains of the placed or routed netlist |
 | `make xprop` | four-state reset simulation of the RTL and the synthesized netlist |
-| `make signoff` | both databases to GDS, the kit update, the hand-off views of both, the project's own checks and the whole sign-off run of each database (outside CI, about 55 minutes for each sign-off run; add `--record` by hand to renew `runs/signoff.csv`) |
+| `make signoff` | both databases to GDS, the kit update, the hand-off views of both, the project's own checks and the whole sign-off run of each database, then the four-state runs of the routed netlists (outside CI, about 2 hours 20 minutes with `-j2`; `SIGNOFF_FLAGS=--release` for the release bars, `--record` to renew `runs/signoff.csv`) |
 | `make kit`, `make kit-eco` | the updated kit into `build/kit`, and the ECO database into `build/eco` |
 | `make eco-before`, `make eco-after` | the frozen and the ECO database measured on the updated kit |
 | `make check-eco`, `make check-eco-bad` | the project's checks of the ECO database, and their failing cases on the frozen database and a spoiled copy |
