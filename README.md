@@ -79,7 +79,7 @@ The placed count is 83,042 cells at NFLOWS 24 (82,902 logic cells and 140 tie ce
 | `make model-faults` | the model checks' expected failures, such as a link-write queue one entry short |
 | `make synth`, `make floorplan`, `make place` | the implementation stages, each rerun only when the content of its inputs changes |
 
-The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `b619669` with an empty environment it passed every part in 15 minutes 45 seconds. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
+The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `8fec50e` with an empty environment it passed every part in 10 minutes 46 seconds. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
 
 ## Documents
 
