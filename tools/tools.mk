@@ -66,9 +66,40 @@ $(DESIGN_DIR)/%.equiv: $(DESIGN_DIR)/%.equiv.stamp
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.findings; then golden_x=dont_care; fi && \
 	libraries=$$(sed "s/.*/'&'/" $(DESIGN_DIR)/1_synth.libs | paste -sd, - | sed 's/,/, /g') && \
 	sed -e "s|@LIBERTY@|$$libraries|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" \
-	  tools/eqcheck.yaml > $$work/job.yaml && \
+	  -e "s|@CONSTANTS@|{scan_en: 0}|" tools/eqcheck.yaml > $$work/job.yaml && \
 	cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { tail -5 $$work/eqcheck.out; exit 1; }; \
 	grep 'Verdict' $$work/eqcheck.out | tee $(abspath $@)
+
+# Equivalence of a netlist $(1) with the RTL, scan_out included, into the
+# verdict file $(2). scan_en and test_mode are held at 0, where the RTL ties
+# scan_out low.
+define equiv_with_scan_out
+@rm -f $(2)
+work=$$(realpath -m $(2)).work && rm -rf $$work && mkdir -p $$work/in && \
+$(SYNTHESIS) ref --top eqm $$(sed 's/^/--lib /' $(DESIGN_DIR)/1_synth.libs) -G NFLOWS=$(NFLOWS) \
+  -o $$work/in/ref.v --findings $$work/in/ref.findings $(RTL) > $$work/ref.log 2>&1 \
+  || { tail -20 $$work/ref.log; exit 1; } && \
+cp -r $$(realpath $(DESIGN_DIR)/1_synth_stages) $$work/in/stages && cp $(1) $$work/in/net.v && \
+golden_x=free && \
+if grep -qE '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.findings; then golden_x=dont_care; fi && \
+libraries=$$(sed "s/.*/'&'/" $(DESIGN_DIR)/1_synth.libs | paste -sd, - | sed 's/,/, /g') && \
+sed -e "s|@LIBERTY@|$$libraries|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" \
+  -e "s|@CONSTANTS@|{scan_en: 0, test_mode: 0}|" tools/eqcheck.yaml > $$work/job.yaml && \
+cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { tail -3 $$work/eqcheck.out; exit 1; }; \
+grep 'Verdict' $$work/eqcheck.out | tee $(abspath $(2))
+endef
+
+# Equivalence of two netlists $(1) and $(2) with test_mode held at 1, into the
+# verdict file $(3): register by register, scan chains and every port included.
+define equiv_in_test_mode
+@rm -f $(3)
+work=$$(realpath -m $(3)).work && rm -rf $$work && mkdir -p $$work/in && \
+cp $(1) $$work/in/golden.v && cp $(2) $$work/in/net.v && \
+libraries=$$(sed "s/.*/'&'/" $(DESIGN_DIR)/1_synth.libs | paste -sd, - | sed 's/,/, /g') && \
+sed -e "s|@LIBERTY@|$$libraries|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck_netlists.yaml > $$work/job.yaml && \
+cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { tail -3 $$work/eqcheck.out; exit 1; }; \
+grep 'Verdict' $$work/eqcheck.out | tee $(abspath $(3))
+endef
 
 # the including Makefile names the default goal
 .DEFAULT_GOAL :=
