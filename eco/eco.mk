@@ -19,16 +19,17 @@ $(KIT_DIR)/banned.txt $(KIT_DIR)/replacements.tcl &: $(KIT_DIR)/kit.stamp
 	  || { tail -n 5 $(KIT_DIR)/kit.log; exit 1; }
 	@grep '^kit:' $(KIT_DIR)/kit.log
 
-# a layout measured on the updated kit: banned cells, timing of both modes at
-# each corner, electrical misses and the clock checks on the new extraction
-# $(1) DEF, $(2) folder
-define measure_on_kit
+# a layout measured on a kit: banned cells on the updated kit, timing of both
+# modes at each corner, electrical misses and the clock checks on the kit's
+# extraction
+# $(1) DEF, $(2) folder, $(3) the updated kit's folder, or empty for the installed kit
+define measure_layout
 	@rm -rf $(2) && mkdir -p $(2)
-	MEASURE_DEF=$(1) MEASURE_SPEF=$(2)/kit.spef KIT_DIR=$(KIT_DIR) $(LAYOUT_ENV) \
+	MEASURE_DEF=$(1) MEASURE_SPEF=$(2)/kit.spef KIT_DIR=$(3) $(LAYOUT_ENV) \
 	  $(PNR) -exit eco/extract.tcl > $(2)/extract.log 2>&1 || { tail -n 20 $(2)/extract.log; exit 1; }
 	for mode in func shift; do \
 	  sdc=constraints/eqm_$$mode.sdc; \
-	  MEASURE_DEF=$(1) MEASURE_SPEF=$(2)/kit.spef MEASURE_DIR=$(2) MODE=$$mode KIT_DIR=$(KIT_DIR) \
+	  MEASURE_DEF=$(1) MEASURE_SPEF=$(2)/kit.spef MEASURE_DIR=$(2) MODE=$$mode KIT_DIR=$(3) \
 	    $(LAYOUT_ENV) SDC=$$sdc $(PNR) -exit eco/measure.tcl > $(2)/measure_$$mode.log 2>&1 \
 	    || { tail -n 20 $(2)/measure_$$mode.log; exit 1; }; \
 	done
@@ -39,11 +40,12 @@ define measure_on_kit
 	grep -h -E '^(measure|PASS|FAIL|INFO clocks.macro)' $(2)/extract.log $(2)/measure_func.log $(2)/measure_shift.log $(2)/clocks.log \
 	  | tee $(2)/summary.txt
 endef
+measure_on_kit = $(call measure_layout,$(1),$(2),$(KIT_DIR))
 
 eco-before: $(ECO_DIR)/before/summary.txt
 
 $(ECO_DIR)/before/summary.txt: $(DESIGN_DIR)/6_final.def $(KIT_DIR)/banned.txt $(ECO_COMMON) eco/extract.tcl \
-  eco/measure.tcl scripts/check_clocks.tcl
+  eco/measure.tcl eco/rc.tcl scripts/check_clocks.tcl
 	$(call measure_on_kit,$(DESIGN_DIR)/6_final.def,$(ECO_DIR)/before)
 
 # the ECO on the frozen routed database, into its own folder
@@ -85,7 +87,7 @@ eco-final: $(ECO_DIR)/6_final.gds
 eco-after: $(ECO_DIR)/after/summary.txt
 
 $(ECO_DIR)/after/summary.txt: $(ECO_DIR)/6_final.def $(KIT_DIR)/banned.txt $(ECO_COMMON) eco/extract.tcl \
-  eco/measure.tcl scripts/check_clocks.tcl
+  eco/measure.tcl eco/rc.tcl scripts/check_clocks.tcl
 	$(call measure_on_kit,$(ECO_DIR)/6_final.def,$(ECO_DIR)/after)
 
 # own checks on the ECO database: no banned instance; outline, rows, pins,
@@ -140,8 +142,8 @@ eco-equiv: $(DESIGN_DIR)/eco_final.equiv
 .PHONY: eco-handoff
 eco-handoff: $(call handoff_views,$(ECO_DIR)) $(ECO_DIR)/check_views.log
 
-# four-state reset simulation of the ECO netlist, in a folder of its own; it
-# fails on scan_out as the frozen routed netlist does (a listed miss)
+# four-state reset simulation of the release 1.0 ECO netlist, in a folder of
+# its own; it fails on scan_out as the frozen routed netlist of release 1.0 does
 .PHONY: eco-xprop
 eco-xprop: $(ECO_DIR)/6_final.v $(CELL_VIEWS)
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(ECO_DIR)/6_final.v XPROP_BUILD=$(BUILD)/tests/xprop_eco

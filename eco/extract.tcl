@@ -1,13 +1,22 @@
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 source [file join $flow_dir corners.tcl]
 source [file join $flow_dir scan.tcl]
-source [file join [file dirname [file normalize [info script]]] kit.tcl]
 set_thread_count $threads
 
-# a layout on the updated kit: its wires extracted with the new rules
-read_kit_lefs
-read_def $::env(MEASURE_DEF)
-extract_on_kit $::env(MEASURE_SPEF)
+# a layout extracted with the rules of its kit
+set updated_kit [expr {[info exists ::env(KIT_DIR)] && $::env(KIT_DIR) ne ""}]
+if {$updated_kit} {
+  source [file join [file dirname [file normalize [info script]]] kit.tcl]
+  read_kit_lefs
+  read_def $::env(MEASURE_DEF)
+  extract_on_kit $::env(MEASURE_SPEF)
+} else {
+  source [file join [file dirname [file normalize [info script]]] rc.tcl]
+  set skip_liberty 1
+  source [file join $flow_dir platform.tcl]
+  read_def $::env(MEASURE_DEF)
+  extract_with_rules [file join $platform_dir rcx_patterns.rules] [file join $platform_dir setRC.tcl] $::env(MEASURE_SPEF)
+}
 
 set cells 0
 set slvt 0
@@ -22,9 +31,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts [format "measure: %d standard cells, %.2f%% SLVT" $cells [expr {100.0 * $slvt / $cells}]]
-set total 0
-dict for {kind insts} [banned_instances] {
-  puts "measure: banned $kind: [llength $insts] instances"
-  incr total [llength $insts]
+if {$updated_kit} {
+  set total 0
+  dict for {kind insts} [banned_instances] {
+    puts "measure: banned $kind: [llength $insts] instances"
+    incr total [llength $insts]
+  }
+  puts "measure: banned instances: $total"
 }
-puts "measure: banned instances: $total"

@@ -1,12 +1,17 @@
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 source [file join $flow_dir corners.tcl]
 source [file join $flow_dir timing.tcl]
-source [file join [file dirname [file normalize [info script]]] kit.tcl]
 set_thread_count $threads
 
-# timing of one mode at every corner on the updated kit's parasitics
+# timing of one mode at every corner, on the kit of the layout
 set corners {slow typical fast}
-read_kit_lefs
+if {[info exists ::env(KIT_DIR)] && $::env(KIT_DIR) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] kit.tcl]
+  read_kit_lefs
+} else {
+  set skip_liberty 1
+  source [file join $flow_dir platform.tcl]
+}
 read_corners $corners
 read_def $::env(MEASURE_DEF)
 read_spef $::env(MEASURE_SPEF)
@@ -57,5 +62,17 @@ puts [format "measure: %s slow stamping (from its registers) setup slack %.1f ps
   [path_slack max slow -from $stamp_registers]]
 puts [format "measure: %s fast scan inputs hold slack %.1f ps" $mode \
   [path_slack min fast -from [get_ports scan_in*]]]
+
+# scan outputs, which functional mode holds at 0
+foreach {delay corner kind} {max slow setup min fast hold} {
+  set paths [find_timing_paths -path_delay $delay -scene $corner -to [get_ports scan_out*] -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts "measure: $mode $corner scan outputs $kind: no timed path"
+  } else {
+    set path [lindex $paths 0]
+    puts [format "measure: %s %s scan outputs %s slack %.1f ps at %s" $mode $corner $kind [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
 
 write_timing_report [file join $::env(MEASURE_DIR) timing_$mode.rpt] $corners

@@ -434,7 +434,7 @@ if {$stage eq "floorplan"} {
         set master_name [[$inst getMaster] getName]
         if {[is_scan_flop $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
           lappend found $iterm
-        } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master_name] || [passes_in_test_mode $inst $iterm]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend nets [$output getNet]
@@ -444,6 +444,20 @@ if {$stage eq "floorplan"} {
       }
     }
     return $found
+  }
+
+  # a scan output's gate passes the chain while test_mode is 1
+  proc passes_in_test_mode {inst iterm} {
+    if {![regexp {^AND2} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set test_mode [[[ord::get_db_block] findBTerm test_mode] getNet]
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && $other ne $iterm && [$other getNet] eq $test_mode} {
+        return 1
+      }
+    }
+    return 0
   }
 
   set chains {}

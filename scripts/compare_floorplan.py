@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Holds a layout to the frozen one: die, rows, pins and pin order, macros
-# and their places, and the keep-out's blockages.
+# and their places, and the keep-out's blockages. With the list of what an
+# ECO changed, every other instance, connection and supply wire too.
 
 import argparse
 import re
@@ -53,6 +54,31 @@ def read_layout(path, macro_masters):
     return layout
 
 
+def components(path):
+    # every instance: master, placement status, place and orientation
+    found = {}
+    for item in statements(path, "COMPONENTS"):
+        fields = item.split()
+        place = re.search(r"\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\S+))?", item)
+        found[fields[1]] = (fields[2],) + (place.groups() if place else (None,) * 4)
+    return found
+
+
+def nets(path, section):
+    # each net's statement, connections and wires together
+    return {item.split()[1]: item for item in statements(path, section)}
+
+
+def read_changes(path):
+    named = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                kind, name = line.split()
+                named.setdefault(kind, set()).add(name)
+    return named
+
+
 def edge_order(pins, die):
     # pins by the die edge that their shape touches, each edge in order along it
     numbers = [int(value) for value in re.findall(r"-?\d+", die)]
@@ -82,6 +108,7 @@ def main():
     parser.add_argument("--frozen", required=True)
     parser.add_argument("--layout", required=True)
     parser.add_argument("--macros", nargs="+", required=True)
+    parser.add_argument("--changes", help="instances and nets that an ECO names; all others must stay as they were")
     arguments = parser.parse_args()
     frozen = read_layout(arguments.frozen, arguments.macros)
     layout = read_layout(arguments.layout, arguments.macros)
@@ -110,6 +137,41 @@ def main():
     verdict(frozen["blockages"] == layout["blockages"], "frozen.blockages",
             f"{len(layout['blockages'])} blockages as frozen" if frozen["blockages"] == layout["blockages"]
             else "blockages differ")
+    if arguments.changes:
+        named = read_changes(arguments.changes)
+        named_instances = set().union(*(names for kind, names in named.items() if kind != "net_routed"))
+        named_nets = named.get("net_routed", set())
+        before = components(arguments.frozen)
+        after = components(arguments.layout)
+        added = sorted(set(after) - set(before))
+        removed = sorted(set(before) - set(after))
+        resized = sorted(name for name in set(before) & set(after) if before[name][0] != after[name][0])
+        moved = sorted(name for name in set(before) & set(after)
+                       if before[name][0] == after[name][0] and before[name] != after[name])
+        changed = set(added) | set(removed) | set(resized) | set(moved)
+        unnamed = sorted(changed - named_instances)
+        unchanged = sorted(named_instances - changed)
+        verdict(not unnamed and not unchanged, "frozen.instances",
+                f"{len(after)} instances, {len(added)} added, {len(removed)} removed, {len(resized)} changed master, "
+                f"{len(moved)} moved; {len(unnamed)} changed but not named {unnamed[:5]}, "
+                f"{len(unchanged)} named but unchanged {unchanged[:5]}")
+        before_nets = nets(arguments.frozen, "NETS")
+        after_nets = nets(arguments.layout, "NETS")
+        routed = sorted(name for name in set(before_nets) | set(after_nets)
+                        if before_nets.get(name) != after_nets.get(name))
+        others = [name for name in routed if name not in named_nets]
+        print(f"INFO frozen.nets: {len(after_nets)} nets, {len(routed)} with new wires or connections, "
+              f"{len(routed) - len(others)} of the {len(named_nets)} that the ECO routes again, "
+              f"{len(others)} others moved by the router {others[:5]}")
+
+        def connections(item):
+            return sorted(re.findall(r"\( (\S+) (\S+) \)", item.split(" + ")[0]))
+        rewired = [name for name in others
+                   if connections(before_nets.get(name, "- x")) != connections(after_nets.get(name, "- x"))]
+        verdict(not rewired, "frozen.connections",
+                f"{len(rewired)} nets outside the ECO's with other connections {rewired[:5]}")
+        verdict(nets(arguments.frozen, "SPECIALNETS") == nets(arguments.layout, "SPECIALNETS"), "frozen.supplies",
+                "power and ground wires as released")
     print(f"compare_floorplan: {failures} failed")
     sys.exit(1 if failures else 0)
 

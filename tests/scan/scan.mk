@@ -71,3 +71,35 @@ scan-shift-bad: $(CELL_VIEWS) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	if [ $$status -eq 0 ] || ! grep -qE '^flop [0-9]+ of chain $(SCAN_BAD_CHAIN) ' $$log; then \
 	  echo "scan-shift-bad: the check passed two swapped flip-flops in chain $(SCAN_BAD_CHAIN)"; exit 1; fi
 	@echo "scan-shift-bad: the check failed on both damaged netlists, as it must"
+
+# the gate under test_mode beside each scan_out pin, checked in the structure
+# of a netlist. The netlist and chain file are named, not prerequisites, so
+# that no database is rebuilt for the check.
+SCAN_GATE_NETLIST ?=
+SCAN_GATE_CHAINS  ?=
+SCAN_GATE_RUN     ?= check
+SCAN_GATE_BUILD    = $(BUILD)/tests/scan_gate
+SCAN_GATE_CHECK    = python3 -B scripts/check_scan_gate.py
+
+.PHONY: check-scan-gate check-scan-gate-bad
+
+check-scan-gate: scripts/check_scan_gate.py
+	@test -n "$(SCAN_GATE_NETLIST)" && test -n "$(SCAN_GATE_CHAINS)" || { \
+	  echo "check-scan-gate: SCAN_GATE_NETLIST and SCAN_GATE_CHAINS must name the netlist and its chain file"; exit 1; }
+	@mkdir -p $(SCAN_GATE_BUILD)
+	@$(SCAN_GATE_CHECK) --netlist $(SCAN_GATE_NETLIST) --chains $(SCAN_GATE_CHAINS) \
+	  > $(SCAN_GATE_BUILD)/$(SCAN_GATE_RUN).log 2>&1; status=$$?; \
+	cat $(SCAN_GATE_BUILD)/$(SCAN_GATE_RUN).log; \
+	if [ $$status -ne 0 ]; then echo "check-scan-gate: FAIL on $(SCAN_GATE_NETLIST)"; exit 1; fi; \
+	echo "check-scan-gate: PASS on $(SCAN_GATE_NETLIST)"
+
+# the routed netlist of release 1.0 has no gate: every chain must fail for it
+check-scan-gate-bad: scripts/check_scan_gate.py
+	@mkdir -p $(SCAN_GATE_BUILD)
+	@$(SCAN_GATE_CHECK) --netlist $(DESIGN_DIR)/6_final.v --chains $(DESIGN_DIR)/4_cts_scan_chains.txt \
+	  > $(SCAN_GATE_BUILD)/bad.log 2>&1; status=$$?; \
+	failed=$$(grep -c '^FAIL scan_gate\.chain_[0-9]*: .*, with no gate under test_mode$$' $(SCAN_GATE_BUILD)/bad.log); \
+	if [ $$status -ne 1 ] || [ $$failed -ne 16 ]; then \
+	  tail -n 3 $(SCAN_GATE_BUILD)/bad.log; \
+	  echo "check-scan-gate-bad: $$failed of 16 scan outputs failed for want of a gate on $(DESIGN_DIR)/6_final.v, exit code $$status"; exit 1; fi; \
+	echo "check-scan-gate-bad: the check failed on all 16 scan outputs of $(DESIGN_DIR)/6_final.v, as it must"

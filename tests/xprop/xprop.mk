@@ -54,9 +54,10 @@ xprop-bad: $(RTL) $(SIM_MODELS) $(XPROP_BENCH)
 	  echo "xprop-bad: the check passed an egress FIFO count without reset"; exit 1; fi; \
 	echo "xprop-bad: the check failed on the RTL copy, as it must"
 
-# The routed netlist, in a folder of its own. Its scan_out follows the last
-# flip-flop of each chain, which holds no reset, so this run fails on
-# scan_out while the control outputs are known; it is a listed miss.
+# The routed netlist of release 1.0, in a folder of its own. Its scan_out
+# follows the last flip-flop of each chain, not 0, so this run fails on
+# scan_out while the control outputs are known. make check-gate runs the
+# netlists of release 1.1, whose scan outputs are gated.
 .PHONY: xprop-final
 xprop-final: $(DESIGN_DIR)/6_final.v $(CELL_VIEWS)
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(DESIGN_DIR)/6_final.v XPROP_BUILD=$(BUILD)/tests/xprop_final

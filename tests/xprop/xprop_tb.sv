@@ -70,9 +70,10 @@ module xprop_tb;
   );
 
   // Outputs are checked for X and Z from SETTLE cycles after the first
-  // release of their domain's reset to the end, through the later resets.
-  // While a reset is held, the outputs that the interface sets to 0 are
-  // checked for 0 from SETTLE cycles after it is asserted.
+  // release of their domain's reset to the end, through the later resets;
+  // scan_out must be 0 there, since test_mode is held at 0. While a reset is
+  // held, the outputs that the interface sets to 0 are checked for 0 from
+  // SETTLE cycles after it is asserted.
   int core_cycle;
   int apb_cycle;
   int core_released = -1;
@@ -81,12 +82,31 @@ module xprop_tb;
   int apb_asserted;
   int core_checked;
   int apb_checked;
+  // a miss is one output, or group of outputs, unknown or wrong in one checked cycle
   int errors;
+  int misses [string];
+  string miss_clock [string];
+  string missed [$];
 
   function automatic void wrong(input string what, input string clock, input int cycle, input string value);
     errors++;
+    if (!misses.exists(what)) begin
+      misses[what] = 0;
+      miss_clock[what] = clock;
+      missed.push_back(what);
+    end
+    misses[what]++;
     if (errors <= REPORTED)
       $display("%s is %s in %s cycle %0d", what, value, clock, cycle);
+  endfunction
+
+  function automatic string miss_summary();
+    string text;
+    text = $sformatf("%0d misses (an output unknown or wrong in a checked cycle)", errors);
+    foreach (missed[index])
+      text = {text, index == 0 ? ": " : "; ", $sformatf("%s in %0d %s cycle%s", missed[index], misses[missed[index]],
+                                                      miss_clock[missed[index]], misses[missed[index]] == 1 ? "" : "s")};
+    return text;
   endfunction
 
   always @(negedge clk) begin
@@ -97,7 +117,7 @@ module xprop_tb;
       if ($isunknown(xb_credit)) wrong("xb_credit", "clk", core_cycle, $sformatf("%b", xb_credit));
       if ($isunknown(eg_valid)) wrong("eg_valid", "clk", core_cycle, $sformatf("%b", eg_valid));
       if ($isunknown(eg_soc)) wrong("eg_soc", "clk", core_cycle, $sformatf("%b", eg_soc));
-      if ($isunknown(scan_out)) wrong("scan_out", "clk", core_cycle, $sformatf("%b", scan_out));
+      if (scan_out !== '0) wrong("scan_out", "clk", core_cycle, $sformatf("%b", scan_out));
       if (eg_valid === 1'b1 && $isunknown(eg_data)) wrong("eg_data", "clk", core_cycle, $sformatf("%h", eg_data));
     end
     if (rst_n === 1'b0 && core_cycle > core_asserted + SETTLE && {xb_credit, eg_valid} !== '0)
@@ -230,7 +250,7 @@ module xprop_tb;
 
   initial begin
     #(TIME_LIMIT);
-    $error("no end after %0.0f ns, %0d outputs unknown or wrong so far", TIME_LIMIT, errors);
+    $error("no end after %0.0f ns, %s so far", TIME_LIMIT, miss_summary());
     $finish;
   end
 
@@ -273,7 +293,7 @@ module xprop_tb;
     $display("apb: reset released in pclk cycle %0d, %0d cycles checked, %0d reads, %0d errors, %0d dropped by reset",
              apb_released, apb_checked, reads, failed, dropped);
     if (errors != 0) begin
-      $error("%0d outputs unknown after reset or not 0 in reset", errors);
+      $error("%s", miss_summary());
       $finish;
     end
     if (words_out == 0 || reads == 0) begin
