@@ -3,12 +3,12 @@ Integration notes
 
 These notes are for the chip team that places 64 copies of the EQM, one at each fabric output link. The behaviour at the ports is given in the interface document, and the block's floorplan and clocking in the specification.
 
-Two databases are handed over. The frozen database is the block as signed off on the installed kit. The ECO database is the same block after the kit update, signed off on the updated kit, and it is the one to integrate with that kit.
+Two databases are handed over. The frozen database is the block as signed off on the installed kit. The ECO database is the same block after the kit update, signed off on the updated kit, and it is the one to integrate with that kit. In release 1.1 both carry a gate on each scan output (Kit update and the ECO database below).
 
 Views
 -----
 
-``make handoff`` writes the views of the frozen database into ``build/eqm/handoff``, and ``make eco-handoff`` those of the ECO database into ``build/eco/handoff``. ``make check-views`` and the ECO target check them. The views are built, not committed.
+``make handoff`` writes the views of the frozen database into ``build/eqm/handoff``, and ``make eco-handoff`` those of the ECO database into ``build/eco/handoff``. ``make check-views`` and the ECO target check them. For release 1.1 ``make gate-handoff`` writes and checks the views of both gated databases, in ``build/gate_frozen/handoff`` and ``build/gate_eco/handoff``. The views are built, not committed.
 
 ======================  ==========================================================================================
 file                    contents
@@ -27,7 +27,7 @@ eqm_func.sdc,           plain constraints of each mode (numbers only, no file ou
 eqm_shift.sdc           exception as a comment)
 ======================  ==========================================================================================
 
-The kit update and the ECO are scripts of this repository (``eco/kit.py``, ``eco/eco.tcl``). ``make kit`` builds the updated kit into ``build/kit`` from the installed platform, and ``make kit-eco`` builds the ECO database from the frozen one.
+The kit update and the ECO are scripts of this repository (``eco/kit.py``, ``eco/eco.tcl``). ``make kit`` builds the updated kit into ``build/kit`` from the installed platform, and ``make kit-eco`` builds the ECO database from the frozen one. ``make gate`` adds the scan-out gates to both (``eco/gate.tcl``).
 
 The timing models carry no on-chip-variation derate, so the chip applies its own 5%, and the macro paths inside them rest on the macros' typical-only views with a 10% derate. They model the block with its propagated clock, so a port arc already holds the block's clock insertion.
 
@@ -75,9 +75,13 @@ xb_credit (out)                          clk                      500 ps
 eg_ready (in), eg_valid, eg_soc,         clk                      350 ps
 eg_data (out)
 apb_* (in and out)                       pclk                     4.5 ns
-scan_in[0..14], scan_out[0..14]          clk                      450 ps in functional timing
-scan_in[15], scan_out[15]                pclk                     4.5 ns
+scan_in[0..14]                           clk                      450 ps in functional timing
+scan_out[0..14]                          clk                      4.5 ns, in shift timing only
+scan_in[15]                              pclk                     4.5 ns
+scan_out[15]                             pclk                     4.5 ns, in shift timing only
 =======================================  =======================  =============================
+
+From release 1.1 the scan outputs are constant 0 in functional mode, so the functional budget does not apply to them and they have no timed path there. Their budget applies in shift mode, where ``clk`` runs at 10 ns.
 
 Every minimum delay is 0. ``rst_n`` and ``presetn`` are bounded to one ``clk`` period into their synchronizers and have no hold check.
 
@@ -109,6 +113,8 @@ Scan
 ----
 
 Every flip-flop is on one of 16 chains. Chains 0 to 14 hold the ``clk`` flip-flops, 1,173 on chain 0 and 1,174 on each of the others, and chain 15 holds the 99 ``pclk`` flip-flops. In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns, so one load takes 1,174 cycles, 11.7 us. The chains invert in the order that the chain file gives: chains 0 and 15 deliver the complement of what was shifted in, the others the same value. ``test_mode`` bypasses the reset synchronizers, and ``rst_n`` and ``presetn`` must be held high while the chains shift. The shift constraints are ``eqm_shift.sdc``. Every macro's chip enable is held low while ``scan_en`` is 1, so shifting neither reads nor writes a memory. The ECO database keeps the frozen chains and their order.
+
+From release 1.1 a two-input AND of the chain's end and ``test_mode`` drives each ``scan_out`` pin, in place of the port buffer. With ``test_mode`` at 0 every scan output is constant 0, so the routes to the test controller do not toggle with mission data and carry no unknown into the chip's gate-level simulation. With ``test_mode`` at 1 each scan output follows the end of its chain as before, and the chains keep their order, lengths and inversions. In the layouts of release 1.0 the scan outputs followed the chains in functional mode as well. In shift mode the gate takes about the delay of the buffer that it replaces, and it adds 16 loads on ``test_mode`` along the south edge. ``test_mode`` is static in each mode and is not timed.
 
 Drivers and loads
 -----------------
@@ -146,4 +152,7 @@ standard cells                         95,424, of which 13,112 new, 2,292 resize
                                        core less the keep-out, against 56.10% frozen
 SLVT share                             1.62%
 netlist                                proved equal to the frozen routed netlist, scan included
+scan outputs                           gated by ``test_mode`` from release 1.1, as in the frozen database
 =====================================  =========================================================================
+
+Release 1.1 holds two databases, ``build/gate_frozen`` on the installed kit and ``build/gate_eco`` on the updated kit, each with its hand-off views from ``make gate-handoff``. The scan-out gate ECO (``make gate``) makes them from the release 1.0 databases, the frozen database in ``build/eqm`` and the ECO database in ``build/eco``. It removes the port buffer of each scan output and the fill under its gate, places the gate, fills the gaps beside it and routes the 33 nets of the gates again. No other cell is moved and no other net's wires change. Outside the scan outputs, the timing measured after the ECO is within 1 ps of release 1.0 on both kits. The updated-kit netlist of release 1.1 is proved equal to its installed-kit netlist, scan included.

@@ -34,10 +34,11 @@ apb_pslverr        out   1      pclk    the transfer that ends has failed
 test_mode          in    1              0 in functional mode, 1 in test
 scan_en            in    1              scan shift enable
 scan_in            in    16             scan chain inputs (chain 15 on pclk)
-scan_out           out   16             scan chain outputs
+scan_out           out   16             bit i is 0 while test_mode is 0, and the last
+                                        flip-flop of chain i while test_mode is 1
 =================  ====  =====  ======  ================================================
 
-Every output is driven from a flip-flop, and every input except the clocks, resets and test pins goes to a flip-flop first.
+Every output except ``scan_out`` is driven from a flip-flop, and every input except the clocks, resets and test pins goes to a flip-flop first.
 
 Crossbar streams
 ----------------
@@ -182,3 +183,5 @@ Test mode
 ---------
 
 In scan shift (``scan_en`` and ``test_mode`` at 1) both clocks run at 10 ns, every flip-flop is on one of 16 chains, and no SRAM is read or written. Chains 0 to 14 hold ``clk`` flip-flops and chain 15 ``pclk`` flip-flops. The flip-flops are scan cells whose only output is inverting, so a chain may invert the data that it shifts. The chain order is written by the layout flow.
+
+``scan_out[i]`` is 0 whenever ``test_mode`` is 0, in functional mode and in reset alike. Whenever ``test_mode`` is 1 it carries the output of the last flip-flop of chain i. Chains 0 and 15 deliver the complement of the data shifted in, and the others the same value. This holds from release 1.1, where a gate under ``test_mode`` drives each scan output. In the layouts of release 1.0 ``scan_out`` followed the last flip-flop of its chain in functional mode as well, and was unknown after reset where that flip-flop has no reset.

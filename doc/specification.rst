@@ -336,6 +336,26 @@ Every flip-flop is a scan flip-flop and lies on one of 16 chains. Chains 0 to 14
 
 Scan flip-flops are swapped in after the floorplan and stitched by location after the first global placement. The ``clk`` chains take columns of equal length from west to east, each in strips that run up and down in turn, so both ends of a chain face its pins on the south edge. The layout flow writes the chain order. No chain ends on the first stage of a synchronizer, because the wire to ``scan_out`` would load the flip-flop that has to resolve metastability. While ``scan_en`` is 1 every macro's chip enable is held low in its wrapper, so shifting neither writes nor reads a memory. ``scan_en`` reaches every scan flip-flop and clock gate and is given a buffer tree.
 
+While ``test_mode`` is 0 every ``scan_out`` is 0, as the RTL ties it. The RTL has no chains, so the scan stage of the layout flow (``stitch_scan_chains`` in flow/scan.tcl) replaces each tie with a buffer from the last flip-flop of its chain, and the flow later places a port buffer (a BUFx2 named outputNNNNN) beside each ``scan_out`` pin on the south edge. In the routed databases of release 1.0 the scan outputs therefore carry mission data in functional mode. They are unknown after reset where the last flip-flop has no reset, and the layout differs from the RTL at 16 ports. At the chip these outputs run to the test controller, where they cost power on long routes as they toggle, and their unknowns spread through the chip's gate-level simulation.
+
+From release 1.1 the port buffer beside each south scan pin is replaced by a two-input AND of the chain's end and ``test_mode`` (AND2x2_ASAP7_75t_L, named scan_out_gate_N). ``scan_out[i]`` is 0 whenever ``test_mode`` is 0 and equals the last flip-flop of chain i, through the same path as before, whenever ``test_mode`` is 1. Shift and capture are unchanged. The chains keep their order, their lengths and their inversions (chains 0 and 15 deliver the complement of what was shifted in, and the others the same value).
+
+Two forms were weighed, a gate beside each pin and a reorder of each chain's tail so that the chain ends on a flip-flop with reset.
+
+==========================  ==============================================  ==============================================
+form                        ``scan_out`` in functional mode                 cost
+==========================  ==============================================  ==============================================
+gate beside each pin        0, as in the RTL                                one AND2x2 per chain in place of the BUFx2
+                                                                            (6 sites against 5), about the buffer's delay
+                                                                            in shift mode, 16 more loads on ``test_mode``
+chain ending on a reset     known only after reset, toggles with mission    a reset flip-flop near each scan pin, a new
+flip-flop                   data, differs from the RTL                      chain order and new chain lengths
+==========================  ==============================================  ==============================================
+
+The reorder would keep ``scan_out`` free of unknowns only after reset and would not hold it at 0, so the gate was chosen. It is the LVT flavour of the buffer that it replaces. The 16 new loads put ``test_mode`` on one net of about 240 um along the south edge, which is not timed because ``test_mode`` is constant in both modes.
+
+The scan stage of the flow is not changed in release 1.1, so a clean build still reproduces the layouts of release 1.0, and the gate is added by the ECO below (Scan-out gate ECO). At the next full implementation the scan stage takes the gate itself. ``stitch_scan_chains`` will then create the gate in place of the buffer at each chain's end, and the port buffer will follow the gate as it follows any output.
+
 Timing
 ------
 
@@ -515,7 +535,7 @@ Each banned gate is replaced by two allowed cells of its own flavour: an inner c
 ECO stage
 ~~~~~~~~~
 
-``make eco`` runs on the frozen routed database as ``make`` builds it, and writes its own database into the build folder. The frozen database, RTL and scripts are not changed. The ECO changes no RTL and no test, so it needs no patch.
+``make kit-eco`` runs on the frozen routed database as ``make`` builds it, and writes its own database into the build folder. The frozen database, RTL and scripts are not changed. The ECO changes no RTL and no test, so it needs no patch.
 
 1. The frozen database takes the updated LEF's capacitance, the updated Liberty files and the new layer RC values, and is extracted with the new rules. Extraction takes the wire resistance from the rules and the via resistance from the kit's layer RC values, as a fresh session that reads the DEF does, so that the ECO's own timing equals that of the database it writes.
 2. Every SLVT sequential cell is swapped to its LVT twin in place (the frozen design has none).
@@ -527,7 +547,91 @@ ECO stage
 
 Outline, rows, pins and their order, the keep-out and the macros are not touched, and ``make check-eco`` compares them with the frozen database. The clock tree is changed only where a measured skew or macro lead needs it, and the updated kit's extraction needs no change (run 11). The thread count is fixed by ``THREADS``, so the ECO repeats exactly.
 
-The ECO database has its own sign-off variant, ``eco``, with the same locked limits, the updated kit's LEF, Liberty and extraction rules at SS, TT and FF, and a frozen table that starts from the frozen routed database and keeps its pins, pin order and outline. Its equivalence check proves the ECO netlist equal to the frozen routed netlist, scan included. Its own target, no banned instance, is the project's check ``banned instances``.
+The ECO database has its own sign-off variant, ``eco``, with the same locked limits and the updated kit's LEF, Liberty and extraction rules at SS, TT and FF. In release 1.0 its frozen table started from the frozen routed database and kept its pins, pin order and outline, and its equivalence check proved the ECO netlist equal to the frozen routed netlist, scan included. Release 1.1 points both sign-off variants at the gated databases (Scan-out gate ECO below). The variant's own target, no banned instance, is the project's check ``banned instances``.
+
+Scan-out gate ECO
+-----------------
+
+Release 1.1 adds the scan-out gate (Scan above) to both routed databases of release 1.0 as a functional ECO. ``make gate`` runs eco/gate.tcl on a closed routed database and writes a new database into a folder of its own. The frozen database on the installed kit (``build/eqm``) gives ``build/gate_frozen``, and the release 1.0 ECO database on the updated kit (``build/eco``) gives ``build/gate_eco``. The release 1.0 databases are not changed.
+
+1. The released database is read, extracted with the rules of its own kit and timed. The wire resistance comes from the rules and the via resistance from that kit's layer RC values.
+2. Each port buffer on a ``scan_out`` is replaced by its gate, which is placed on the nearest sites within four rows of the buffer that hold only the buffer and fill. In both databases these are the buffer's own sites and the fill next to them. Only the buffer and the fill under the gate's sites are removed, and no other cell is moved.
+3. The gaps left beside the gates are filled.
+4. The 33 touched nets (16 chain-end nets, 16 ``scan_out`` nets and ``test_mode``) lose their wires and are routed again.
+5. The supplies are connected and checked.
+6. Every instance that changed is compared with the list of what the ECO names (gates added, buffers and fill removed, fill added). Any other change stops the stage with an error.
+7. The database, DEF, netlist and SPEF are written, and make streams the GDS.
+
+``THREADS`` fixes the thread count. The stage takes about 30 s a database on 4 threads.
+
+==================================  ==================  ==================
+ECO result                          build/gate_frozen   build/gate_eco
+==================================  ==================  ==================
+kit                                 installed           updated
+released database                   build/eqm           build/eco
+gates added                         16                  16
+buffers removed                     16                  16
+fill cells removed                  16                  16
+fill cells added                    44                  47
+instances changed                   92                  95
+nets routed again                   33                  33
+other nets with moved wires         0                   0
+routing violations                  0                   0
+==================================  ==================  ==================
+
+Updated-kit database
+~~~~~~~~~~~~~~~~~~~~
+
+The updated-kit database of release 1.1 is the gate ECO applied to the released ECO database, not the kit ECO run again on the gated frozen database. The kit ECO replaces 13,112 cells and routes about 50,000 nets again, and running it again for 16 gates would reopen every figure of the updated-kit database. The gate ECO keeps every other instance and wire of each released database, so each release 1.1 database is compared with its own release 1.0 database and proved against it. Both databases carry the same change, and the sign-off variant ``eco`` proves the updated-kit netlist of release 1.1 equal to the installed-kit netlist of release 1.1, scan included.
+
+Checks
+~~~~~~
+
+``make check-gate`` runs the checks below on each release 1.1 database, and ``make check-gate-bad`` shows that the gate check and the equivalence with the RTL fail on the routed netlist of release 1.0.
+
+==============================  ==================================================================  ======================================
+check                           what it proves                                                      result
+==============================  ==================================================================  ======================================
+floorplan comparison            die, rows, pins, pin order, macros, blockages, supply wires and     pass on both
+                                every instance and net that the ECO does not name equal to the
+                                release 1.0 database of the same kit (compare_floorplan.py
+                                ``--changes``)
+keep-out and chains             check_floorplan.tcl, whose chain trace passes a gate only where     pass on both
+                                its other input is ``test_mode``
+SLVT share, banned instances    SLVT share within 28%, and no banned cell on the updated kit        pass on both
+scan-out gate                   each ``scan_out`` driven by an AND of ``test_mode`` and the end     pass on both, fails on all 16 outputs
+                                of its own chain, through buffers, inverters and delay cells        of the release 1.0 routed netlist
+                                (scripts/check_scan_gate.py)
+equivalence with the RTL        ``scan_en`` and ``test_mode`` at 0, ``scan_out`` compared           EQUIVALENT on both, not equivalent
+                                                                                                    for the release 1.0 routed netlist
+equivalence in test mode        against the release 1.0 netlist of the same database with           EQUIVALENT on both
+                                ``test_mode`` at 1, register by register, every port and every
+                                chain compared
+scan shift simulation           all 16 chains with the release 1.0 order, lengths and inversions    PASS on both
+four-state reset simulation     ``scan_out`` exactly 0 in every checked cycle while ``test_mode``   PASS on both, 1241 misses (all
+                                is 0                                                                ``scan_out``) on the release 1.0
+                                                                                                    routed netlist
+==============================  ==================================================================  ======================================
+
+The four-state testbench ends with a count of its misses by port, in the form ``N misses (an output unknown or wrong in a checked cycle): scan_out in N clk cycles``.
+
+The equivalence and RTL checks of the sign-off command now hold ``scan_en`` and ``test_mode`` at 0 and compare ``scan_out``, and only ``scan_in`` is listed as inserted in both variants. The frozen check of each variant compares the pins, pin order, outline and placement of the release 1.1 database with those of its release 1.0 database, and lists the 16 replaced buffers as exceptions.
+
+Timing
+~~~~~~
+
+``make gate-before`` and ``make gate-after`` time each database before and after the ECO, extracted with the rules of its kit. These are the ECO's own figures, not the sign-off command's.
+
+============================================  ==========================  ==========================
+figure                                        installed kit               updated kit
+============================================  ==========================  ==========================
+scan outputs, functional setup at SS          159.1 ps, then untimed      126.1 ps, then untimed
+scan outputs, shift hold at FF                53.8 ps to 54.9 ps          52.5 ps to 53.6 ps
+scan inputs, hold at FF                       5.1 ps, unchanged           11.3 ps, unchanged
+worst functional setup at SS                  28.1 ps, unchanged          13.4 ps to 14.2 ps
+============================================  ==========================  ==========================
+
+Before the ECO the scan outputs were timed as mission outputs. After it they are constant 0 under ``test_mode`` at 0 and have no timed path in functional mode. Outside the scan outputs every figure moves by less than 1 ps.
 
 Verification
 ------------
@@ -564,13 +668,15 @@ The sign-off command checks the testbench on RTL and netlists, coverage and muta
 own check                           what it measures
 ==================================  ===========================================================================
 scan shift simulation               a pattern shifted through every chain in shift mode
-four-state reset simulation         no control output unknown after either reset
+four-state reset simulation         no control output unknown after either reset, and ``scan_out`` at 0
+                                    while ``test_mode`` is 0
 keep-out                            no cell, row, tap or M1 to M4 shape inside the keep-out
 SLVT share                          SLVT cells at most 28%, and no SLVT sequential cell
 banned instances                    none on the updated kit (ECO database), and seen to fail on the frozen one
 frozen floorplan                    die, rows, pins and their order, macros and blockages of the ECO database
                                     equal to the frozen database's
 ECO netlist equivalence             the ECO netlist proved equal to the RTL with ``scan_en`` at 0
+scan-out gate                       every ``scan_out`` an AND of ``test_mode`` and the end of its own chain
 utilization                         53% of the core less the keep-out
 clock skew and insertion delay      both clocks, and the macro clock offset at FF and SS
 pin sides                           every port on its edge and layer as in the pin table

@@ -1,19 +1,20 @@
 design = "design.json"
 
-# the ECO database against the frozen routed netlist, scan included
+# release 1.1: the ECO database after the scan-out gate ECO, against the
+# frozen database's release 1.1 netlist, scan included
 [files]
-synth = "build/eqm/6_final.v"
+synth = "build/gate_frozen/6_final.v"
 def = "$eco_def"
-gds = "build/eco/6_final.gds"
+gds = "build/gate_eco/6_final.gds"
 
 [vars]
-eco_def = "build/eco/6_final.def"
+eco_def = "build/gate_eco/6_final.def"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*"]
 stage = "synthesis"
-reason = "the frozen routed netlist already holds the scan chains, so they are compared as well"
+reason = "the frozen database's routed netlist already holds the scan chains and the scan output gates, so they are compared as well"
 
 # updated kit, built by make kit
 [platform]
@@ -37,10 +38,13 @@ name = "FF"
 lib = ["build/kit/lib/*_FF_*.lib*"]
 rcx = "build/kit/rcx_patterns.rules"
 
-# outline, pins and their order stay as frozen; macro placement and the
-# keep-out are held by the floorplan comparison of make check-eco, since
-# every banned gate is replaced by two new cells
+# the ECO replaces the output buffer of each scan_out with a gate, and the
+# fill beside it; the kit update kept the frozen database's outline, pins
+# and pin order, which make check-eco compares
 [frozen]
-start = "build/eqm/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the kit update is taken by ECO on the frozen routed database"
+start = "build/eco/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["output14848", "output14849", "output14850", "output14851", "output14852", "output14853", "output14854",
+          "output14855", "output14856", "output14857", "output14858", "output14859", "output14860", "output14861",
+          "output14862", "output14863"]
+reason = "release 1.1 is a functional ECO on the routed database of release 1.0, which gates each scan output with test_mode"

@@ -1,12 +1,25 @@
 design = "design.json"
 
+# release 1.1: the frozen routed database after the scan-out gate ECO
 [files]
 synth = "build/eqm/1_synth.v"
-def = "build/eqm/6_final.def"
-gds = "build/eqm/6_final.gds"
+def = "build/gate_frozen/6_final.def"
+gds = "build/gate_frozen/6_final.gds"
 
+# With test_mode at 0 the gates hold scan_out at 0, as the RTL does, so the
+# scan outputs are compared and only the scan inputs are left out.
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained after the first global placement"
+
+# the ECO replaces the output buffer of each scan_out with a gate, and the
+# fill beside it
+[frozen]
+start = "build/eqm/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["output14848", "output14849", "output14850", "output14851", "output14852", "output14853", "output14854",
+          "output14855", "output14856", "output14857", "output14858", "output14859", "output14860", "output14861",
+          "output14862", "output14863"]
+reason = "release 1.1 is a functional ECO on the routed database of release 1.0, which gates each scan output with test_mode"
