@@ -72,10 +72,8 @@ $(DESIGN_DIR)/%.equiv: $(DESIGN_DIR)/%.equiv.stamp
 
 # Equivalence of a netlist $(1) with the RTL, scan_out included, into the
 # verdict file $(2). scan_en and test_mode are held at 0, where the RTL ties
-# scan_out low.
-define equiv_with_scan_out
-@rm -f $(2)
-work=$$(realpath -m $(2)).work && rm -rf $$work && mkdir -p $$work/in && \
+# scan_out low. The job is prepared in the shell variable work.
+define equiv_scan_out_job
 $(SYNTHESIS) ref --top eqm $$(sed 's/^/--lib /' $(DESIGN_DIR)/1_synth.libs) -G NFLOWS=$(NFLOWS) \
   -o $$work/in/ref.v --findings $$work/in/ref.findings $(RTL) > $$work/ref.log 2>&1 \
   || { tail -20 $$work/ref.log; exit 1; } && \
@@ -84,9 +82,28 @@ golden_x=free && \
 if grep -qE '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.findings; then golden_x=dont_care; fi && \
 libraries=$$(sed "s/.*/'&'/" $(DESIGN_DIR)/1_synth.libs | paste -sd, - | sed 's/,/, /g') && \
 sed -e "s|@LIBERTY@|$$libraries|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" \
-  -e "s|@CONSTANTS@|{scan_en: 0, test_mode: 0}|" tools/eqcheck.yaml > $$work/job.yaml && \
+  -e "s|@CONSTANTS@|{scan_en: 0, test_mode: 0}|" tools/eqcheck.yaml > $$work/job.yaml
+endef
+
+define equiv_with_scan_out
+@rm -f $(2)
+work=$$(realpath -m $(2)).work && rm -rf $$work && mkdir -p $$work/in && \
+$(call equiv_scan_out_job,$(1)) && \
 cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { tail -3 $$work/eqcheck.out; exit 1; }; \
 grep 'Verdict' $$work/eqcheck.out | tee $(abspath $(2))
+endef
+
+# The same proof where it must find a difference: it passes only on the
+# verdict NOT-EQUIVALENT.
+define equiv_with_scan_out_differs
+@rm -f $(2)
+work=$$(realpath -m $(2)).work && rm -rf $$work && mkdir -p $$work/in && \
+$(call equiv_scan_out_job,$(1)) && \
+cd $$work && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; } ; \
+grep 'Verdict' $$work/eqcheck.out; \
+if [ $$status -ne 1 ] || ! grep -q 'Verdict: NOT-EQUIVALENT' $$work/eqcheck.out; then \
+  echo "equivalence: no difference found in $(1), exit code $$status"; exit 1; fi; \
+grep 'Verdict' $$work/eqcheck.out > $(abspath $(2))
 endef
 
 # Equivalence of two netlists $(1) and $(2) with test_mode held at 1, into the
