@@ -14,7 +14,8 @@ GATE_CHAINS        = $(DESIGN_DIR)/4_cts_scan_chains.txt
 
 .PHONY: gate gate-before gate-after check-gate check-gate-bad gate-handoff
 .PRECIOUS: $(BUILD)/gate_%/6_final.odb $(BUILD)/gate_%/6_final.def $(BUILD)/gate_%/6_final.v \
-  $(BUILD)/gate_%/6_final.spef $(BUILD)/gate_%/changes.txt $(BUILD)/gate_%/6_final.gds
+  $(BUILD)/gate_%/6_final.spef $(BUILD)/gate_%/changes.txt $(BUILD)/gate_%/6_final.gds $(BUILD)/gate_%/rtl.equiv \
+  $(BUILD)/gate_%/test_mode.equiv
 
 gate: $(GATE_DIRS:%=%/6_final.gds)
 
@@ -69,24 +70,35 @@ check-gate: $(GATE_DIRS:%=%/check_gate.log)
 
 $(BUILD)/gate_%/check_gate.log: $(BUILD)/gate_%/6_final.def $(BUILD)/gate_%/6_final.v $(BUILD)/gate_%/changes.txt \
   $(BUILD)/gate_%/after/summary.txt $(BUILD)/gate_%/rtl.equiv $(BUILD)/gate_%/test_mode.equiv $(GATE_CHAINS) \
-  $(CELL_VIEWS) scripts/compare_floorplan.py scripts/check_floorplan.tcl scripts/check_slvt.tcl scripts/check_banned.tcl \
-  scripts/check_scan_gate.py $(LAYOUT_COMMON)
+  $(CELL_VIEWS) $(SIM_MODELS) $(XPROP_BENCH) tests/scan/scan_tb.sv tests/scan/scan_chains.py scripts/compare_floorplan.py \
+  scripts/check_floorplan.tcl scripts/check_slvt.tcl scripts/check_banned.tcl scripts/check_scan_gate.py $(LAYOUT_COMMON)
 	@rm -f $@.new
 	$(PYTHON) scripts/compare_floorplan.py --frozen $(GATE_SOURCE_$*)/6_final.def --layout $(BUILD)/gate_$*/6_final.def \
 	  --macros $(MACRO_MASTERS) --changes $(BUILD)/gate_$*/changes.txt >> $@.new 2>&1 || { grep -E '^FAIL' $@.new; exit 1; }
 	$(call run_check,scripts/check_floorplan.tcl,CHECK_DEF=$(BUILD)/gate_$*/6_final.def CHECK_CHAINS=$(GATE_CHAINS))
 	$(call run_check,scripts/check_slvt.tcl,CHECK_DEF=$(BUILD)/gate_$*/6_final.def)
 	$(if $(GATE_KIT_$*),$(call run_check,scripts/check_banned.tcl,CHECK_DEF=$(BUILD)/gate_$*/6_final.def KIT_DIR=$(GATE_KIT_$*)))
-	$(MAKE) --no-print-directory check-scan-gate SCAN_GATE_NETLIST=$(BUILD)/gate_$*/6_final.v \
-	  SCAN_GATE_CHAINS=$(GATE_CHAINS) SCAN_GATE_RUN=gate_$* >> $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/gate_$*/6_final.v SCAN_CHAINS=$(GATE_CHAINS) \
-	  SCAN_RUN=$(BUILD)/tests/scan/gate_$* >> $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
-	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(BUILD)/gate_$*/6_final.v \
-	  XPROP_BUILD=$(BUILD)/tests/xprop_gate_$* >> $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	$(SCAN_GATE_CHECK) --netlist $(BUILD)/gate_$*/6_final.v --chains $(GATE_CHAINS) >> $@.new 2>&1 \
+	  || { grep -E '^(FAIL|check_scan_gate)' $@.new; exit 1; }
+	$(call scan_prepare,$(BUILD)/gate_$*/6_final.v,$(GATE_CHAINS),$(BUILD)/tests/scan/gate_$*)
+	@$(call scan_simulate,$(BUILD)/tests/scan/gate_$*); \
+	if [ $$status -ne 0 ] || ! grep -qx 'SCAN PASS' $(BUILD)/tests/scan/gate_$*/scan.log; then \
+	  tail -n 5 $(BUILD)/tests/scan/gate_$*/scan.log; echo "FAIL scan-shift: $(BUILD)/gate_$*/6_final.v"; exit 1; fi; \
+	grep -E '^(scan shift|flip-flops)' $(BUILD)/tests/scan/gate_$*/scan.log >> $@.new; \
+	echo "PASS scan-shift: every chain of $(BUILD)/gate_$*/6_final.v" >> $@.new
+	@mkdir -p $(BUILD)/tests/xprop_gate_$*
+	@printf '%s\n' $(abspath $(CELL_VIEWS) $(SIM_MODELS) $(BUILD)/gate_$*/6_final.v $(XPROP_BENCH)) \
+	  > $(BUILD)/tests/xprop_gate_$*/files.f
+	@$(call xprop_simulate,$(BUILD)/tests/xprop_gate_$*,$(SIM_NETLIST_FLAGS)); \
+	if [ $$status -ne 0 ] || ! grep -qx 'XPROP PASS' $(BUILD)/tests/xprop_gate_$*/xprop.log; then \
+	  grep -E '^(core|apb|ERROR)|is .* cycle' $(BUILD)/tests/xprop_gate_$*/xprop.log; \
+	  echo "FAIL xprop: $(BUILD)/gate_$*/6_final.v"; exit 1; fi; \
+	grep -E '^(core|apb):' $(BUILD)/tests/xprop_gate_$*/xprop.log >> $@.new; \
+	echo "PASS xprop: four-state reset run of $(BUILD)/gate_$*/6_final.v" >> $@.new
 	@sed 's/^/equiv rtl: /' $(BUILD)/gate_$*/rtl.equiv >> $@.new
 	@sed 's/^/equiv test_mode: /' $(BUILD)/gate_$*/test_mode.equiv >> $@.new
 	@cat $(BUILD)/gate_$*/after/summary.txt >> $@.new
-	@grep -E '^(PASS|FAIL|INFO|check_|compare_|scan-shift|xprop|equiv|measure)' $@.new
+	@grep -E '^(PASS|FAIL|INFO|check_|compare_|scan shift|core|apb|equiv|measure)' $@.new
 	@if grep -q '^FAIL' $@.new; then echo "check-gate: a check failed"; exit 1; fi
 	@mv $@.new $@
 
@@ -100,16 +112,11 @@ $(BUILD)/gate_%/test_mode.equiv: $(BUILD)/gate_%/6_final.v $(DESIGN_DIR)/1_synth
 
 # Both checks must fail on release 1.0: the gate check on its routed
 # netlist, and the equivalence with the RTL once scan_out is compared.
-check-gate-bad: $(DESIGN_DIR)/6_final.v $(DESIGN_DIR)/1_synth.v $(GATE_CHAINS)
+check-gate-bad: $(DESIGN_DIR)/6_final.v $(DESIGN_DIR)/1_synth.v $(GATE_CHAINS) scripts/check_scan_gate.py
 	$(MAKE) --no-print-directory check-scan-gate-bad
 	@mkdir -p $(BUILD)/gate_bad
-	@if $(MAKE) --no-print-directory $(BUILD)/gate_bad/released_rtl.equiv > $(BUILD)/gate_bad/released_rtl.log 2>&1; then \
-	  echo "check-gate-bad: the released netlist passed the equivalence with scan_out"; exit 1; fi
-	@grep -h 'Verdict' $(BUILD)/gate_bad/released_rtl.equiv.work/eqcheck.out
+	$(call equiv_with_scan_out_differs,$(DESIGN_DIR)/6_final.v,$(BUILD)/gate_bad/released_rtl.differs)
 	@echo "check-gate-bad: the equivalence with scan_out failed on the released netlist, as it must"
-
-$(BUILD)/gate_bad/released_rtl.equiv: $(DESIGN_DIR)/6_final.v
-	$(call equiv_with_scan_out,$<,$@)
 
 # hand-off views of both databases and their check
 gate-handoff: $(foreach dir,$(GATE_DIRS),$(call handoff_views,$(dir)) $(dir)/check_views.log)

@@ -54,8 +54,8 @@ report_slack before
 set released_cells [placement]
 
 # gate master
-# The output buffer of each scan_out becomes an AND of the chain's end and
-# test_mode, of the buffer's threshold flavour and drive.
+# Each scan_out keeps its port buffer, and an AND of the chain's end and
+# test_mode goes in front of it, of the buffer's threshold flavour and drive.
 set gate_master_name AND2x2_ASAP7_75t_L
 set db [ord::get_db]
 set gate_master [$db findMaster $gate_master_name]
@@ -94,7 +94,7 @@ foreach name $filler_cells {
 }
 
 # Nearest place for the gate: in the buffer's row or up to four rows off,
-# on sites that hold only the buffer and fill.
+# on sites that hold only fill.
 proc gate_place {buffer width} {
   global rows fill_masters
   set occupants [row_occupants]
@@ -123,7 +123,7 @@ proc gate_place {buffer width} {
         if {$x1 <= $left || $x0 >= $right} {
           continue
         }
-        if {$inst ne $buffer && ![dict exists $fill_masters [[$inst getMaster] getName]]} {
+        if {![dict exists $fill_masters [[$inst getMaster] getName]]} {
           set free 0
           break
         }
@@ -161,32 +161,29 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {![regexp {^BUF} [[$buffer getMaster] getName]] || [llength [$out_net getITerms]] != 1} {
     error "gate: scan_out\[$chain\] is not driven by a lone buffer ([[$buffer getMaster] getName] $buffer_name)"
   }
-  set in_net [[$buffer findITerm A] getNet]
+  set buffer_input [$buffer findITerm A]
+  set in_net [$buffer_input getNet]
   lassign [gate_place $buffer [$gate_master getWidth]] left row_y orient covered
 
-  set removed_fill {}
   foreach inst $covered {
-    if {$inst ne $buffer} {
-      lappend removed_fill [$inst getName]
-      dict lappend named fill_removed [$inst getName]
-      odb::dbInst_destroy $inst
-    }
+    dict lappend named fill_removed [$inst getName]
+    odb::dbInst_destroy $inst
   }
-  odb::dbInst_destroy $buffer
-  dict lappend named buffer_removed $buffer_name
 
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $in_net
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
+  $buffer_input disconnect
+  $buffer_input connect $gated_net
   $gate setOrient $orient
   $gate setLocation $left $row_y
   $gate setPlacementStatus PLACED
   dict lappend named gate_added [$gate getName]
-  lappend touched $in_net $out_net
-  puts [format "gate.chain%d: %s (%s) replaced by %s at %.3f %.3f %s, %d fill cells taken off" $chain $buffer_name \
-    [lindex [dict get $released_cells $buffer_name] 0] [$gate getName] [expr {$left / 1000.0}] [expr {$row_y / 1000.0}] \
-    $orient [llength $removed_fill]]
+  lappend touched $in_net $gated_net
+  puts [format "gate.chain%d: %s in front of %s at %.3f %.3f %s, %d fill cells taken off" $chain [$gate getName] \
+    $buffer_name [expr {$left / 1000.0}] [expr {$row_y / 1000.0}] $orient [llength $covered]]
 }
 
 # fill and supplies
