@@ -114,7 +114,7 @@ Scan
 
 Every flip-flop is on one of 16 chains. Chains 0 to 14 hold the ``clk`` flip-flops, 1,173 on chain 0 and 1,174 on each of the others, and chain 15 holds the 99 ``pclk`` flip-flops. In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns, so one load takes 1,174 cycles, 11.7 us. The chains invert in the order that the chain file gives: chains 0 and 15 deliver the complement of what was shifted in, the others the same value. ``test_mode`` bypasses the reset synchronizers, and ``rst_n`` and ``presetn`` must be held high while the chains shift. The shift constraints are ``eqm_shift.sdc``. Every macro's chip enable is held low while ``scan_en`` is 1, so shifting neither reads nor writes a memory. The ECO database keeps the frozen chains and their order.
 
-From release 1.1 a two-input AND of the chain's end and ``test_mode`` drives each ``scan_out`` pin, in place of the port buffer. With ``test_mode`` at 0 every scan output is constant 0, so the routes to the test controller do not toggle with mission data and carry no unknown into the chip's gate-level simulation. With ``test_mode`` at 1 each scan output follows the end of its chain as before, and the chains keep their order, lengths and inversions. In the layouts of release 1.0 the scan outputs followed the chains in functional mode as well. In shift mode the gate takes about the delay of the buffer that it replaces, and it adds 16 loads on ``test_mode`` along the south edge. ``test_mode`` is static in each mode and is not timed.
+From release 1.1 a two-input AND of the chain's end and ``test_mode`` stands in front of the port buffer of each ``scan_out`` pin. With ``test_mode`` at 0 every scan output is constant 0, so the routes to the test controller do not toggle with mission data and carry no unknown into the chip's gate-level simulation. With ``test_mode`` at 1 each scan output follows the end of its chain as before, and the chains keep their order, lengths and inversions. In the layouts of release 1.0 the scan outputs followed the chains in functional mode as well. In shift mode the gate adds one gate delay to each scan output, and it adds 16 loads on ``test_mode`` along the south edge. ``test_mode`` is static in each mode and is not timed.
 
 Drivers and loads
 -----------------
@@ -155,4 +155,4 @@ netlist                                proved equal to the frozen routed netlist
 scan outputs                           gated by ``test_mode`` from release 1.1, as in the frozen database
 =====================================  =========================================================================
 
-Release 1.1 holds two databases, ``build/gate_frozen`` on the installed kit and ``build/gate_eco`` on the updated kit, each with its hand-off views from ``make gate-handoff``. The scan-out gate ECO (``make gate``) makes them from the release 1.0 databases, the frozen database in ``build/eqm`` and the ECO database in ``build/eco``. It removes the port buffer of each scan output and the fill under its gate, places the gate, fills the gaps beside it and routes the 33 nets of the gates again. No other cell is moved and no other net's wires change. Outside the scan outputs, the timing measured after the ECO is within 1 ps of release 1.0 on both kits. The updated-kit netlist of release 1.1 is proved equal to its installed-kit netlist, scan included.
+Release 1.1 holds two databases, ``build/gate_frozen`` on the installed kit and ``build/gate_eco`` on the updated kit, each with its hand-off views from ``make gate-handoff``. The scan-out gate ECO (``make gate``) makes them from the release 1.0 databases, the frozen database in ``build/eqm`` and the ECO database in ``build/eco``. It places a gate in front of the port buffer of each scan output on sites that held fill, fills the gaps beside it and routes the 33 nets of the gates again. No other cell is moved and no other net's wires change. Outside the scan outputs, the timing measured after the ECO is within 1 ps of release 1.0 on both kits. The updated-kit netlist of release 1.1 is proved equal to its installed-kit netlist, scan included.

@@ -338,21 +338,21 @@ Scan flip-flops are swapped in after the floorplan and stitched by location afte
 
 While ``test_mode`` is 0 every ``scan_out`` is 0, as the RTL ties it. The RTL has no chains, so the scan stage of the layout flow (``stitch_scan_chains`` in flow/scan.tcl) replaces each tie with a buffer from the last flip-flop of its chain, and the flow later places a port buffer (a BUFx2 named outputNNNNN) beside each ``scan_out`` pin on the south edge. In the routed databases of release 1.0 the scan outputs therefore carry mission data in functional mode. They are unknown after reset where the last flip-flop has no reset, and the layout differs from the RTL at 16 ports. At the chip these outputs run to the test controller, where they cost power on long routes as they toggle, and their unknowns spread through the chip's gate-level simulation.
 
-From release 1.1 the port buffer beside each south scan pin is replaced by a two-input AND of the chain's end and ``test_mode`` (AND2x2_ASAP7_75t_L, named scan_out_gate_N). ``scan_out[i]`` is 0 whenever ``test_mode`` is 0 and equals the last flip-flop of chain i, through the same path as before, whenever ``test_mode`` is 1. Shift and capture are unchanged. The chains keep their order, their lengths and their inversions (chains 0 and 15 deliver the complement of what was shifted in, and the others the same value).
+From release 1.1 a two-input AND of the chain's end and ``test_mode`` (AND2x2_ASAP7_75t_L, named scan_out_gate_N) stands in front of the port buffer beside each south scan pin. The port buffer stays, because every port must be driven by a buffer and not by logic. ``scan_out[i]`` is 0 whenever ``test_mode`` is 0 and equals the last flip-flop of chain i, through the same path as before, whenever ``test_mode`` is 1. Shift and capture are unchanged. The chains keep their order, their lengths and their inversions (chains 0 and 15 deliver the complement of what was shifted in, and the others the same value).
 
 Two forms were weighed, a gate beside each pin and a reorder of each chain's tail so that the chain ends on a flip-flop with reset.
 
 ==========================  ==============================================  ==============================================
 form                        ``scan_out`` in functional mode                 cost
 ==========================  ==============================================  ==============================================
-gate beside each pin        0, as in the RTL                                one AND2x2 per chain in place of the BUFx2
-                                                                            (6 sites against 5), about the buffer's delay
-                                                                            in shift mode, 16 more loads on ``test_mode``
+gate beside each pin        0, as in the RTL                                one AND2x2 per chain in front of the port
+                                                                            buffer, one gate delay in shift mode, 16 more
+                                                                            loads on ``test_mode``
 chain ending on a reset     known only after reset, toggles with mission    a reset flip-flop near each scan pin, a new
 flip-flop                   data, differs from the RTL                      chain order and new chain lengths
 ==========================  ==============================================  ==============================================
 
-The reorder would keep ``scan_out`` free of unknowns only after reset and would not hold it at 0, so the gate was chosen. It is the LVT flavour of the buffer that it replaces. The 16 new loads put ``test_mode`` on one net of about 240 um along the south edge, which is not timed because ``test_mode`` is constant in both modes.
+The reorder would keep ``scan_out`` free of unknowns only after reset and would not hold it at 0, so the gate was chosen. It is the LVT flavour of the port buffer. The 16 new loads put ``test_mode`` on one net of about 240 um along the south edge, which is not timed because ``test_mode`` is constant in both modes.
 
 The scan stage of the flow is not changed in release 1.1, so a clean build still reproduces the layouts of release 1.0, and the gate is added by the ECO below (Scan-out gate ECO). At the next full implementation the scan stage takes the gate itself. ``stitch_scan_chains`` will then create the gate in place of the buffer at each chain's end, and the port buffer will follow the gate as it follows any output.
 
@@ -555,11 +555,11 @@ Scan-out gate ECO
 Release 1.1 adds the scan-out gate (Scan above) to both routed databases of release 1.0 as a functional ECO. ``make gate`` runs eco/gate.tcl on a closed routed database and writes a new database into a folder of its own. The frozen database on the installed kit (``build/eqm``) gives ``build/gate_frozen``, and the release 1.0 ECO database on the updated kit (``build/eco``) gives ``build/gate_eco``. The release 1.0 databases are not changed.
 
 1. The released database is read, extracted with the rules of its own kit and timed. The wire resistance comes from the rules and the via resistance from that kit's layer RC values.
-2. Each port buffer on a ``scan_out`` is replaced by its gate, which is placed on the nearest sites within four rows of the buffer that hold only the buffer and fill. In both databases these are the buffer's own sites and the fill next to them. Only the buffer and the fill under the gate's sites are removed, and no other cell is moved.
+2. A gate is placed in front of the port buffer of each ``scan_out``, on the nearest sites within four rows of the buffer that hold only fill, and takes over the buffer's input. Only the fill under the gate's sites is removed, and no other cell is moved.
 3. The gaps left beside the gates are filled.
-4. The 33 touched nets (16 chain-end nets, 16 ``scan_out`` nets and ``test_mode``) lose their wires and are routed again.
+4. The 33 touched nets (16 chain-end nets, the 16 new nets from gate to port buffer, and ``test_mode``) lose their wires and are routed again.
 5. The supplies are connected and checked.
-6. Every instance that changed is compared with the list of what the ECO names (gates added, buffers and fill removed, fill added). Any other change stops the stage with an error.
+6. Every instance that changed is compared with the list of what the ECO names (gates added, fill removed, fill added). Any other change stops the stage with an error.
 7. The database, DEF, netlist and SPEF are written, and make streams the GDS.
 
 ``THREADS`` fixes the thread count. The stage takes about 30 s a database on 4 threads.
@@ -570,10 +570,9 @@ ECO result                          build/gate_frozen   build/gate_eco
 kit                                 installed           updated
 released database                   build/eqm           build/eco
 gates added                         16                  16
-buffers removed                     16                  16
-fill cells removed                  16                  16
-fill cells added                    44                  47
-instances changed                   92                  95
+fill cells removed                  18                  18
+fill cells added                    47                  47
+instances changed                   81                  81
 nets routed again                   33                  33
 other nets with moved wires         0                   0
 routing violations                  0                   0
@@ -615,7 +614,7 @@ four-state reset simulation     ``scan_out`` exactly 0 in every checked cycle wh
 
 The four-state testbench ends with a count of its misses by port, in the form ``N misses (an output unknown or wrong in a checked cycle): scan_out in N clk cycles``.
 
-The equivalence and RTL checks of the sign-off command now hold ``scan_en`` and ``test_mode`` at 0 and compare ``scan_out``, and only ``scan_in`` is listed as inserted in both variants. The frozen check of each variant compares the pins, pin order, outline and placement of the release 1.1 database with those of its release 1.0 database, and lists the 16 replaced buffers as exceptions.
+The equivalence and RTL checks of the sign-off command now hold ``scan_en`` and ``test_mode`` at 0 and compare ``scan_out``, and only ``scan_in`` is listed as inserted in both variants. The frozen check of each variant compares the pins, pin order, outline and placement of the release 1.1 database with those of its release 1.0 database, and needs no exception, since no cell of the release 1.0 database is moved or removed.
 
 Timing
 ~~~~~~
@@ -626,12 +625,13 @@ Timing
 figure                                        installed kit               updated kit
 ============================================  ==========================  ==========================
 scan outputs, functional setup at SS          159.1 ps, then untimed      126.1 ps, then untimed
-scan outputs, shift hold at FF                53.8 ps to 54.9 ps          52.5 ps to 53.6 ps
-scan inputs, hold at FF                       5.1 ps, unchanged           11.3 ps, unchanged
-worst functional setup at SS                  28.1 ps, unchanged          13.4 ps to 14.2 ps
+scan outputs, shift setup at SS               5109.1 ps to 5084.3 ps      5076.1 ps to 5054.3 ps
+scan outputs, shift hold at FF                53.8 ps to 64.3 ps          52.5 ps to 62.9 ps
+scan inputs, hold at FF                       5.1 ps to 5.2 ps            11.3 ps, unchanged
+worst functional setup at SS                  28.1 ps to 28.0 ps          13.4 ps to 14.2 ps
 ============================================  ==========================  ==========================
 
-Before the ECO the scan outputs were timed as mission outputs. After it they are constant 0 under ``test_mode`` at 0 and have no timed path in functional mode. Outside the scan outputs every figure moves by less than 1 ps.
+Before the ECO the scan outputs were timed as mission outputs. After it they are constant 0 under ``test_mode`` at 0 and have no timed path in functional mode. In shift mode the gate adds 22 to 25 ps to each scan output's path. Outside the scan outputs every figure moves by less than 1 ps.
 
 Verification
 ------------

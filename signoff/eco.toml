@@ -38,13 +38,10 @@ name = "FF"
 lib = ["build/kit/lib/*_FF_*.lib*"]
 rcx = "build/kit/rcx_patterns.rules"
 
-# the ECO replaces the output buffer of each scan_out with a gate, and the
-# fill beside it; the kit update kept the frozen database's outline, pins
+# the ECO adds a gate in front of each scan_out's port buffer, on sites
+# that held fill; the kit update kept the frozen database's outline, pins
 # and pin order, which make check-eco compares
 [frozen]
 start = "build/eco/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["output14848", "output14849", "output14850", "output14851", "output14852", "output14853", "output14854",
-          "output14855", "output14856", "output14857", "output14858", "output14859", "output14860", "output14861",
-          "output14862", "output14863"]
 reason = "release 1.1 is a functional ECO on the routed database of release 1.0, which gates each scan output with test_mode"

@@ -14,12 +14,9 @@ ports = ["scan_in*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained after the first global placement"
 
-# the ECO replaces the output buffer of each scan_out with a gate, and the
-# fill beside it
+# the ECO adds a gate in front of each scan_out's port buffer, on sites
+# that held fill
 [frozen]
 start = "build/eqm/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["output14848", "output14849", "output14850", "output14851", "output14852", "output14853", "output14854",
-          "output14855", "output14856", "output14857", "output14858", "output14859", "output14860", "output14861",
-          "output14862", "output14863"]
 reason = "release 1.1 is a functional ECO on the routed database of release 1.0, which gates each scan output with test_mode"
