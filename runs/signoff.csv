@@ -7,7 +7,7 @@ eqm-eco,bench_late_credit_accepted_per_cell_time,4
 eqm-eco,bench_queue_stall_accepted_per_cell_time,4
 eqm-eco,bench_sent_per_cell_time,1
 eqm-eco,bench_short_cells_full_rate,1
-eqm-eco,cell_area_um2,13514.2
+eqm-eco,cell_area_um2,13515.6
 eqm-eco,core_area_um2,46969.5
 eqm-eco,die_area_um2,48043.1
 eqm-eco,excepted_endpoints,6084
@@ -15,11 +15,11 @@ eqm-eco,exceptions,10
 eqm-eco,hold_slack_ns,0.004634
 eqm-eco,max_delays_ns,11
 eqm-eco,period_ns,1
-eqm-eco,power_mw,82.1577
-eqm-eco,setup_slack_ns,0.024407
-eqm-eco,synth_cells,83042
-eqm-eco,timed_endpoints,73887
-eqm-eco,wire_length_um,832259
+eqm-eco,power_mw,82.1583
+eqm-eco,setup_slack_ns,0.025355
+eqm-eco,synth_cells,83058
+eqm-eco,timed_endpoints,73871
+eqm-eco,wire_length_um,832529
 eqm-frozen,bench_accepted_per_cell_time,4
 eqm-frozen,bench_clamp_two_flow_ratio,15.95
 eqm-frozen,bench_empty_latency_cycles,15
@@ -28,16 +28,16 @@ eqm-frozen,bench_late_credit_accepted_per_cell_time,4
 eqm-frozen,bench_queue_stall_accepted_per_cell_time,4
 eqm-frozen,bench_sent_per_cell_time,1
 eqm-frozen,bench_short_cells_full_rate,1
-eqm-frozen,cell_area_um2,12438.2
+eqm-frozen,cell_area_um2,12439.6
 eqm-frozen,core_area_um2,46969.5
 eqm-frozen,die_area_um2,48043.1
 eqm-frozen,excepted_endpoints,6084
 eqm-frozen,exceptions,10
-eqm-frozen,hold_slack_ns,0.002497
+eqm-frozen,hold_slack_ns,0.002584
 eqm-frozen,max_delays_ns,11
 eqm-frozen,period_ns,1
-eqm-frozen,power_mw,81.3133
+eqm-frozen,power_mw,81.3135
 eqm-frozen,setup_slack_ns,0.037565
 eqm-frozen,synth_cells,69865
-eqm-frozen,timed_endpoints,73887
-eqm-frozen,wire_length_um,812295
+eqm-frozen,timed_endpoints,73871
+eqm-frozen,wire_length_um,812563
