@@ -8,7 +8,7 @@ Two databases are handed over. The frozen database is the block as signed off on
 Views
 -----
 
-``make handoff`` writes the views of the frozen database into ``build/eqm/handoff``, and ``make eco-handoff`` those of the ECO database into ``build/eco/handoff``. ``make check-views`` and the ECO target check them. For release 1.1 ``make gate-handoff`` writes and checks the views of both gated databases, in ``build/gate_frozen/handoff`` and ``build/gate_eco/handoff``. The views are built, not committed.
+``make gate-handoff`` writes and checks the views of both release 1.1 databases, in ``build/gate_frozen/handoff`` and ``build/gate_eco/handoff``. ``make handoff`` and ``make check-views`` do the same for one database folder, ``HANDOFF_DATABASE``, which is the release 1.1 frozen database unless set. The views of the release 1.0 databases come from ``make handoff HANDOFF_DATABASE=build/eqm`` and ``make eco-handoff``. The views are built, not committed.
 
 ======================  ==========================================================================================
 file                    contents
