@@ -36,7 +36,7 @@ Release 1.1, both databases after the scan-out gate ECO. Runs 16 and 17 are the 
 | placed cells | about 52,000 (estimate) | 83,058 (run 16; listed in `signoff/pending`) | 95,440 (run 17) |
 | router violations | 0 | 0 (runs 15, 16) | 0 (runs 15, 17) |
 | static IR drop per rail, banks 2.5 mW and descriptor macros 1.2 mW | at most 2% | 1.41% on VDD (run 16, estimate) | 1.42% on VDD (run 17, estimate) |
-| sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run 16) | SIGNOFF PASS, 29 checks passed (run 17) |
+| sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (run 16); 30 with the release bars (run 18) | SIGNOFF PASS, 29 checks passed (run 17); 30 with the release bars (run 18) |
 
 The figures come from the run table in `runs/runs.rst` and the records beside it, and the sign-off command's main figures of both databases are in `runs/signoff.csv`. Own figures (runs 7, 11 and 15) are the project's scripts on their own extraction; sign-off figures are the command's. Figures that rest on the macros' typical-only views (timing of macro paths, power, drop) are estimates. Runs 16 and 17 ran on the layout scripts, ECO scripts and sign-off variants of commit `146b14b`, which are those of release 1.1.
 
@@ -44,7 +44,7 @@ The scan-out gate changed only the scan outputs. In functional mode they are con
 
 ## Releases
 
-Release 1.1 signs off the frozen database and the ECO database after the scan-out gate ECO, so that `scan_out` is 0 in functional mode as the RTL states. Its release run, from a clean clone with an empty build folder, is `make -j3 signoff SIGNOFF_FLAGS=--release` (run 18), which builds both release 1.0 databases, applies the ECO to each, builds their views and runs every own check and both whole sign-off runs with the release bars. Release 1.1 is the commit that run 18 names, and the README's figures are compared with it there.
+Release 1.1 is commit `901cf40`. It signs off the frozen database and the ECO database after the scan-out gate ECO, so that `scan_out` is 0 in functional mode as the RTL states. Its release run (run 18) built everything from a clean clone with an empty build folder by one command, `make -j3 signoff SIGNOFF_FLAGS=--release`, in 132 minutes: both release 1.0 databases, the ECO on each, their views and own checks with the failing cases, and both whole sign-off runs with the release bars. Both gave SIGNOFF PASS with 30 checks passed (the record among them), the four databases came out byte for byte as in runs 15 to 17, and every sign-off figure equals the table above. The run ended with exit code 0 and no listed failure. Record: `runs/18_release11.rst`.
 
 Release 1.0 is commit `96ab702`. It signs off the frozen database on the installed kit and the ECO database on the updated kit, and stays buildable from that commit. Its release run (run 14), `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean clone in 129 minutes, gave SIGNOFF PASS on both (29 and 30 checks passed) and ended with the then listed miss of the four-state runs of both routed netlists (`scan_out` unknown in functional mode), which release 1.1 closes. Record: `runs/14_release.rst`.
 
@@ -77,7 +77,7 @@ The placed count is 83,058 cells at NFLOWS 24, the smallest size in range, again
 | `make model` | the list-protocol model checks (outside CI, needs rumur) |
 | `make scan-shift`, `make scan-shift-final` | scan shift through all 16 chains of the placed or routed netlist |
 | `make xprop` | four-state reset simulation of the RTL and the synthesized netlist |
-| `make signoff` | release 1.1: both release 1.0 databases, the scan-out gate ECO on each, their hand-off views, the project's own checks and the whole sign-off run of each release 1.1 database (outside CI, about 2 hours 20 minutes with `-j3`; `SIGNOFF_FLAGS=--release` for the release bars, `--record` to renew `runs/signoff.csv`) |
+| `make signoff` | release 1.1: both release 1.0 databases, the scan-out gate ECO on each, their hand-off views, the project's own checks and the whole sign-off run of each release 1.1 database (outside CI, about 2 hours 12 minutes with `-j3`; `SIGNOFF_FLAGS=--release` for the release bars, `--record` to renew `runs/signoff.csv`) |
 | `make kit`, `make kit-eco` | the updated kit into `build/kit`, and the release 1.0 ECO database into `build/eco` |
 | `make eco-before`, `make eco-after`, `make check-eco`, `make check-eco-bad` | the frozen and the ECO database measured on the updated kit, the ECO database's own checks and their failing cases |
 | `make gate` | the scan-out gate ECO on both release 1.0 databases, into `build/gate_frozen` and `build/gate_eco` |
