@@ -70,6 +70,10 @@ $(DESIGN_DIR)/%.equiv: $(DESIGN_DIR)/%.equiv.stamp
 	cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { tail -5 $$work/eqcheck.out; exit 1; }; \
 	grep 'Verdict' $$work/eqcheck.out | tee $(abspath $@)
 
+# job files of the equivalence proofs, for the rules that depend on them
+EQUIV_RTL_JOB     = tools/eqcheck.yaml
+EQUIV_NETLIST_JOB = tools/eqcheck_netlists.yaml
+
 # Equivalence of a netlist $(1) with the RTL, scan_out included, into the
 # verdict file $(2). scan_en and test_mode are held at 0, where the RTL ties
 # scan_out low. The job is prepared in the shell variable work.
