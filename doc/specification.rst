@@ -601,9 +601,9 @@ SLVT share, banned instances    SLVT share within 28%, and no banned cell on the
 scan-out gate                   each ``scan_out`` driven by an AND of ``test_mode`` and the end     pass on both, fails on all 16 outputs
                                 of its own chain, through buffers, inverters and delay cells        of the release 1.0 routed netlist
                                 (scripts/check_scan_gate.py)
-equivalence with the RTL        ``scan_en`` and ``test_mode`` at 0, ``scan_out`` compared           EQUIVALENT on both, not equivalent
+equivalence with the RTL        ``scan_en`` and ``test_mode`` at 0, ``scan_out`` compared           equivalent on both, not equivalent
                                                                                                     for the release 1.0 routed netlist
-equivalence in test mode        against the release 1.0 netlist of the same database with           EQUIVALENT on both
+equivalence in test mode        against the release 1.0 netlist of the same database with           equivalent on both
                                 ``test_mode`` at 1, register by register, every port and every
                                 chain compared
 scan shift simulation           all 16 chains with the release 1.0 order, lengths and inversions    PASS on both

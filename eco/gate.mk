@@ -103,11 +103,11 @@ $(BUILD)/gate_%/check_gate.log: $(BUILD)/gate_%/6_final.def $(BUILD)/gate_%/6_fi
 	@mv $@.new $@
 
 # the netlist against the RTL, scan_out included, with scan_en and test_mode at 0
-$(BUILD)/gate_%/rtl.equiv: $(BUILD)/gate_%/6_final.v $(DESIGN_DIR)/1_synth.v $(RTL) tools/eqcheck.yaml
+$(BUILD)/gate_%/rtl.equiv: $(BUILD)/gate_%/6_final.v $(DESIGN_DIR)/1_synth.v $(RTL) $(EQUIV_RTL_JOB)
 	$(call equiv_with_scan_out,$<,$@)
 
 # the netlist against the released one of its database, with test_mode at 1
-$(BUILD)/gate_%/test_mode.equiv: $(BUILD)/gate_%/6_final.v $(DESIGN_DIR)/1_synth.v tools/eqcheck_netlists.yaml
+$(BUILD)/gate_%/test_mode.equiv: $(BUILD)/gate_%/6_final.v $(DESIGN_DIR)/1_synth.v $(EQUIV_NETLIST_JOB)
 	$(call equiv_in_test_mode,$(GATE_SOURCE_$*)/6_final.v,$<,$@)
 
 # Both checks must fail on release 1.0: the gate check on its routed

@@ -75,7 +75,7 @@ Checks
 * The gate check finds each ``scan_out`` driven, through its port buffer, by an AND of ``test_mode`` and the end of its own chain: 16 of 16 on both netlists.
 * Scan shift of all 16 chains: PASS on both netlists.
 * Four-state reset run: PASS on both netlists, with ``scan_out`` required to be 0 in every checked cycle.
-* Equivalence with the RTL, ``scan_en`` and ``test_mode`` at 0, ``scan_out`` compared: EQUIVALENT on both.
-* Equivalence with the release 1.0 netlist of the same database, ``test_mode`` at 1, register by register, every port and chain included: EQUIVALENT on both.
+* Equivalence with the RTL, ``scan_en`` and ``test_mode`` at 0, ``scan_out`` compared: equivalent on both.
+* Equivalence with the release 1.0 netlist of the same database, ``test_mode`` at 1, register by register, every port and chain included: equivalent on both.
 
 ``make check-gate-bad`` ran the gate check on the release 1.0 routed netlist, where all 16 outputs failed ("with no gate under test_mode"). It also ran the equivalence with the RTL and ``scan_out`` on that netlist, which was not equivalent.

@@ -24,9 +24,9 @@ scan-out gate ECO, installed kit               27 s: 16 gates, 18 fill cells rem
                                                changed, 33 nets, 0 violations
 scan-out gate ECO, updated kit                 29 s: the same counts
 check-gate, both databases                     pass: instances and floorplan as release 1.0, gates 16 of 16,
-                                               scan shift, four-state run, both equivalences EQUIVALENT
+                                               scan shift, four-state run, both equivalences proved
 check-gate-bad                                 the gate check fails on all 16 outputs of the release 1.0
-                                               netlist, and the equivalence with scan_out is NOT-EQUIVALENT
+                                               netlist, and the equivalence with scan_out finds a difference
 hand-off views of both databases and check     pass; check-views-bad failed as it must
 sign-off, installed kit, ``--release``         SIGNOFF PASS, 30 passed (record: 23 of 23 figures within 2%)
 sign-off, updated kit, ``--release``           SIGNOFF PASS, 30 passed (frozen 4 of 4, record 23 of 23)
