@@ -88,7 +88,7 @@ The placed count is 83,058 cells at NFLOWS 24, the smallest size in range, again
 | `make model-faults` | the model checks' expected failures, such as a link-write queue one entry short |
 | `make synth`, `make floorplan`, `make place` | the implementation stages, each rerun only when the content of its inputs changes |
 
-The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `146b14b` with an empty environment it passed every part in 14 minutes 34 seconds, beside a sign-off run. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
+The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `eedcb47` with an empty environment it passed every part in 11 minutes 46 seconds. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
 
 ## Documents
 
