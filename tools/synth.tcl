@@ -8,8 +8,14 @@ file mkdir $out
 set_thread_count $option(threads)
 
 # slow corner, registers in LVT only, macros last
+# With kit=DIR the cells come from the updated kit's Liberty files, and its
+# banned masters are never used.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libraries $platform/lib/NLDM
+set kit [expr {[info exists option(kit)] ? $option(kit) : ""}]
+if {$kit ne ""} {
+  set libraries $kit/lib
+}
 set liberty [list $libraries/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
 foreach vt {LVT RVT SLVT} {
   lappend liberty $libraries/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
@@ -17,8 +23,8 @@ foreach vt {LVT RVT SLVT} {
   lappend liberty $libraries/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
   lappend liberty $libraries/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-lappend liberty $libraries/fakeram_256x128.lib
-lappend liberty $libraries/fakeram7_128x64.lib
+lappend liberty $platform/lib/NLDM/fakeram_256x128.lib
+lappend liberty $platform/lib/NLDM/fakeram7_128x64.lib
 foreach file $liberty {
   read_liberty $file
 }
@@ -29,16 +35,31 @@ puts $channel [join $liberty \n]
 close $channel
 
 # flops must have a scan twin, which replaces them after the floorplan
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF*}
+set dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF*}
+if {$kit ne ""} {
+  set banned 0
+  set channel [open $kit/banned.txt]
+  while {[gets $channel line] >= 0} {
+    if {![string match #* $line]} {
+      lappend dont_use [lindex [split $line \t] 0]
+      incr banned
+    }
+  }
+  close $channel
+  if {$banned == 0} {
+    error "synthesis: no banned masters in $kit/banned.txt"
+  }
+}
+set_dont_use $dont_use
 
 # wires
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef [expr {$kit ne "" ? "$kit/asap7_tech_1x_201209.lef" : "$platform/lef/asap7_tech_1x_201209.lef"}]
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_128x64.lef
-flow_source $platform/setRC.tcl
+flow_source [expr {$kit ne "" ? "$kit/setRC.tcl" : "$platform/setRC.tcl"}]
 
 # registers keep their names and values, so that sign-off pairs them with the RTL
 set_design_rules -same_polarity

@@ -27,7 +27,11 @@ endef
 # synthesis
 synth: $(DESIGN_DIR)/1_synth.v $(DESIGN_DIR)/1_synth.sdc
 
-SYNTH_INPUTS = $(RTL) constraints/eqm_func.sdc constraints/eqm_interfaces.sdc tools/synth.tcl scripts/cell_counts.tcl
+# a level may synthesize against its own constraints and on the updated kit (SYNTH_KIT, a kit folder)
+SYNTH_SDC ?= constraints/eqm_func.sdc
+SYNTH_KIT ?=
+SYNTH_INPUTS = $(RTL) $(SYNTH_SDC) constraints/eqm_interfaces.sdc tools/synth.tcl scripts/cell_counts.tcl \
+               $(if $(SYNTH_KIT),$(SYNTH_KIT)/kit.stamp $(SYNTH_KIT)/banned.txt)
 
 $(DESIGN_DIR)/1_synth.stamp: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),NFLOWS=$(NFLOWS) $(shell $(SYNTHESIS) --version))
@@ -36,11 +40,11 @@ $(DESIGN_DIR)/1_synth.v $(DESIGN_DIR)/1_synth.sdc &: $(DESIGN_DIR)/1_synth.stamp
 	@test -n "$(RTL)" || { echo "synthesis: no RTL files, design.json lists none"; exit 1; }
 	rm -rf $(DESIGN_DIR)/1_synth_stages
 	$(SYNTHESIS) tools/synth.tcl out=$(DESIGN_DIR) threads=$(THREADS) nflows=$(NFLOWS) \
-	  sdc=constraints/eqm_func.sdc "sources=$(RTL)" > $(DESIGN_DIR)/1_synth.log 2>&1 \
+	  sdc=$(SYNTH_SDC) $(if $(SYNTH_KIT),kit=$(SYNTH_KIT)) "sources=$(RTL)" > $(DESIGN_DIR)/1_synth.log 2>&1 \
 	  || { tail -20 $(DESIGN_DIR)/1_synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(DESIGN_DIR)/1_synth.log
 	sed -e '/^source .*eqm_interfaces.sdc/{r constraints/eqm_interfaces.sdc' -e 'd;}' \
-	  constraints/eqm_func.sdc > $(DESIGN_DIR)/1_synth.sdc
+	  $(SYNTH_SDC) > $(DESIGN_DIR)/1_synth.sdc
 	NETLIST=$(DESIGN_DIR)/1_synth.v COUNTS=$(DESIGN_DIR)/1_synth_counts.txt \
 	  $(PNR) -exit scripts/cell_counts.tcl > $(DESIGN_DIR)/1_synth_counts.log
 	tail -3 $(DESIGN_DIR)/1_synth_counts.txt
