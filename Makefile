@@ -23,6 +23,7 @@ include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 include eco/eco.mk
 include eco/gate.mk
+include flow/eqm_1100.mk
 
 # sign-off command and the landing check
 SIGNOFF = signoff

@@ -3,14 +3,13 @@
 set corner_tags {slow SS typical TT fast FF}
 
 proc corner_libraries {corner} {
-  global platform_dir bank_master descriptor_master corner_tags
+  global liberty_dir macro_liberty_dir bank_master descriptor_master corner_tags
   set tag [dict get $corner_tags $corner]
-  set lib_dir [file join $platform_dir lib NLDM]
   set files {}
   foreach vt {RVT LVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                    SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-      set file [file join $lib_dir asap7sc7p5t_[format $group $vt $tag]]
+      set file [file join $liberty_dir asap7sc7p5t_[format $group $vt $tag]]
       if {![file exists $file]} {
         error "corners: $file is missing"
       }
@@ -18,7 +17,7 @@ proc corner_libraries {corner} {
     }
   }
   foreach macro [list $bank_master $descriptor_master] {
-    lappend files [file join $lib_dir $macro.lib]
+    lappend files [file join $macro_liberty_dir $macro.lib]
   }
   return $files
 }

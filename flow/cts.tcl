@@ -12,7 +12,7 @@ file mkdir $report_dir
 
 read_db [file join $build_dir 3_place.odb]
 read_constraints $::env(SDC)
-source [file join $platform_dir setRC.tcl]
+source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $repair_dont_use

@@ -18,7 +18,7 @@ proc read_repair_constraints {} {
   unset_case_analysis [get_ports $scan_enable]
 }
 read_repair_constraints
-source [file join $platform_dir setRC.tcl]
+source $rc_script
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $repair_dont_use
 unset_dont_use $hold_cells
@@ -28,8 +28,8 @@ set spef [file join $build_dir 5_eco.spef]
 proc extract {} {
   # the constraints follow the parasitics, as the port budgets count from
   # the registers' mean clock arrival
-  global platform_dir spef
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  global rcx_rules spef
+  extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef
   read_spef $spef
   read_repair_constraints

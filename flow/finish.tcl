@@ -68,7 +68,7 @@ write_verilog -remove_cells [concat $tap_master $filler_cells] [file join $build
 write_abstract_lef -bloat_occupied_layers [file join $build_dir 6_final.lef]
 
 # parasitics
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -ext_model_file $rcx_rules
 write_spef [file join $build_dir 6_final.spef]
 
 report_design_area

@@ -4,8 +4,10 @@ LAYOUT_SDC     ?= constraints/eqm_func.sdc
 OPENROAD       ?= openroad
 
 LAYOUT_LOGS   = $(DESIGN_DIR)/logs
-LAYOUT_ENV    = DESIGN_DIR=$(DESIGN_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) THREADS=$(THREADS)
-LAYOUT_COMMON = flow/settings.tcl flow/platform.tcl flow/scan.tcl
+LAYOUT_ENV    = DESIGN_DIR=$(DESIGN_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) THREADS=$(THREADS) \
+                $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS=$(LEVEL_SETTINGS) KIT_DIR=$(LEVEL_KIT))
+LAYOUT_COMMON = flow/settings.tcl flow/platform.tcl flow/scan.tcl \
+                $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS) $(LEVEL_KIT)/kit.stamp)
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(DESIGN_DIR)/2_floorplan.odb $(LAYOUT_SDC) constraints/eqm_interfaces.sdc $(LAYOUT_COMMON) \
@@ -80,7 +82,7 @@ KLAYOUT          ?= klayout
 PLATFORM_DIR      = $(FLOW_HOME)/platforms/asap7
 HANDOFF_DIR       = $(DESIGN_DIR)/handoff
 
-STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+STREAM_LEFS = $(if $(LEVEL_SETTINGS),$(abspath $(LEVEL_KIT)/asap7_tech_1x_201209.lef),$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef) \
               $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 STREAM_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

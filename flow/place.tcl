@@ -19,7 +19,7 @@ proc read_constraints {} {
   }
 }
 read_constraints
-source [file join $platform_dir setRC.tcl]
+source $rc_script
 
 # The functional constraints hold scan_en at 0, and repairs leave the loads
 # of a held port unbuffered. The enable is freed until the scan enable tree
@@ -29,7 +29,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Repairs add combinational LVT and SLVT cells only. RVT is too slow for the
 # clock, and new sequential cells would escape the scan chains.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* ICG* DHL* DLL* ASYNC*}
+set_dont_use $repair_dont_use
 
 # global placement
 global_placement -timing_driven -density $place_density

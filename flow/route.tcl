@@ -10,7 +10,7 @@ file mkdir $report_dir
 read_db [file join $build_dir 4_cts.odb]
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-source [file join $platform_dir setRC.tcl]
+source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $repair_dont_use
@@ -69,7 +69,7 @@ if {$violations > 0} {
 }
 
 # timing on extracted wires
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -ext_model_file $rcx_rules
 write_spef [file join $build_dir 5_route.spef]
 read_spef [file join $build_dir 5_route.spef]
 read_constraints $::env(SDC)

@@ -127,7 +127,7 @@ proc serpentine {flops} {
 }
 
 proc stitch_scan_chains {chain_file} {
-  global scan_chains scan_clock scan_slow_clock sync_first_stage
+  global scan_chains scan_clock scan_slow_clock sync_first_stage scan_out_gate scan_gate_master
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -215,11 +215,27 @@ proc stitch_scan_chains {chain_file} {
       }
     }
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out_net
     lassign [[lindex $chain end] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+
+    # With the gate setting, scan_out is the chain's end ANDed with
+    # test_mode, so that it stays 0 in functional mode as the RTL has it.
+    if {$scan_out_gate} {
+      set gate [odb::dbInst_create $block [$db findMaster $scan_gate_master] "scan_out_gate_$index"]
+      set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+      [$gate findITerm A] connect $net
+      [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+      [$gate findITerm Y] connect $gated
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      set net $gated
+    }
+    [$buffer findITerm A] connect $net
+  }
+  if {$scan_out_gate} {
+    puts "scan: $scan_chains scan outputs gated with test_mode"
   }
   close $file
 
@@ -379,12 +395,15 @@ proc restitch_by_leaf {chain_file new_file} {
       puts $file "$index $position $clock [string map {\\ {}} [$flop getName]]"
       incr position
     }
-    set buffer [$block findInst "scan_out_buffer_$index"]
-    if {$buffer eq "NULL"} {
+    set last [$block findInst "scan_out_gate_$index"]
+    if {$last eq "NULL"} {
+      set last [$block findInst "scan_out_buffer_$index"]
+    }
+    if {$last eq "NULL"} {
       error "scan: scan_out_buffer_$index is gone"
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
+    [$last findITerm A] disconnect
+    [$last findITerm A] connect $net
     incr links [llength $order]
   }
   close $file

@@ -7,12 +7,20 @@ set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set design       eqm
 set tool_hooks   [file join $flow_dir .. tools layout_hooks.tcl]
 
+# kit
+set tech_lef          [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set liberty_dir       [file join $platform_dir lib NLDM]
+set macro_liberty_dir [file join $platform_dir lib NLDM]
+set rc_script         [file join $platform_dir setRC.tcl]
+set rcx_rules         [file join $platform_dir rcx_patterns.rules]
+
 # outline
 # Frozen at RTL freeze from the boxes that the floorplan stage derived for the
 # frozen netlist at 53% utilization. Empty boxes derive them again.
 set frozen_die_area  {0.000 0.000 249.912 192.240}
 set frozen_core_area {1.404 1.080 248.508 191.160}
 set target_utilization 0.53
+set utilization_judged 1
 set aspect_ratio       1.3
 set core_margin_y      1.08
 set core_margin_x      [expr {$aspect_ratio * $core_margin_y}]
@@ -55,6 +63,8 @@ set scan_enable        scan_en
 set scan_clock         clk
 set scan_slow_clock    pclk
 set sync_first_stage   {*.stage1* */stage1*}
+set scan_out_gate      0
+set scan_gate_master   AND2x2_ASAP7_75t_L
 
 # placement
 set place_density 0.60
@@ -100,4 +110,9 @@ foreach vt {R L SL} {
   foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend filler_cells ${size}_ASAP7_75t_$vt
   }
+}
+
+# A speed grade or other level names a file of its own settings, read last.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
 }

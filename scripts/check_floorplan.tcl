@@ -178,9 +178,13 @@ foreach inst [$block getInsts] {
 set keep_in_core [expr {double(min($keep_x1, [$core xMax]) - max($keep_x0, [$core xMin])) * (min($keep_y1, [$core yMax]) - max($keep_y0, [$core yMin]))}]
 set utilization [expr {$cell_area / (double([$core dx]) * [$core dy] - $keep_in_core)}]
 set stage [expr {$placed > 0 ? "placed" : "floorplan"}]
-if {$stage eq "floorplan"} {
+if {$stage eq "floorplan" && $utilization_judged} {
   verdict [expr {abs($utilization - $required_utilization) <= $utilization_tolerance}] utilization \
     [format "%.2f%% of the core less the keep-out at the floorplan" [expr {100.0 * $utilization}]]
+} elseif {$stage eq "floorplan"} {
+  # a level in a fixed outline reports its utilization, and the outline bounds it
+  puts [format "INFO utilization: %.2f%% of the core less the keep-out at the floorplan, in the fixed outline" \
+    [expr {100.0 * $utilization}]]
 } else {
   puts [format "INFO utilization: %.2f%% of the core less the keep-out when placed" [expr {100.0 * $utilization}]]
 }
