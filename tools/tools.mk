@@ -68,7 +68,7 @@ $(DESIGN_DIR)/%.equiv: $(DESIGN_DIR)/%.equiv.stamp
 	tclsh tools/drop_ports.tcl $(DESIGN_DIR)/$*.v $$work/in/net.v scan_out && \
 	golden_x=free && \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.findings; then golden_x=dont_care; fi && \
-	libraries=$$(sed "s/.*/'&'/" $(DESIGN_DIR)/1_synth.libs | paste -sd, - | sed 's/,/, /g') && \
+	libraries=$$(realpath $$(cat $(DESIGN_DIR)/1_synth.libs) | sed "s/.*/'&'/" | paste -sd, - | sed 's/,/, /g') && \
 	sed -e "s|@LIBERTY@|$$libraries|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" \
 	  -e "s|@CONSTANTS@|{scan_en: 0}|" tools/eqcheck.yaml > $$work/job.yaml && \
 	cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { tail -5 $$work/eqcheck.out; exit 1; }; \
@@ -88,7 +88,7 @@ $(SYNTHESIS) ref --top eqm $$(sed 's/^/--lib /' $(DESIGN_DIR)/1_synth.libs) -G N
 cp -r $$(realpath $(DESIGN_DIR)/1_synth_stages) $$work/in/stages && cp $(1) $$work/in/net.v && \
 golden_x=free && \
 if grep -qE '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.findings; then golden_x=dont_care; fi && \
-libraries=$$(sed "s/.*/'&'/" $(DESIGN_DIR)/1_synth.libs | paste -sd, - | sed 's/,/, /g') && \
+libraries=$$(realpath $$(cat $(DESIGN_DIR)/1_synth.libs) | sed "s/.*/'&'/" | paste -sd, - | sed 's/,/, /g') && \
 sed -e "s|@LIBERTY@|$$libraries|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" \
   -e "s|@CONSTANTS@|{scan_en: 0, test_mode: 0}|" tools/eqcheck.yaml > $$work/job.yaml
 endef
@@ -120,7 +120,7 @@ define equiv_in_test_mode
 @rm -f $(3)
 work=$$(realpath -m $(3)).work && rm -rf $$work && mkdir -p $$work/in && \
 cp $(1) $$work/in/golden.v && cp $(2) $$work/in/net.v && \
-libraries=$$(sed "s/.*/'&'/" $(DESIGN_DIR)/1_synth.libs | paste -sd, - | sed 's/,/, /g') && \
+libraries=$$(realpath $$(cat $(DESIGN_DIR)/1_synth.libs) | sed "s/.*/'&'/" | paste -sd, - | sed 's/,/, /g') && \
 sed -e "s|@LIBERTY@|$$libraries|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck_netlists.yaml > $$work/job.yaml && \
 cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { tail -3 $$work/eqcheck.out; exit 1; }; \
 grep 'Verdict' $$work/eqcheck.out | tee $(abspath $(3))
