@@ -28,6 +28,7 @@ include flow/eqm_1100.mk
 # sign-off command and the landing check
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/eqm.toml
+GRADE_SIGNOFF_CONFIG = signoff/eqm_1100.toml
 SIGNOFF_JOBS ?= 8
 # --release for the release bars, --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -40,10 +41,12 @@ ci:
 	$(MAKE) place check-floorplan check-floorplan-bad
 	$(MAKE) $(BUILD)/eqm/3_place.equiv
 	$(MAKE) early
+	$(MAKE) eqm_1100-ci
 
 # constraints and taps on the placed design
-early: $(BUILD)/eqm/3_place.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/eqm/3_place.def -j $(THREADS) --out $(BUILD)/signoff/early
+EARLY_OUT ?= $(BUILD)/signoff/early
+early: $(DESIGN_DIR)/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(DESIGN_DIR)/3_place.def -j $(THREADS) --out $(EARLY_OUT)
 
 # supply bumps for the drop analysis, as the floorplan stage places them
 signoff/bumps.toml: $(BUILD)/eqm/power_sources.toml
@@ -53,9 +56,13 @@ signoff/bumps.toml: $(BUILD)/eqm/power_sources.toml
 # Release 1.1: both databases of release 1.0 rebuilt (the frozen flow and
 # the kit ECO), the scan-out gate ECO on each, their hand-off views, the
 # project's own checks and the whole sign-off run of each 1.1 database.
+# Release 1.2 adds the speed grade eqm_1100, its own checks and views, and
+# its whole sign-off run.
 signoff: final check-backend check-floorplan scan-shift-final xprop kit kit-eco eco-before eco-after check-eco \
-  check-eco-bad gate gate-before gate-after check-gate check-gate-bad gate-handoff check-views-bad
+  check-eco-bad gate gate-before gate-after check-gate check-gate-bad gate-handoff check-views-bad \
+  eqm_1100-all
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status

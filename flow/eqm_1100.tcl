@@ -32,7 +32,7 @@ set scan_out_gate 1
 # Hold is repaired to more than the 6 ps that flat chip timing needs, since
 # sign-off reads port paths up to 3 ps below the flow's extraction.
 set hold_margin      10
-set late_hold_margin 9
+set late_hold_margin 12
 
 # SLVT is held to 25%, so that a later ECO has 3% to use.
 set slvt_aim 0.25

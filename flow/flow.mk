@@ -340,3 +340,9 @@ check-clocks-bad: $(DESIGN_DIR)/6_final.def
 
 check-keepout-bad: $(DESIGN_DIR)/6_final.def
 	$(call bad_check,keepout,scripts/check_floorplan.tcl,,keepout.wires)
+
+# a level whose scan stage gates the scan outputs: the chain check must fail
+# where a gate sees test_mode inverted
+.PHONY: check-chains-bad
+check-chains-bad: $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/4_cts_scan_chains.txt
+	$(call bad_check,chains,scripts/check_floorplan.tcl,CHECK_CHAINS=$(DESIGN_DIR)/4_cts_scan_chains.txt,scan.stitched)

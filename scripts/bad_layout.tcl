@@ -9,6 +9,21 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 switch $::env(BAD_KIND) {
+  chains {
+    # the first scan output's gate sees test_mode through one inverter
+    set gate [$block findInst scan_out_gate_0]
+    set input [$gate findITerm B]
+    set source [$input getNet]
+    set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] bad_test_mode_inverter]
+    set inverted [odb::dbNet_create $block bad_test_mode_inverted]
+    $input disconnect
+    $input connect $inverted
+    [$inverter findITerm A] connect $source
+    [$inverter findITerm Y] connect $inverted
+    $inverter setLocation {*}[$gate getLocation]
+    $inverter setPlacementStatus PLACED
+    puts "bad_layout: scan_out_gate_0 sees [$source getName] through an inverter"
+  }
   slvt {
     # one flip-flop, then combinational cells until a third of all are SLVT
     set cells {}

@@ -455,11 +455,36 @@ if {$stage eq "floorplan"} {
     if {![regexp {^AND2} [[$inst getMaster] getName]]} {
       return 0
     }
-    set test_mode [[[ord::get_db_block] findBTerm test_mode] getNet]
     foreach other [$inst getITerms] {
-      if {[$other isInputSignal] && $other ne $iterm && [$other getNet] eq $test_mode} {
+      if {[$other isInputSignal] && $other ne $iterm && [from_test_mode [$other getNet]]} {
         return 1
       }
+    }
+    return 0
+  }
+
+  # Repair may carry test_mode through buffers and pairs of inverters.
+  proc from_test_mode {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "test_mode"} {
+          return [expr {$inverted % 2 == 0}]
+        }
+      }
+      set driver {}
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq {} || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        return 0
+      }
+      if {[string match INV* [[$driver getMaster] getName]]} {
+        incr inverted
+      }
+      set net [[$driver findITerm A] getNet]
     }
     return 0
   }

@@ -410,19 +410,23 @@ def check(netlist, chain, flop):
         return False, "%s follows %s %s, whose inputs %s are not two single nets" % (
             port, short(master), gate, ", ".join(inputs))
     gated = "%s %s" % (short(master), gate)
-    mode = {pin: netlist.trace(connections[pin][0], BUFFER) for pin in inputs}
+    # repair may carry test_mode through pairs of inverters, which keep its sense
     data = {pin: netlist.trace(connections[pin][0], PATH) for pin in inputs}
-    under = [pin for pin in inputs if mode[pin][0] == ("port", "test_mode", "test_mode")]
+    mode = data
+    under = [pin for pin in inputs if mode[pin][0] == ("port", "test_mode", "test_mode")
+             and sum(step.startswith("INV") for step in mode[pin][1]) % 2 == 0]
     if not under:
-        return False, "%s follows %s, but neither input reaches test_mode through buffers: %s" % (
-            port, gated, "; ".join("%s from %s" % (pin, netlist.describe(mode[pin][0])) for pin in inputs))
+        return False, "%s follows %s, but neither input reaches test_mode through buffers or inverter pairs: %s" % (
+            port, gated, "; ".join("%s from %s through %s" % (pin, netlist.describe(mode[pin][0]),
+                                   count(sum(step.startswith("INV") for step in mode[pin][1]), "inverter"))
+                                   for pin in inputs))
     for pin in under:
         other = inputs[1 - inputs.index(pin)]
         end, path = data[other]
         if end == chain_end:
             inverters = sum(step.startswith("INV") for step in path)
             return True, "scan_out[%d] is %s of test_mode (%s, %s) and of QN of %s (%s, %s, %s)" % (
-                chain, gated, pin, count(len(mode[pin][1]), "buffer"), flop, other, count(len(path), "cell"),
+                chain, gated, pin, count(len(mode[pin][1]), "repeater"), flop, other, count(len(path), "cell"),
                 count(inverters, "inverter"))
     other = inputs[1 - inputs.index(under[0])]
     return False, "%s follows %s under test_mode (%s), but its %s comes from %s, not from QN of %s, the end of chain %d" % (

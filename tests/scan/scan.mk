@@ -103,3 +103,14 @@ check-scan-gate-bad: scripts/check_scan_gate.py
 	  tail -n 3 $(SCAN_GATE_BUILD)/bad.log; \
 	  echo "check-scan-gate-bad: $$failed of 16 scan outputs failed for want of a gate on $(DESIGN_DIR)/6_final.v, exit code $$status"; exit 1; fi; \
 	echo "check-scan-gate-bad: the check failed on all 16 scan outputs of $(DESIGN_DIR)/6_final.v, as it must"
+
+# a gate that sees test_mode through one inverter must fail too
+.PHONY: check-scan-gate-inverted
+check-scan-gate-inverted: scripts/check_scan_gate.py tests/cases/scan_gate_inverted.v tests/cases/scan_gate_inverted.chains
+	@mkdir -p $(SCAN_GATE_BUILD)
+	@$(SCAN_GATE_CHECK) --netlist tests/cases/scan_gate_inverted.v --chains tests/cases/scan_gate_inverted.chains \
+	  > $(SCAN_GATE_BUILD)/inverted.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL scan_gate\.chain_0: .*test_mode through 1 inverter$$' $(SCAN_GATE_BUILD)/inverted.log; then \
+	  head -n 1 $(SCAN_GATE_BUILD)/inverted.log; \
+	  echo "check-scan-gate-inverted: a gate that sees test_mode inverted passed, exit code $$status"; exit 1; fi; \
+	echo "check-scan-gate-inverted: the check failed on a gate that sees test_mode inverted, as it must"
