@@ -114,3 +114,43 @@ A second review of the plan worked five more cases through it. Each of them held
      - high
      - Already in the specification: the core reset clears neither end of the crossing, and the core end answers every request pending across it with ``apb_pslverr``. Only the APB reset, taken from its own synchronizer, clears both ends.
      - bench runs test=core_reset (short pulse, both parities) and test=apb_reset (short ``presetn`` pulse)
+
+Speed grade
+-----------
+
+The speed grade (Speed grade in the specification) and its locked limits were reviewed in one round before any work on it, by a reviewer who had no part in them. The review worked its cases against the records of the released design and the updated kit's technology LEF, and reported only faults that it could show. The speed grade's design or its limits were then fixed, as the specification now gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A hold margin of 5 ps at FF was first asked for, to cover flat chip timing, which reads hold inside a block 4 to 6 ps worse than the block alone. An end at +5.0 ps is then at -1.0 ps in the chip. Nothing held the block to the margin either. Release 1.0's flow repaired hold to 5.0 ps, and sign-off read +2.5 ps at ``scan_in[7]`` (runs 7 and 8), because it counts the port budgets from its own mean clock arrival.
+     - high
+     - A locked goal holds the sign-off hold slack (``hold_slack_ns``) at 6 ps or more at every corner. The constraints keep the specification's 8 ps of hold uncertainty, so the constraints handed to the chip stay true. The flow repairs hold to 10 ps after the clock tree and to 12 ps on the extracted wires after routing.
+     - sign-off goals check on ``eqm_1100`` (``hold_slack_ns`` at least 0.006), hold by mode and corner in the record of the speed grade's sign-off run
+   * - S2
+     - The outline was sized for 53% with release 1.0. The updated kit's allowed cells take about 1,000 um² more than the banned gates that they replace (12,438 to 13,514 um², run 13), so the speed grade starts near 55%, and a floorplan check held to 53% ±0.5% fails on every landing.
+     - medium
+     - The speed grade's utilization is reported at the floorplan and after routing, and the outline is its bound. The floorplan check of release 1.1 keeps its 53%.
+     - floorplan check of ``eqm_1100`` (utilization reported, outline, macros and keep-out checked), utilization in the records of runs 19 and 20 (run 19: 54.12% at the floorplan, 56.43% placed)
+   * - S3
+     - The locked outline goal bounded only the die area, so a rotated die of 192.240 x 249.912 um, or one of 240.0 x 200.18 um, passed. Pins, pin order and macro places were not held at all.
+     - medium
+     - Locked goals on the die width and height as well. The frozen table of the sign-off configuration holds pins, pin order and outline to release 1.1's updated-kit database, and the floorplan comparison holds the macro places and the keep-out to it.
+     - sign-off goals on die area, width and height, the frozen table of signoff/eqm_1100.toml (pins, pin order and outline against release 1.1's updated-kit database), the floorplan comparison (compare_floorplan.py) with its failing case in ``make check-eco-bad`` (run 19: passed)
+   * - S4
+     - Two crossbar levers could not work as written. M7 is vertical, so over the banks only M6 carries the west-to-east buses, with about 1,140 free tracks for 640 bits, too few to space all of them wide. Staging at the west end does not shorten the worst path, which ends in the channel of banks 6 and 7, about 120 um further east.
+     - medium
+     - Repeaters in the four channels, wider spacing only on the bits that the reports name, and staging placed along the field so that the cycle from the input flip-flops to the staging slot carries part of the wire.
+     - placed and routed timing of the crossbar class at SS, and M6 use at global route (runs 19 and 20: -70.8 ps placed, met after the repair that follows the clock tree, 29.2% of M6 at the global routing of run 20 with no overflow)
+   * - S5
+     - Moving the scan-out gate into the scan stage that all levels share would put 16 gates into the release 1.0 databases that ``make signoff`` rebuilds. The gate ECO of release 1.1 would then add a second gate, the databases would differ from runs 15 to 17, and the check that the release 1.0 netlist fails the gate check would pass.
+     - medium
+     - The gate is a setting of the scan stage, off unless a level turns it on, and only the speed grade does. Release 1.1 is still built from the ungated chains and its ECO.
+     - the setting ``scan_out_gate`` in flow/settings.tcl (0) and flow/eqm_1100.tcl (1), and the release run that rebuilds the release 1.1 databases, byte for byte as in run 18, with ``make check-gate-bad`` still failing as it must

@@ -85,6 +85,24 @@ From release 1.1 the scan outputs are constant 0 in functional mode, so the func
 
 Every minimum delay is 0. ``rst_n`` and ``presetn`` are bounded to one ``clk`` period into their synchronizers and have no hold check.
 
+Worst port timing
+~~~~~~~~~~~~~~~~~
+
+The sign-off runs of release 1.1 read the scan ports from their per-endpoint tables. The records give no figure of their own for the other ports, so their slack is given as the bound that the database's worst setup and hold set. Run 18 rebuilt both databases byte for byte and read the same figures.
+
+==================================  =================================  =================================
+slack                               installed-kit database (run 16)    updated-kit database (run 17)
+==================================  =================================  =================================
+scan_in hold at FF, both modes      +2.6 ps at scan_in[7]              +10.4 ps at scan_in[10]
+scan_out setup at SS, shift         +5,113.7 ps                        +5,096.9 ps
+scan_out hold at FF, shift          +73.5 ps                           +77.5 ps
+scan_out in func                    no timed path                      no timed path
+other ports, setup at SS            +37.6 ps or more                   +25.4 ps or more
+other ports, hold at FF             +2.6 ps or more                    +4.6 ps or more
+==================================  =================================  =================================
+
+The +2.6 ps at the first flip-flop of ``scan_in[7]`` is the worst hold end of the installed-kit database. Flat chip timing reads hold inside a block 4 to 6 ps worse than the block alone, so the chip's timing can find this end short of hold.
+
 Crossbar
 --------
 
@@ -156,3 +174,28 @@ scan outputs                           gated by ``test_mode`` from release 1.1, 
 =====================================  =========================================================================
 
 Release 1.1 holds two databases, ``build/gate_frozen`` on the installed kit and ``build/gate_eco`` on the updated kit, each with its hand-off views from ``make gate-handoff``. The scan-out gate ECO (``make gate``) makes them from the release 1.0 databases, the frozen database in ``build/eqm`` and the ECO database in ``build/eco``. It places a gate in front of the port buffer of each scan output on sites that held fill, fills the gaps beside it and routes the 33 nets of the gates again. No other cell is moved and no other net's wires change. Outside the scan outputs, the timing measured after the ECO is within 1 ps of release 1.0 on both kits. The updated-kit netlist of release 1.1 is proved equal to its installed-kit netlist, scan included.
+
+Speed grade
+-----------
+
+The speed grade ``eqm_1100`` is the same block for a ``clk`` of 0.909 ns (1.1 GHz), implemented again from synthesis on the updated kit. It has no database on the installed kit. It keeps the outline, the pins with their order, the keep-out and the macro places of release 1.1's updated-kit database, so it drops into the slot of release 1.1 without a change to the chip's floorplan or pin connections. The specification gives its design (Speed grade).
+
+===============================  =======================================  =======================================
+item                             release 1.1                              speed grade
+===============================  =======================================  =======================================
+``clk`` in functional mode       1.0 ns                                   0.909 ns
+``clk`` in shift mode, ``pclk``  10 ns                                    10 ns
+kit                              installed or updated                     updated only
+port budgets                     the table in Clocks above                the same in absolute time
+``scan_in[0..14]`` in func       450 ps                                   409.05 ps, 45% of the period
+macro power for the drop         2.5 mW a bank, 1.2 mW a descriptor       2.75 mW a bank, 1.32 mW a descriptor
+                                 macro                                    macro
+outline, pins, keep-out, macros  the table in Floorplan above             the same
+``scan_out`` in func             0, from the gate ECO                     0, from the scan stage
+===============================  =======================================  =======================================
+
+The external delays that the crossbar, the PCS and the APB see are those of release 1.1, counted from the mean clock arrival at the block's registers. The share left inside the block is 91 ps shorter on every ``clk`` port except the scan ports, which after the 30 ps setup uncertainty leaves 329 ps after a crossbar input, 379 ps before ``xb_credit`` and 529 ps on the egress stream. The chip's tree must still deliver ``clk`` to the block's pin ahead of the neighbours' registers by the block's insertion delay.
+
+A grid analysis of the chip takes the speed grade's macros at the power in the table, which is that of release 1.1 scaled with the access rate.
+
+Each ``scan_out`` is 0 while ``test_mode`` is 0, as in release 1.1, through the same AND of the chain's end and ``test_mode`` in front of the port buffer. The chains are stitched again on the speed grade's own placement, so their order, lengths and inversions must be taken from its own chain file and not from that of release 1.1.

@@ -354,7 +354,7 @@ flip-flop                   data, differs from the RTL                      chai
 
 The reorder would keep ``scan_out`` free of unknowns only after reset and would not hold it at 0, so the gate was chosen. It is the LVT flavour of the port buffer. The 16 new loads put ``test_mode`` on one net of about 240 um along the south edge, which is not timed because ``test_mode`` is constant in both modes.
 
-The scan stage of the flow is not changed in release 1.1, so a clean build still reproduces the layouts of release 1.0, and the gate is added by the ECO below (Scan-out gate ECO). At the next full implementation the scan stage takes the gate itself. ``stitch_scan_chains`` will then create the gate in place of the buffer at each chain's end, and the port buffer will follow the gate as it follows any output.
+The scan stage of the flow keeps the ungated chains for release 1.1, so a clean build still reproduces the layouts of release 1.0, and the gate is added by the ECO below (Scan-out gate ECO). A full implementation takes the gate into the scan stage itself with the setting ``scan_out_gate``, which only the speed grade turns on (Speed grade).
 
 Timing
 ------
@@ -632,6 +632,169 @@ worst functional setup at SS                  28.1 ps to 28.0 ps          13.4 p
 ============================================  ==========================  ==========================
 
 Before the ECO the scan outputs were timed as mission outputs. After it they are constant 0 under ``test_mode`` at 0 and have no timed path in functional mode. In shift mode the gate adds 22 to 25 ps to each scan output's path. Outside the scan outputs every figure moves by less than 1 ps.
+
+Speed grade
+-----------
+
+The speed grade ``eqm_1100`` is this block implemented again for a ``clk`` of 0.909 ns (1.1 GHz), for a derivative of the chip whose fabric runs at that clock. A cell time is then 3.636 ns, and each slice carries 140.8 Gb/s. The RTL is that of release 1.1 at NFLOWS 24, with the top module ``eqm`` as one flat level. The speed grade takes the slot of release 1.1 in the chip floorplan, so its outline, pins, keep-out and macro places are those of release 1.1's updated-kit database. The standard cells, scan chains, clock tree and routing inside the outline are implemented again from synthesis, on the updated kit only.
+
+``make eqm_1100-STAGE`` runs one stage of the flow for the speed grade into ``build/eqm_1100`` (``make eqm_1100-place``, for example). The settings of flow/eqm_1100.tcl are read after the common ones. The sign-off configuration is signoff/eqm_1100.toml, with the locked limits of signoff/eqm_1100.limits.toml.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+=======  ============  ===============  ================  ==========================
+clock    port          period in func   period in shift   notes
+=======  ============  ===============  ================  ==========================
+clk      clk           0.909 ns         10 ns             core
+pclk     pclk          10 ns            10 ns             APB, asynchronous to clk
+=======  ============  ===============  ================  ==========================
+
+The modes are those of release 1.1. In ``func`` both ``scan_en`` and ``test_mode`` are 0, and in ``shift`` both are 1. The functional constraints are constraints/eqm_1100_func.sdc, which differ from those of release 1.1 only in the period of ``clk``, and the shift constraints are those of release 1.1. Setup and hold are signed off at SS (0.63 V, 100 C), TT and FF with 5% OCV, and the clock uncertainty stays at 30 ps for setup and 8 ps for hold.
+
+Kept from release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+==============  ==========================================================================
+item            as in release 1.1
+==============  ==========================================================================
+RTL             NFLOWS 24 and every port's cycle behaviour, four cells accepted and one
+                sent per cell time, the four-cycle scheduler loop, at most 16 cycles from
+                first word in to first word out
+testbench       locked as in release 1.1, with the same twelve runs
+ports           774 signal pins with their edges, layers, shapes and order
+outline         die 249.912 x 192.240 um, not rotated, with the same core and rows
+macros          the 12 macros at the places and orientations of release 1.1
+keep-out        the square at the northeast corner, with no cells and no routing on M1 to M4
+power grid      the same layers, straps and bump points, built by the same stage
+port budgets    the same external delays in absolute time (Port budgets at 0.909 ns below)
+signal layers   M1 to M7, with M8 and M9 for power only
+==============  ==========================================================================
+
+Locked goals of the sign-off configuration hold the die area, width and height. Its frozen table holds the pins, the pin order and the outline to release 1.1's updated-kit database, and the floorplan comparison (compare_floorplan.py) holds the macro places and the keep-out to the same database.
+
+Changed
+~~~~~~~
+
+========================  ======================================  ==========================================
+item                      release 1.1                             speed grade
+========================  ======================================  ==========================================
+``clk`` period in func    1.0 ns                                  0.909 ns
+kit                       installed, and updated by ECO           updated, from synthesis on
+macro power for the drop  the figures of the requirements         scaled with the access rate (IR drop below)
+scan-out gate             added by the gate ECO                   made by the scan stage
+utilization               53% at the floorplan                    set by the outline (Utilization below)
+hold repair margins       5 ps                                    above 6 ps (Hold margin below)
+SLVT aim                  22%                                     25% (Vt policy below)
+========================  ======================================  ==========================================
+
+The updated kit is the one of Kit update and ECO above. Its technology LEF, layer RC values and extraction rules carry 15% more wire capacitance on M2 to M7, and its Liberty files mark the banned masters ``dont_use``.
+
+The scan stage makes the gate of release 1.1 when the setting ``scan_out_gate`` is on, and only flow/eqm_1100.tcl turns it on. ``stitch_scan_chains`` then places an AND2x2_ASAP7_75t_L named scan_out_gate_N between the end of chain N and its port buffer, with ``test_mode`` on its other input, so ``scan_out`` is 0 while ``test_mode`` is 0, as in release 1.1. The setting is off by default, because the release 1.1 databases are still built from the ungated chains of release 1.0 and gated by their ECO, and a gate from the scan stage would give them a second one. The chains of the speed grade are stitched again on its own placement, 15 on ``clk`` and one on ``pclk``, and its chain file gives their order.
+
+Port budgets at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The external delays stay as in release 1.1 in absolute time, because they are the time of wires and neighbours outside the block, which does not scale with the clock. The time left inside the block is therefore 91 ps shorter than in Port budgets above on every ``clk`` port except the scan ports, whose external delay is 45% of the period in each mode (constraints/eqm_interfaces.sdc). The internal budget is the period less the external delay, and less the 30 ps setup uncertainty.
+
+==========================  =====  =====  ==========  =========  ====================  ==========
+ports                       clock  mode   direction   external   period less external  less 30 ps
+==========================  =====  =====  ==========  =========  ====================  ==========
+xb_valid, xb_soc, xb_data   clk    func   in          550 ps     359 ps                329 ps
+xb_credit                   clk    func   out         500 ps     409 ps                379 ps
+eg_valid, eg_soc, eg_data   clk    func   out         350 ps     559 ps                529 ps
+eg_ready                    clk    func   in          350 ps     559 ps                529 ps
+apb_*                       pclk   both   in and out  4.5 ns     5.5 ns                5.47 ns
+scan_in[0..14]              clk    func   in          409.05 ps  499.95 ps             469.95 ps
+scan ports 0 to 14          clk    shift  in and out  4.5 ns     5.5 ns                5.47 ns
+scan port 15                pclk   both   in and out  4.5 ns     5.5 ns                5.47 ns
+==========================  =====  =====  ==========  =========  ====================  ==========
+
+The functional constraints also give ``scan_out[0..14]`` an output delay of 409.05 ps, but the scan-out gate holds them at 0 in ``func``, so they have no timed path there. In ``shift`` the other ports keep their functional delays against the 10 ns clock.
+
+Path classes
+~~~~~~~~~~~~
+
+At 0.909 ns every ``clk`` path has 91 ps less than at 1.0 ns. The updated-kit database of release 1.1 keeps +25.4 ps of setup at SS (run 17), so its layout would miss the new period by about 66 ps.
+
+The first measurement (run 19) synthesized the RTL against the functional constraints of the speed grade, on the slow-corner Liberty files of the updated kit with the banned masters barred, and took it through the floorplan and placement. The floorplan comparison with release 1.1's updated-kit database passed (same die, rows, 774 signal pins, pin order and 12 macros).
+
+===================================  ====================  =====================
+figure                               speed grade (run 19)  release 1.1 (run 7)
+===================================  ====================  =====================
+clock period                         0.909 ns              1.0 ns
+synthesized cells                    80,890                69,865
+registers                            17,708                17,708
+standard-cell area                   10,263.9 um²          9,774 um²
+SLVT share of synthesized cells      6.8%
+synthesis estimate of setup slack    -178 ps               -37 ps
+===================================  ====================  =====================
+
+The worst path of the synthesis estimate runs from u_ingress_2/candidate_select[9], a flip-flop that drives 69 pins and is unbuffered in synthesis, to u_stamp/read[2].triple.value[16]. Placement ran global placement, the scan stitching with the 16 output gates, the port buffers, design repair and detailed placement. Timed with estimated wires at SS and with ideal clocks, it had a WNS of -70.8 ps and a TNS of -815.8 ps. The path-class report (scripts/path_classes.tcl) sorts the ends as below. The crossbar class holds the paths from the ingress staging slots to the bank write registers (u_buffer.channel[b].stored), and the bank address class those of the buffer control.
+
+==================  ==========  ============  ================================================================  ===========================
+class               worst (ps)  failing ends  worst path                                                        lever that closed it
+==================  ==========  ============  ================================================================  ===========================
+crossbar buses      -70.8       14            u_ingress_0.word_select[5] to u_buffer.channel[6].stored[124]     setup repair after the tree
+stamping            -58.6       7             u_stamp.now_cells[1] to u_stamp.now_cells[15]                     setup repair after the tree
+flow-state update   -51.3       22            phase[1] to u_flows.record[3].last[0]                             setup repair after the tree
+bank address        -24.1       1             phase[0] to u_buffer.bank_address[15]                             setup repair after the tree
+descriptors         -5.3        5             u_desc.refill_entry[7] to u_desc.bypass_link[19]                  setup repair after the tree
+scheduler min-find  +10.9       0             u_sched.stage1_stamp[28] to u_sched.stage2_data[5]                none needed
+APB, core side      +11.0       0             phase[0] to u_apb.sent[31]                                        none needed
+allocation          +25.4       0             phase[0] to u_alloc.free[76]                                      none needed
+ports               +46.1       0             u_ingress_0.xb_credit to xb_credit[0]                             none needed
+read chain          +60.0       0             u_buffer.u_bank_0.u_ram/rd_out[50] to u_egress.capture_data[50]   none needed
+egress              +61.0       0             u_egress.fifo_count[1] to u_egress.room                           none needed
+==================  ==========  ============  ================================================================  ===========================
+
+The levers are tried in the order below. A later one is used only where the reports show that the earlier ones cannot close a class.
+
+1. Synthesis for delay at the new period, with LVT first and SLVT where a cone needs it, followed by the flow's setup repair after the clock tree with SLVT allowed up to the aim of 25%.
+2. Placement that follows the data flow inside the fixed outline and macro places, with the staging registers along the bank field, so that the cycle from the input flip-flops to the staging slot carries part of the wire to the eastern channels, and with the stamping unit beside the flow state.
+3. Repeaters on the crossbar buses in the four channels. Over the banks only M6 can carry the west-to-east buses, so wider spacing is kept for the bits that the reports name.
+4. Useful skew on the few critical launch and capture registers, within the hold margin (Hold margin below).
+5. A change of the RTL, only for a class that the reports show 1 to 4 cannot close. It must keep every port's cycle behaviour, the four-cycle loop and the latency, be proved equivalent to the RTL of release 1.1 where it is a pure retiming, and pass the locked testbench unchanged.
+
+Synthesis had already mapped for delay at the new period, so the synthesis estimate and the five failing classes of the path-class report called for the rest of the first lever, the flow's setup repair after the clock tree. After the clock tree and its repair the design met setup and hold at SS and FF on estimated wires, with SLVT at 4.46% of the standard cells (run 19). The crossbar and stamping classes needed no placement, repeater or useful-skew lever, and no RTL change. Global routing of the speed grade used 29.2% of M6 with no overflow (run 20), against 28.5% for release 1.0's frozen database (run 7), so no bus bit needed wider spacing.
+
+Vt policy
+~~~~~~~~~
+
+The specification's limit is 28% SLVT of the standard cells. The speed grade aims at 25% at most, so that a later ECO has 3% to use. The flow withholds SLVT from its repairs once the share reaches 25%, and where setup repair takes the share past it, cells with slack to spare go back to LVT. The clock-tree stage stops with an error above 28%. LVT is unrestricted, and RVT is not used in repairs. Flip-flops, clock gates and clock-tree cells are LVT only.
+
+No banned master of the updated kit is used anywhere. The updated Liberty files bar them from synthesis, and flow/eqm_1100.tcl adds the kit's banned list to the cells that every repair must not use.
+
+Hold margin
+~~~~~~~~~~~
+
+Flat chip timing reads hold inside a block 4 to 6 ps worse than the block alone. A locked goal of the speed grade therefore holds the sign-off hold slack at 6 ps or more at every corner. The constraints keep the 8 ps hold uncertainty of the specification, so the constraints handed to the chip stay true.
+
+The margin is made by the flow. It repairs hold to 10 ps after the clock tree, and after routing it puts delay cells in front of every end under 12 ps on the extracted wires (flow/eqm_1100.tcl), where release 1.1 used 5 ps for both. The higher margins cover sign-off, which reads port paths up to about 3 ps below the flow's extraction, because it counts the port budgets from its own mean clock arrival. On xb_data[2] the difference was 2.7 ps (run 7), and where release 1.0's flow left every end at 5.0 ps or more, sign-off read +2.5 ps at scan_in[7] (runs 7 and 8). The first routed database of the speed grade was repaired to 9 ps after routing, and sign-off read +6.5 ps at xb_data[129] at FF (run 20), so the margin after routing was raised to 12 ps.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+The macros keep a clock lead of at least 35 ps at FF over the registers that drive their inputs (Macro clock offset above). The flow keeps it with the settings of release 1.1 (``macro_clock_lead`` in flow/settings.tcl, 35, 48 and 55 ps). After the tree is built, the clock pin of each macro is driven by a buffer of its own, hung on the tree net that puts the macro 55 ps ahead of the earliest of the registers that feed it, at FF without derates, and at least 48 ps ahead on the tree's estimated wires. The extra margin is kept because up to 25 ps of lead has been lost from estimate to extraction. After routing the flow measures the leads on the extracted wires and moves the buffer of any macro under 35 ps to another tree net, in up to four rounds. In the first round a lead within 5 ps of 35 ps is moved too, because routing the new branch again shifts it by a few ps.
+
+IR drop
+~~~~~~~
+
+The drop analysis takes each bank at 2.75 mW and each descriptor macro at 1.32 mW, each as if accessed. These are the 1.0 GHz figures of 2.5 and 1.2 mW scaled with the access rate, and they add up to 27.28 mW of macro power against 24.8 mW. The supply enters at the bump points of release 1.1, and the limit stays at 2% on each rail.
+
+Utilization
+~~~~~~~~~~~
+
+The outline was sized for 53% of the core less the keep-out with the frozen netlist of release 1.0 (Frozen outline above). The speed grade keeps that outline, so its utilization follows from the cells that it needs. The allowed cells of the updated kit take more area than the banned masters that they replace (12,438 to 13,514 um² from the frozen database of release 1.0 to its ECO database, run 13), and synthesis at 0.909 ns needs more area than at 1.0 ns (Path classes above).
+
+================  ====================  ===========================
+stage             speed grade (run 19)  release 1.0 outline (run 7)
+================  ====================  ===========================
+floorplan         54.12%                53.03%
+placed            56.43%                54.97%
+================  ====================  ===========================
+
+The floorplan check of release 1.1 still holds the utilization at 53% ±0.5%. The floorplan check of the speed grade reports the figure at the floorplan and after routing instead of judging it (``utilization_judged`` in flow/eqm_1100.tcl), and checks the outline, the macro places and the keep-out as before. The outline is its bound.
 
 Verification
 ------------

@@ -47,7 +47,7 @@ eqm_1100-check: $(GRADE_EXTERNAL)
 eqm_1100-check-bad: $(GRADE_EXTERNAL)
 	$(MAKE) $(GRADE_BAD) $(GRADE_VARS) GRADE_REFERENCE=$(GRADE_REFERENCE)
 
-eqm_1100-handoff: $(GRADE_EXTERNAL)
+eqm_1100-handoff: $(KIT_DIR)/banned.txt
 	$(MAKE) $(GRADE_HANDOFF) $(GRADE_VARS)
 
 eqm_1100-all: $(GRADE_EXTERNAL)
