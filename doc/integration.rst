@@ -90,18 +90,19 @@ Worst port timing
 
 The sign-off runs of release 1.1 read the scan ports from their per-endpoint tables. The records give no figure of their own for the other ports, so their slack is given as the bound that the database's worst setup and hold set. Run 18 rebuilt both databases byte for byte and read the same figures.
 
-==================================  =================================  =================================
-slack                               installed-kit database (run 16)    updated-kit database (run 17)
-==================================  =================================  =================================
-scan_in hold at FF, both modes      +2.6 ps at scan_in[7]              +10.4 ps at scan_in[10]
-scan_out setup at SS, shift         +5,113.7 ps                        +5,096.9 ps
-scan_out hold at FF, shift          +73.5 ps                           +77.5 ps
-scan_out in func                    no timed path                      no timed path
-other ports, setup at SS            +37.6 ps or more                   +25.4 ps or more
-other ports, hold at FF             +2.6 ps or more                    +4.6 ps or more
-==================================  =================================  =================================
+==================================  ===============================  ===============================  ===============================
+slack                               release 1.1, installed kit       release 1.1, updated kit         speed grade ``eqm_1100``
+                                    (run 16)                         (run 17)                         (run 21)
+==================================  ===============================  ===============================  ===============================
+scan_in hold at FF, both modes      +2.6 ps at scan_in[7]            +10.4 ps at scan_in[10]          +13.1 ps at scan_in[8]
+scan_out setup at SS, shift         +5,113.7 ps                      +5,096.9 ps                      +5,123.1 ps at scan_out[10]
+scan_out hold at FF, shift          +73.5 ps                         +77.5 ps                         +57.4 ps at scan_out[11]
+scan_out in func                    no timed path                    no timed path                    no timed path
+other ports, setup at SS            +37.6 ps or more                 +25.4 ps or more                 +93.5 ps at xb_valid[0]
+other ports, hold at FF             +2.6 ps or more                  +4.6 ps or more                  +10.0 ps at xb_valid[2]
+==================================  ===============================  ===============================  ===============================
 
-The +2.6 ps at the first flip-flop of ``scan_in[7]`` is the worst hold end of the installed-kit database. Flat chip timing reads hold inside a block 4 to 6 ps worse than the block alone, so the chip's timing can find this end short of hold.
+The speed grade's figures are read from the per-endpoint tables of its sign-off run. Its worst port path in setup at SS is the crossbar input ``xb_valid[0]``, and ``eg_ready`` keeps +167.0 ps. The +2.6 ps at the first flip-flop of ``scan_in[7]`` is the worst hold end of the installed-kit database. Flat chip timing reads hold inside a block 4 to 6 ps worse than the block alone, so the chip's timing can find this end short of hold.
 
 Crossbar
 --------

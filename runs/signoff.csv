@@ -41,3 +41,23 @@ eqm-frozen,setup_slack_ns,0.037565
 eqm-frozen,synth_cells,69865
 eqm-frozen,timed_endpoints,73871
 eqm-frozen,wire_length_um,812563
+eqm_1100,bench_accepted_per_cell_time,4
+eqm_1100,bench_empty_latency_cycles,15
+eqm_1100,bench_initial_credit_cycles,67
+eqm_1100,bench_late_credit_accepted_per_cell_time,4
+eqm_1100,bench_queue_stall_accepted_per_cell_time,4
+eqm_1100,bench_sent_per_cell_time,1
+eqm_1100,bench_short_cells_full_rate,1
+eqm_1100,cell_area_um2,13117.5
+eqm_1100,core_area_um2,46969.5
+eqm_1100,die_area_um2,48043.1
+eqm_1100,excepted_endpoints,6082
+eqm_1100,exceptions,10
+eqm_1100,hold_slack_ns,0.009218
+eqm_1100,max_delays_ns,10.909
+eqm_1100,period_ns,0.909
+eqm_1100,power_mw,90.0179
+eqm_1100,setup_slack_ns,0.02972
+eqm_1100,synth_cells,80890
+eqm_1100,timed_endpoints,73870
+eqm_1100,wire_length_um,858876

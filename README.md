@@ -1,12 +1,12 @@
 # Egress queue manager (EQM)
 
-The EQM is the output-queued cell buffer of one fabric output link: four crossbar streams deliver up to four 64-byte cells a cell time, 512 cells wait in eight SRAM banks as per-flow linked lists, and a virtual-clock scheduler sends one cell a cell time (128 Gb/s) to the link PCS. It is built for ASAP7 at 1.0 GHz as one flat block with 12 SRAM macros, and is programmed over APB on its own 100 MHz clock. NFLOWS is 24.
+The EQM is the output-queued cell buffer of one fabric output link: four crossbar streams deliver up to four 64-byte cells a cell time, 512 cells wait in eight SRAM banks as per-flow linked lists, and a virtual-clock scheduler sends one cell a cell time (128 Gb/s) to the link PCS. It is built for ASAP7 at 1.0 GHz as one flat block with 12 SRAM macros, and is programmed over APB on its own 100 MHz clock. NFLOWS is 24. A speed grade, `eqm_1100`, runs the same RTL at 1.1 GHz (140.8 Gb/s) on the updated kit, in the same outline, pins and macro places.
 
 ![routed layout](runs/final_route.png)
 
 The routed layout of the frozen database (run 7: frozen RTL and outline of commit `84f585a`, layout scripts of `c91e0df`): eight banks in mirrored pairs along the north edge with the crossbar buses over them on M6, the empty northeast keep-out, and the four descriptor macros in the logic band. The ECO database keeps this floorplan (`runs/eco_route.png`), and release 1.1 adds only 16 gates beside the south scan pins.
 
-Two databases are signed off. The frozen database is the block on the installed kit. The ECO database is the frozen one taken through the kit update by ECO (`eco/`): the updated kit bans SLVT sequential cells and inverting AND-OR and OR-AND gates of more than four inputs and adds 15% to the wire capacitance of M2 to M7, and the ECO replaced the frozen database's 12,452 banned gates and repaired timing on the new wires. Release 1.1 takes both through a functional ECO (`make gate`, run 15) that holds each `scan_out` at 0 while `test_mode` is 0, as the RTL states: an AND of the chain's end and `test_mode` stands in front of each scan output's port buffer.
+Release 1.1 signs off two databases. The frozen database is the block on the installed kit. The ECO database is the frozen one taken through the kit update by ECO (`eco/`): the updated kit bans SLVT sequential cells and inverting AND-OR and OR-AND gates of more than four inputs and adds 15% to the wire capacitance of M2 to M7, and the ECO replaced the frozen database's 12,452 banned gates and repaired timing on the new wires. Release 1.1 takes both through a functional ECO (`make gate`, run 15) that holds each `scan_out` at 0 while `test_mode` is 0, as the RTL states: an AND of the chain's end and `test_mode` stands in front of each scan output's port buffer.
 
 ## Targets and results
 
@@ -42,6 +42,51 @@ The figures come from the run table in `runs/runs.rst` and the records beside it
 
 The scan-out gate changed only the scan outputs. In functional mode they are constants and have no timed path, where release 1.0 timed them as mission outputs (setup +191.0 ps at SS in release 1.0). The sign-off command's constraint checks pass with them: every output keeps its delay, and no endpoint is unconstrained (73,871 timed endpoints, 16 fewer than in release 1.0). In shift mode the gate adds about 25 ps to each scan output's path, and sign-off reads scan output setup +5,113.7 ps at SS (scan_out[13]) and hold +73.5 ps at FF (scan_out[15]), against +5,141.0 and +63.5 ps in release 1.0. The scan inputs keep their hold at FF, +2.6 ps at scan_in[7].
 
+## Speed grade eqm_1100
+
+![speed grade layout](runs/eqm_1100_route.png)
+
+The speed grade runs `clk` at 0.909 ns. It was synthesized again on the updated kit and laid out anew inside release 1.1's outline, pins, keep-out and macro places (runs 19 and 20, layout scripts of commit `6742873`), and is implemented by `make eqm_1100-all` into `build/eqm_1100`. Its whole sign-off run (run 21) passed every check of the layout, timing, power and equivalence. It failed only where the locked testbench's clamp run fails at this clock: the run's search for clamp-edge cell times places 15 of its 16 patterns when `clk` runs at 0.92 ns or less, with the same RTL that places all 16 at 1.0 ns, so the bench, gate-level, coverage and mutants checks that need every run to pass are listed in `signoff/pending`. The speed grade is therefore not signed off.
+
+| target | limit | speed grade (updated kit) | release 1.1, updated kit |
+|---|---|---|---|
+| core clock setup at SS, 0.909 ns, 5% OCV, 30 ps uncertainty | slack at least 0, aim +10 ps | +29.7 ps (run 21), own extraction +18.7 ps (run 20) | +25.4 ps at 1.0 ns (run 17) |
+| hold at every corner, 8 ps uncertainty | at least 6 ps (locked goal) | +9.2 ps at FF, +17.8 at TT, +26.7 at SS (run 21) | +4.6 ps at FF (run 17) |
+| port budgets (550 ps in on the crossbar, 500 out on credits, 350 each way on egress, 4.5 ns on APB) | slack at least 0 | worst port setup +93.5 ps at xb_valid[0], hold +10.0 ps at xb_valid[2] (run 21) | met (run 17) |
+| scan shift at 10 ns | slack at least 0 | +5,123.1 ps setup at scan_out[10], hold +9.2 ps (run 21) | met (run 17) |
+| crossings, constraints, exceptions | sign-off checks | pass (run 21) | pass (run 17) |
+| accepted and sent cells per cell time | at least 4.0 and 1.0 | 4.00 and 1.00 (run 21) | 4.00 and 1.00 (run 17) |
+| first word in to first word out | at most 16 cycles | 15 (run 21) | 15 (run 17) |
+| locked testbench, twelve runs | every run passes | 11 of 12: the clamp run misses one clamp-edge pattern (run 21, listed) | 12 of 12 (run 17) |
+| SLVT share of standard cells | at most 28%, aim 25% | 4.43% (run 20) | 1.62% (run 15) |
+| banned instances | 0 | 0 (run 20) | 0 (run 15) |
+| static IR drop per rail, banks 2.75 mW and descriptor macros 1.32 mW | at most 2% | 1.54% on VDD, 1.46% on VSS (run 21, estimate) | 1.42% at 2.5 and 1.2 mW (run 17, estimate) |
+| signals on M1 to M7, keep-out free of cells and M1 to M4 | sign-off and own checks | pass (runs 20 and 21) | pass (run 17) |
+| clock skew, register farthest from the mean | 30 ps | 23.1 ps at SS, 18.1 at TT, 19.1 at FF (run 20) | 25.7 ps at SS (run 11) |
+| clock-pin slew at TT | at most 60 ps | 34.0 ps (run 21) | 35.8 ps (run 17) |
+| macro clock lead at FF | at least 35 ps | 47.7 ps or more (run 20) | 40.0 ps or more (run 11) |
+| outline: die area, width and height, pins and pin order of release 1.1 | 48,042 to 48,044 um², 249.912 x 192.240 um | 48,043 um², 249.912 x 192.240 um, pins and order as in release 1.1 (run 21) | the same |
+| equivalence with the RTL, scan_out compared | equivalent | equivalent (runs 20 and 21) | equivalent (run 17) |
+| scan shift, every chain, routed netlist | pattern and order | 16 chains, 17,708 flip-flops, in order (run 20) | the same (run 15) |
+| four-state reset run, routed netlist, scan_out at 0 | no output unknown | pass (run 20) | pass (run 15) |
+| RTL coverage and mutants | 90% each, 85% and 70% | not measured at 0.909 ns: the checks stop on the clamp run (run 21, listed) | 100%, 96.7% and 90% (run 17) |
+| DRC and LVS | clean | pass (run 21) | pass (run 17) |
+| router violations | 0 | 0 (run 20) | 0 (run 17) |
+
+Beside release 1.1's updated-kit database, from the sign-off runs unless marked:
+
+| figure | speed grade (run 21) | release 1.1, updated kit (run 17) |
+|---|---|---|
+| placed cells | 95,711 | 95,440 |
+| standard-cell area | 13,117.5 um² | 13,515.6 um² |
+| utilization of the core less the keep-out | 54.12% at the floorplan, 58.05% routed (own figures, runs 19 and 20) | 58.50% routed (run 11) |
+| Vt mix of standard cells, LVT / RVT / SLVT (own count of the routed database) | 50.9% / 44.7% / 4.4% (run 20) | 52.2% / 46.2% / 1.6% (run 15) |
+| wire length | 858,876 um | 832,529 um |
+| power at TT, total | 90.0 mW | 82.2 mW |
+| of which macros, sequential, clock, combinational | 64.3, 12.6, 6.3, 6.8 mW | 58.6, 11.5, 5.7, 6.2 mW |
+| leakage | 1.67 mW | 1.65 mW |
+| static IR drop on VDD | 1.54% (10.8 mV) | 1.42% (9.9 mV) |
+
 ## Releases
 
 Release 1.1 is commit `901cf40`. It signs off the frozen database and the ECO database after the scan-out gate ECO, so that `scan_out` is 0 in functional mode as the RTL states. Its release run (run 18) built everything from a clean clone with an empty build folder by one command, `make -j3 signoff SIGNOFF_FLAGS=--release`, in 132 minutes: both release 1.0 databases, the ECO on each, their views and own checks with the failing cases, and both whole sign-off runs with the release bars. Both gave SIGNOFF PASS with 30 checks passed (the record among them), the four databases came out byte for byte as in runs 15 to 17, and every sign-off figure equals the table above. The run ended with exit code 0 and no listed failure. Record: `runs/18_release11.rst`.
@@ -54,7 +99,7 @@ RTL freeze is declared at commit `84f585a`, with the frozen outline above (deriv
 
 Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol, the RTL at full size, the self-checking testbench (twelve runs), synthesis and the placed netlist proved equal to the RTL, the frozen database to GDS and signed off, the kit update and the ECO database signed off on it, the scan-out gate on both databases with its proofs, the hand-off views of both release 1.1 databases with their own check, and the project's own checks (floorplan and keep-out, floorplan of each ECO against its start, banned instances, the scan-out gate, scan shift on every routed netlist, four-state reset simulation of the RTL, the synthesized netlist and both routed netlists of release 1.1, SLVT share, clock skew and macro leads, pin sides).
 
-Open: the planned cell count (an estimate, in `signoff/pending`).
+Open: the planned cell count (an estimate, in `signoff/pending`), and the speed grade's sign-off, whose bench, gate-level, coverage and mutants checks stop on the locked testbench's clamp run at 0.909 ns (in `signoff/pending`, record `runs/21_eqm_1100_signoff.rst`). Every physical and timing target of the speed grade is met.
 
 Known weaknesses:
 - The bank that a cell takes is not visible at the ports, so the bench's worst link-write pattern reaches a queue level of 8, not the bound of 15; the bound is shown by the model check at its own size and asserted in every run of the project's bench builds (the sign-off command's bench reads only the ports and leaves it out).
@@ -62,7 +107,9 @@ Known weaknesses:
 - An APB access that overlaps a short core reset may be served before or after it instead of ending with an error; it is never lost or repeated (interface, Resets).
 - Equivalence with the RTL runs with two clocks and x in the RTL treated as free, so glitches and crossings are not proved by it. The scan check covers shift only, at zero delay.
 - Hold at FF keeps only 2.6 ps in the frozen database (at the first flip-flop of scan_in[7]) and 4.6 ps in the ECO database.
-- The flow's scan stage still ends each chain on a buffer, so a clean build reproduces the release 1.0 layouts and the gate comes from the ECO. The next full implementation takes the gate into the scan stage (specification, Scan).
+- The flow's scan stage ends each chain on a buffer for release 1.1, so a clean build reproduces the release 1.0 layouts and the gate comes from the ECO. The speed grade takes the gate into the scan stage (`scan_out_gate`).
+- The locked testbench's clamp run depends on the ratio of `clk` to `pclk`: its search for clamp-edge cell times fails one pattern at 0.92 ns and below, so the speed grade's RTL, gate-level, coverage and mutants results at 0.909 ns stop there. The same RTL passes all twelve runs at 1.0 ns.
+- The speed grade's own hold repair after routing aims at 12 ps, and sign-off reads 9.2 ps at FF on a shift path and 10.0 ps at the crossbar input `xb_valid[2]`, against the 6 ps goal.
 - A stage's stamp holds its inputs' paths as well as their SHA-256 sums, so a stage runs again when `BUILD` is spelled another way (a link, or the folder it names), with the same result.
 
 The placed count is 83,058 cells at NFLOWS 24, the smallest size in range, against the planned 52,000: 83,042 in release 1.0 and the 16 gates. The plan's 12,600 flip-flops are fewer than the storage that the specification itself needs (17,708 at NFLOWS 24, derived in the specification, Units), and the link-write queues that the second review called for added about 9,000 cells, so the planned size is corrected to the measured one. The design is neither padded nor cut. The ECO database holds 95,440 placed cells, because every banned gate became two.
@@ -71,13 +118,13 @@ The placed count is 83,058 cells at NFLOWS 24, the smallest size in range, again
 
 | command | does |
 |---|---|
-| `make ci` | the landing check: the sign-off command's lock, design, bench, coverage and mutants checks, synthesis, floorplan and placement, the floorplan and scan check with its failing case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design |
+| `make ci` | the landing check: the sign-off command's lock, design, bench, coverage and mutants checks, synthesis, floorplan and placement, the floorplan and scan check with its failing case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design; then the same for the speed grade, with its design and bench checks at 0.909 ns and its floorplan held to release 1.0's |
 | `make bench` | every testbench run in Verilator |
 | `make bench-sim` | every testbench run in the four-state simulator |
 | `make model` | the list-protocol model checks (outside CI, needs rumur) |
 | `make scan-shift`, `make scan-shift-final` | scan shift through all 16 chains of the placed or routed netlist |
 | `make xprop` | four-state reset simulation of the RTL and the synthesized netlist |
-| `make signoff` | release 1.1: both release 1.0 databases, the scan-out gate ECO on each, their hand-off views, the project's own checks and the whole sign-off run of each release 1.1 database (outside CI, about 2 hours 12 minutes with `-j3`; `SIGNOFF_FLAGS=--release` for the release bars, `--record` to renew `runs/signoff.csv`) |
+| `make signoff` | releases 1.1 and 1.2: both release 1.0 databases, the scan-out gate ECO on each, the speed grade, their hand-off views, the project's own checks and the whole sign-off run of each release 1.1 database and of the speed grade (outside CI; `SIGNOFF_FLAGS=--release` for the release bars, `--record` to renew `runs/signoff.csv`) |
 | `make kit`, `make kit-eco` | the updated kit into `build/kit`, and the release 1.0 ECO database into `build/eco` |
 | `make eco-before`, `make eco-after`, `make check-eco`, `make check-eco-bad` | the frozen and the ECO database measured on the updated kit, the ECO database's own checks and their failing cases |
 | `make gate` | the scan-out gate ECO on both release 1.0 databases, into `build/gate_frozen` and `build/gate_eco` |
@@ -87,6 +134,9 @@ The placed count is 83,058 cells at NFLOWS 24, the smallest size in range, again
 | `make check-views`, `make check-views-bad` | the views held to the layout and the block's timing, and the check's failing cases |
 | `make model-faults` | the model checks' expected failures, such as a link-write queue one entry short |
 | `make synth`, `make floorplan`, `make place` | the implementation stages, each rerun only when the content of its inputs changes |
+| `make eqm_1100-STAGE` | a stage of the speed grade into `build/eqm_1100`, such as `make eqm_1100-place`, at its pinned 8 threads |
+| `make eqm_1100-all` | the speed grade to GDS, its own checks and their failing cases, and its hand-off views into `build/eqm_1100/handoff` |
+| `make eqm_1100-ci` | the speed grade's part of the landing check |
 
 The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `eedcb47` with an empty environment it passed every part in 11 minutes 46 seconds. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
 
