@@ -8,7 +8,7 @@ Two databases are handed over. The frozen database is the block as signed off on
 Views
 -----
 
-``make gate-handoff`` writes and checks the views of both release 1.1 databases, in ``build/gate_frozen/handoff`` and ``build/gate_eco/handoff``. ``make handoff`` and ``make check-views`` do the same for one database folder, ``HANDOFF_DATABASE``, which is the release 1.1 frozen database unless set. The views of the release 1.0 databases come from ``make handoff HANDOFF_DATABASE=build/eqm`` and ``make eco-handoff``. The views are built, not committed.
+``make gate-handoff`` writes and checks the views of both release 1.1 databases, in ``build/gate_frozen/handoff`` and ``build/gate_eco/handoff``. ``make handoff`` and ``make check-views`` do the same for one database folder, ``HANDOFF_DATABASE``, which is the release 1.1 frozen database unless set. The views of the release 1.0 databases come from ``make handoff HANDOFF_DATABASE=build/eqm`` and ``make eco-handoff``. The speed grade's views come from ``make eqm_1100-all`` (or ``make eqm_1100-handoff``), in ``build/eqm_1100/handoff``, with the Liberty views on the updated kit. The views are built, not committed.
 
 ======================  ==========================================================================================
 file                    contents
@@ -197,6 +197,6 @@ outline, pins, keep-out, macros  the table in Floorplan above             the sa
 
 The external delays that the crossbar, the PCS and the APB see are those of release 1.1, counted from the mean clock arrival at the block's registers. The share left inside the block is 91 ps shorter on every ``clk`` port except the scan ports, which after the 30 ps setup uncertainty leaves 329 ps after a crossbar input, 379 ps before ``xb_credit`` and 529 ps on the egress stream. The chip's tree must still deliver ``clk`` to the block's pin ahead of the neighbours' registers by the block's insertion delay.
 
-A grid analysis of the chip takes the speed grade's macros at the power in the table, which is that of release 1.1 scaled with the access rate.
+A grid analysis of the chip takes the speed grade's macros at the power in the table, which is that of release 1.1 scaled with the access rate. With the same bump points the block's own static drop is 1.54% on VDD and 1.46% on VSS (run 21, an estimate), and its power at TT is 90.0 mW, of which 64.3 mW is the macros (run 21, against 82.2 mW for release 1.1's updated-kit database).
 
 Each ``scan_out`` is 0 while ``test_mode`` is 0, as in release 1.1, through the same AND of the chain's end and ``test_mode`` in front of the port buffer. The chains are stitched again on the speed grade's own placement, so their order, lengths and inversions must be taken from its own chain file and not from that of release 1.1.
