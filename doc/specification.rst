@@ -756,7 +756,7 @@ The levers are tried in the order below. A later one is used only where the repo
 4. Useful skew on the few critical launch and capture registers, within the hold margin (Hold margin below).
 5. A change of the RTL, only for a class that the reports show 1 to 4 cannot close. It must keep every port's cycle behaviour, the four-cycle loop and the latency, be proved equivalent to the RTL of release 1.1 where it is a pure retiming, and pass the locked testbench unchanged.
 
-Synthesis had already mapped for delay at the new period, so the synthesis estimate and the five failing classes of the path-class report called for the rest of the first lever, the flow's setup repair after the clock tree. After the clock tree and its repair the design met setup and hold at SS and FF on estimated wires, with SLVT at 4.46% of the standard cells (run 19). The crossbar and stamping classes needed no placement, repeater or useful-skew lever, and no RTL change. Global routing of the speed grade used 29.2% of M6 with no overflow (run 20), against 28.5% for release 1.0's frozen database (run 7), so no bus bit needed wider spacing.
+Synthesis had already mapped for delay at the new period, so the synthesis estimate and the five failing classes of the path-class report called for the rest of the first lever, the flow's setup repair after the clock tree. After the clock tree and its repair the design met setup and hold at SS and FF on estimated wires, with SLVT at 4.46% of the standard cells (run 19). The crossbar and stamping classes needed no placement, repeater or useful-skew lever, and no RTL change. Global routing of the speed grade used 29.2% of M6 with no overflow (run 20), against 28.5% for release 1.0's frozen database (run 7), so no bus bit needed wider spacing. The routed database met setup with +18.7 ps at SS on the flow's own extraction (run 20) and +29.7 ps in sign-off (run 21), where the worst path is again the second stage of the stamping (``u_stamp.rate[48]`` to ``u_stamp.arithmetic[3].multiple[3].excess[1]``).
 
 Vt policy
 ~~~~~~~~~
@@ -770,7 +770,7 @@ Hold margin
 
 Flat chip timing reads hold inside a block 4 to 6 ps worse than the block alone. A locked goal of the speed grade therefore holds the sign-off hold slack at 6 ps or more at every corner. The constraints keep the 8 ps hold uncertainty of the specification, so the constraints handed to the chip stay true.
 
-The margin is made by the flow. It repairs hold to 10 ps after the clock tree, and after routing it puts delay cells in front of every end under 12 ps on the extracted wires (flow/eqm_1100.tcl), where release 1.1 used 5 ps for both. The higher margins cover sign-off, which reads port paths up to about 3 ps below the flow's extraction, because it counts the port budgets from its own mean clock arrival. On xb_data[2] the difference was 2.7 ps (run 7), and where release 1.0's flow left every end at 5.0 ps or more, sign-off read +2.5 ps at scan_in[7] (runs 7 and 8). The first routed database of the speed grade was repaired to 9 ps after routing, and sign-off read +6.5 ps at xb_data[129] at FF (run 20), so the margin after routing was raised to 12 ps.
+The margin is made by the flow. It repairs hold to 10 ps after the clock tree, and after routing it puts delay cells in front of every end under 12 ps on the extracted wires (flow/eqm_1100.tcl), where release 1.1 used 5 ps for both. The higher margins cover sign-off, which reads port paths up to about 3 ps below the flow's extraction, because it counts the port budgets from its own mean clock arrival. On xb_data[2] the difference was 2.7 ps (run 7), and where release 1.0's flow left every end at 5.0 ps or more, sign-off read +2.5 ps at scan_in[7] (runs 7 and 8). The first routed database of the speed grade was repaired to 9 ps after routing, and sign-off read +6.5 ps at xb_data[129] at FF (run 20), so the margin after routing was raised to 12 ps. On that database sign-off read hold +9.2 ps at FF, +17.8 ps at TT and +26.7 ps at SS (run 21).
 
 Macro clock lead
 ~~~~~~~~~~~~~~~~
@@ -794,7 +794,7 @@ floorplan         54.12%                53.03%
 placed            56.43%                54.97%
 ================  ====================  ===========================
 
-The floorplan check of release 1.1 still holds the utilization at 53% ±0.5%. The floorplan check of the speed grade reports the figure at the floorplan and after routing instead of judging it (``utilization_judged`` in flow/eqm_1100.tcl), and checks the outline, the macro places and the keep-out as before. The outline is its bound.
+The floorplan check of release 1.1 still holds the utilization at 53% ±0.5%. The floorplan check of the speed grade reports the figure at the floorplan instead of judging it (``utilization_judged`` in flow/eqm_1100.tcl), and checks the outline, the macro places and the keep-out as before. The routed figure, 58.05% (run 20), is taken from the final stage's cell area. The outline is its bound.
 
 Verification
 ------------
