@@ -671,7 +671,7 @@ port budgets    the same external delays in absolute time (Port budgets at 0.909
 signal layers   M1 to M7, with M8 and M9 for power only
 ==============  ==========================================================================
 
-Locked goals of the sign-off configuration hold the die area, width and height. Its frozen table holds the pins, the pin order and the outline to release 1.1's updated-kit database, and the floorplan comparison (compare_floorplan.py) holds the macro places and the keep-out to the same database.
+Locked goals of the sign-off configuration hold the die area, width and height. Its frozen table holds the pins, the pin order and the outline to release 1.1's updated-kit database, and the floorplan comparison (compare_floorplan.py) holds the macro places, the keep-out's blockages and the power grid's wires to the same database.
 
 Changed
 ~~~~~~~

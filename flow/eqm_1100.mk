@@ -14,8 +14,8 @@ eqm_1100-%: $(KIT_DIR)/banned.txt
 
 # The landing check of the speed grade: its design and bench runs at
 # 0.909 ns, the flow through placement with the floorplan check and its
-# failing case, the floorplan held to release 1.0's (whose die, rows, pins
-# and macros release 1.1 keeps), equivalence of the placed netlist with the
+# failing case, the floorplan held to release 1.0's (whose die, rows, pins,
+# macros and grid release 1.1 keeps), equivalence of the placed netlist with the
 # RTL, and the early sign-off run.
 .PHONY: eqm_1100-ci grade-floorplan
 eqm_1100-ci: $(KIT_DIR)/banned.txt $(BUILD)/eqm/2_floorplan.def
@@ -27,7 +27,7 @@ eqm_1100-ci: $(KIT_DIR)/banned.txt $(BUILD)/eqm/2_floorplan.def
 
 grade-floorplan: $(DESIGN_DIR)/2_floorplan.def $(GRADE_FLOORPLAN_REFERENCE) scripts/compare_floorplan.py
 	$(PYTHON) scripts/compare_floorplan.py --frozen $(GRADE_FLOORPLAN_REFERENCE) --layout $(DESIGN_DIR)/2_floorplan.def \
-	  --macros $(MACRO_MASTERS)
+	  --macros $(MACRO_MASTERS) --supplies
 
 # Release 1.1's updated-kit database, whose outline, pins and macro places
 # the speed grade keeps. It is a make target of the release build.
@@ -54,7 +54,8 @@ eqm_1100-all: $(GRADE_EXTERNAL)
 	$(MAKE) final check-floorplan $(GRADE_CHECKS) $(GRADE_BAD) $(GRADE_HANDOFF) $(GRADE_VARS) \
 	  GRADE_REFERENCE=$(GRADE_REFERENCE)
 
-# Outline, rows, pins, pin order, macros and blockages as in release 1.1; no
+# Outline, rows, pins, pin order, macros, blockages and power grid as in
+# release 1.1; no
 # banned cell; the scan-out gates; scan shift of every chain; the four-state
 # reset run; the netlist equal to the RTL with scan_out in functional mode.
 .PHONY: grade-check grade-check-bad
@@ -66,7 +67,7 @@ $(DESIGN_DIR)/check_grade.log: $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.v
   scripts/check_scan_gate.py $(LAYOUT_COMMON)
 	@rm -f $@.new
 	$(PYTHON) scripts/compare_floorplan.py --frozen $(GRADE_REFERENCE) --layout $(DESIGN_DIR)/6_final.def \
-	  --macros $(MACRO_MASTERS) >> $@.new 2>&1 || { grep -E '^FAIL' $@.new; exit 1; }
+	  --macros $(MACRO_MASTERS) --supplies >> $@.new 2>&1 || { grep -E '^FAIL' $@.new; exit 1; }
 	$(call run_check,scripts/check_banned.tcl,CHECK_DEF=$(DESIGN_DIR)/6_final.def KIT_DIR=$(LEVEL_KIT))
 	$(SCAN_GATE_CHECK) --netlist $(DESIGN_DIR)/6_final.v --chains $(DESIGN_DIR)/4_cts_scan_chains.txt >> $@.new 2>&1 \
 	  || { grep -E '^(FAIL|check_scan_gate)' $@.new; exit 1; }
@@ -95,14 +96,15 @@ $(DESIGN_DIR)/rtl.equiv: $(DESIGN_DIR)/6_final.v $(DESIGN_DIR)/1_synth.v $(RTL) 
 	$(call equiv_with_scan_out,$<,$@)
 
 # The comparison must fail on a copy of the final DEF with a bank and a pin
-# moved.
+# moved and a supply wire widened.
 grade-check-bad: $(DESIGN_DIR)/6_final.def $(GRADE_REFERENCE)
 	@mkdir -p $(LAYOUT_LOGS)
 	$(PYTHON) scripts/spoil_def.py $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/spoiled.def fakeram_256x128
 	@if $(PYTHON) scripts/compare_floorplan.py --frozen $(GRADE_REFERENCE) --layout $(DESIGN_DIR)/spoiled.def \
-	  --macros $(MACRO_MASTERS) > $(LAYOUT_LOGS)/compare_floorplan_bad.log 2>&1; then \
+	  --macros $(MACRO_MASTERS) --supplies > $(LAYOUT_LOGS)/compare_floorplan_bad.log 2>&1; then \
 	  echo "grade-check-bad: the comparison passed a moved bank"; exit 1; fi
 	@grep -q '^FAIL frozen.macros' $(LAYOUT_LOGS)/compare_floorplan_bad.log
 	@grep -q '^FAIL frozen.pins' $(LAYOUT_LOGS)/compare_floorplan_bad.log
+	@grep -q '^FAIL frozen.supplies' $(LAYOUT_LOGS)/compare_floorplan_bad.log
 	@grep -E '^FAIL' $(LAYOUT_LOGS)/compare_floorplan_bad.log
 	@echo "grade-check-bad: the comparison failed as it must"

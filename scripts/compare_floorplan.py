@@ -109,6 +109,7 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--changes", help="instances and nets that an ECO names; all others must stay as they were")
+    parser.add_argument("--supplies", action="store_true", help="the power grid's wires too, for a new layout")
     arguments = parser.parse_args()
     frozen = read_layout(arguments.frozen, arguments.macros)
     layout = read_layout(arguments.layout, arguments.macros)
@@ -172,6 +173,9 @@ def main():
                 f"{len(rewired)} nets outside the ECO's with other connections {rewired[:5]}")
         verdict(nets(arguments.frozen, "SPECIALNETS") == nets(arguments.layout, "SPECIALNETS"), "frozen.supplies",
                 "power and ground wires as released")
+    elif arguments.supplies:
+        verdict(nets(arguments.frozen, "SPECIALNETS") == nets(arguments.layout, "SPECIALNETS"), "frozen.supplies",
+                "power and ground wires as frozen")
     print(f"compare_floorplan: {failures} failed")
     sys.exit(1 if failures else 0)
 
