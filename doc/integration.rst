@@ -195,7 +195,16 @@ outline, pins, keep-out, macros  the table in Floorplan above             the sa
 ``scan_out`` in func             0, from the gate ECO                     0, from the scan stage
 ===============================  =======================================  =======================================
 
-The external delays that the crossbar, the PCS and the APB see are those of release 1.1, counted from the mean clock arrival at the block's registers. The share left inside the block is 91 ps shorter on every ``clk`` port except the scan ports, which after the 30 ps setup uncertainty leaves 329 ps after a crossbar input, 379 ps before ``xb_credit`` and 529 ps on the egress stream. The chip's tree must still deliver ``clk`` to the block's pin ahead of the neighbours' registers by the block's insertion delay.
+The external delays that the crossbar, the PCS and the APB see are those of release 1.1, counted from the mean clock arrival at the block's registers. The share left inside the block is 91 ps shorter on every ``clk`` port except the scan ports, which after the 30 ps setup uncertainty leaves 329 ps after a crossbar input, 379 ps before ``xb_credit`` and 529 ps on the egress stream. The chip's tree must still deliver ``clk`` to the block's pin ahead of the neighbours' registers by the block's insertion delay, which is longer than release 1.1's because the speed grade has its own tree:
+
+=========  =================  =================  =================
+clock      SS                 TT                 FF
+=========  =================  =================  =================
+clk        350.9 ps           270.2 ps           224.8 ps
+pclk       133.1 ps           98.9 ps            79.5 ps
+=========  =================  =================  =================
+
+These are the mean arrivals at the registers from the clock pins in the speed grade's sign-off run (run 21).
 
 A grid analysis of the chip takes the speed grade's macros at the power in the table, which is that of release 1.1 scaled with the access rate. With the same bump points the block's own static drop is 1.54% on VDD and 1.46% on VSS (run 21, an estimate), and its power at TT is 90.0 mW, of which 64.3 mW is the macros (run 21, against 82.2 mW for release 1.1's updated-kit database).
 
