@@ -53,4 +53,20 @@ timed endpoints                                 73,870                  73,871
 DRC violations                                  0                       0
 ==============================================  ======================  ===========================
 
+Hold at FF by port class, from the per-endpoint tables of the run. Both modes read the same figures, since shift mode keeps the functional port delays and its scan ports add nothing worse:
+
+=================  ===============================  ==================================
+port class         worst hold at FF, func (ps)      worst hold at FF, shift (ps)
+=================  ===============================  ==================================
+xb_valid, xb_soc   +10.0 at xb_valid[2]             +10.0 at xb_valid[2]
+xb_data            +10.9 at xb_data[4]              +10.9 at xb_data[4]
+scan_in            +13.1 at scan_in[8]              +13.1 at scan_in[8]
+apb inputs         +12.9 at apb_pwdata[9]           +12.9 at apb_pwdata[9]
+eg_ready           +16.1                            +16.1
+apb outputs        +50.0 at apb_prdata[0]           +50.0 at apb_prdata[0]
+eg outputs         +56.0 at eg_data[55]             +56.0 at eg_data[55]
+scan_out           no timed path                    +57.4 at scan_out[11]
+xb_credit          +72.7 at xb_credit[3]            +72.7 at xb_credit[3]
+=================  ===============================  ==================================
+
 The worst setup path runs from ``u_stamp.rate[48]`` to ``u_stamp.arithmetic[3].multiple[3].excess[1]``, the second stage of the stamping, as in release 1.1. The worst hold end at FF is the shift input of ``u_ingress_0.slot[0].word[3].stored[114]``. The drop is an estimate, because the macros have typical-only views.
