@@ -60,7 +60,7 @@ signoff/bumps.toml: $(BUILD)/eqm/power_sources.toml
 # its whole sign-off run.
 signoff: final check-backend check-floorplan scan-shift-final xprop kit kit-eco eco-before eco-after check-eco \
   check-eco-bad gate gate-before gate-after check-gate check-gate-bad gate-handoff check-views-bad \
-  eqm_1100-all
+  eqm_1100-release
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \

@@ -21,7 +21,7 @@ eqm_1100-%: $(KIT_DIR)/banned.txt
 eqm_1100-ci: $(KIT_DIR)/banned.txt $(BUILD)/eqm/2_floorplan.def
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_eqm_1100
 	$(MAKE) place check-floorplan check-floorplan-bad grade-floorplan $(GRADE_VARS) \
-	  GRADE_FLOORPLAN_REFERENCE=$(BUILD)/eqm/2_floorplan.def
+	  GRADE_FLOORPLAN_REFERENCE=$(abspath $(BUILD)/eqm/2_floorplan.def)
 	$(MAKE) $(GRADE_DIR)/3_place.equiv $(GRADE_VARS)
 	$(MAKE) early $(GRADE_VARS) SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) EARLY_OUT=$(BUILD)/signoff/early_eqm_1100
 
@@ -29,30 +29,39 @@ grade-floorplan: $(DESIGN_DIR)/2_floorplan.def $(GRADE_FLOORPLAN_REFERENCE) scri
 	$(PYTHON) scripts/compare_floorplan.py --frozen $(GRADE_FLOORPLAN_REFERENCE) --layout $(DESIGN_DIR)/2_floorplan.def \
 	  --macros $(MACRO_MASTERS) --supplies
 
-# Release 1.1's updated-kit database, whose outline, pins and macro places
-# the speed grade keeps. It is a make target of the release build.
+# Release 1.1's updated-kit database, whose outline, pins, macro places and
+# grid the speed grade keeps. It is a make target of the release build, so the
+# speed grade's own make takes it by its absolute path: there it would match
+# the release's rules with the speed grade's folder and kit ECO inputs.
 GRADE_REFERENCE ?= $(BUILD)/gate_eco/6_final.def
 
 # own checks of the speed grade's routed database and their failing cases,
-# and its hand-off views, in one make so that no stage is built twice at once
-.PHONY: eqm_1100-check eqm_1100-check-bad eqm_1100-handoff eqm_1100-all
-GRADE_CHECKS   = grade-check check-backend
-GRADE_BAD      = check-floorplan-bad grade-check-bad check-backend-bad check-chains-bad check-scan-gate-inverted
+# and its hand-off views, each set in one make so that no stage is built
+# twice at once
+.PHONY: eqm_1100-check eqm_1100-check-bad eqm_1100-handoff eqm_1100-all eqm_1100-release
+GRADE_OWN      = check-backend check-floorplan-bad check-backend-bad check-chains-bad check-scan-gate-inverted
 GRADE_HANDOFF  = handoff check-views check-views-bad
-GRADE_EXTERNAL = $(KIT_DIR)/banned.txt $(GRADE_REFERENCE) $(CELL_VIEWS)
+GRADE_AGAINST  = grade-check grade-check-bad
+GRADE_EXTERNAL = $(KIT_DIR)/banned.txt $(CELL_VIEWS)
+GRADE_RELEASED = GRADE_REFERENCE=$(abspath $(GRADE_REFERENCE))
 
-eqm_1100-check: $(GRADE_EXTERNAL)
-	$(MAKE) $(GRADE_CHECKS) $(GRADE_VARS) GRADE_REFERENCE=$(GRADE_REFERENCE)
+eqm_1100-check: $(GRADE_EXTERNAL) $(GRADE_REFERENCE)
+	$(MAKE) grade-check check-backend $(GRADE_VARS) $(GRADE_RELEASED)
 
-eqm_1100-check-bad: $(GRADE_EXTERNAL)
-	$(MAKE) $(GRADE_BAD) $(GRADE_VARS) GRADE_REFERENCE=$(GRADE_REFERENCE)
+eqm_1100-check-bad: $(GRADE_EXTERNAL) $(GRADE_REFERENCE)
+	$(MAKE) check-floorplan-bad grade-check-bad check-backend-bad check-chains-bad check-scan-gate-inverted \
+	  $(GRADE_VARS) $(GRADE_RELEASED)
 
-eqm_1100-handoff: $(KIT_DIR)/banned.txt
+eqm_1100-handoff: $(GRADE_EXTERNAL)
 	$(MAKE) $(GRADE_HANDOFF) $(GRADE_VARS)
 
+# everything of the speed grade that needs no release 1.1 database
 eqm_1100-all: $(GRADE_EXTERNAL)
-	$(MAKE) final check-floorplan $(GRADE_CHECKS) $(GRADE_BAD) $(GRADE_HANDOFF) $(GRADE_VARS) \
-	  GRADE_REFERENCE=$(GRADE_REFERENCE)
+	$(MAKE) final check-floorplan $(GRADE_OWN) $(GRADE_HANDOFF) $(GRADE_VARS)
+
+# the release build: the above, then the checks against release 1.1
+eqm_1100-release: eqm_1100-all $(GRADE_EXTERNAL) $(GRADE_REFERENCE)
+	$(MAKE) $(GRADE_AGAINST) $(GRADE_VARS) $(GRADE_RELEASED)
 
 # Outline, rows, pins, pin order, macros, blockages and power grid as in
 # release 1.1; no
