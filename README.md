@@ -138,7 +138,7 @@ The placed count is 83,058 cells at NFLOWS 24, the smallest size in range, again
 | `make eqm_1100-all` | the speed grade to GDS, its own checks and their failing cases, and its hand-off views into `build/eqm_1100/handoff` |
 | `make eqm_1100-ci` | the speed grade's part of the landing check |
 
-The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `b898054` with an empty environment it passed every part, the speed grade's included, in 15 minutes 48 seconds. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
+The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `593c299` with an empty environment it passed every part, the speed grade's included, in 16 minutes 59 seconds, beside the release run of run 22. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
 
 ## Documents
 
