@@ -89,6 +89,8 @@ Beside release 1.1's updated-kit database, from the sign-off runs unless marked:
 
 ## Releases
 
+Release 1.2 is commit `593c299`. It rebuilds and signs off both release 1.1 databases and adds the speed grade `eqm_1100`, which is not signed off. Its release run (run 22), `make -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder, took 181 minutes. Both release 1.1 databases came out byte for byte as in run 18 and gave SIGNOFF PASS with 30 checks passed. The speed grade came out byte for byte as in run 20 and passed 26 checks, with every figure as in run 21. Its sign-off failed on the bench, gate-level, coverage and mutants checks, which stop on the locked testbench's clamp run at 0.909 ns and are listed in `signoff/pending`, so the run ended with exit code 2. Record: `runs/22_release12.rst`.
+
 Release 1.1 is commit `901cf40`. It signs off the frozen database and the ECO database after the scan-out gate ECO, so that `scan_out` is 0 in functional mode as the RTL states. Its release run (run 18) built everything from a clean clone with an empty build folder by one command, `make -j3 signoff SIGNOFF_FLAGS=--release`, in 132 minutes: both release 1.0 databases, the ECO on each, their views and own checks with the failing cases, and both whole sign-off runs with the release bars. Both gave SIGNOFF PASS with 30 checks passed (the record among them), the four databases came out byte for byte as in runs 15 to 17, and every sign-off figure equals the table above. The run ended with exit code 0 and no listed failure. Record: `runs/18_release11.rst`.
 
 Release 1.0 is commit `96ab702`. It signs off the frozen database on the installed kit and the ECO database on the updated kit, and stays buildable from that commit. Its release run (run 14), `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean clone in 129 minutes, gave SIGNOFF PASS on both (29 and 30 checks passed) and ended with the then listed miss of the four-state runs of both routed netlists (`scan_out` unknown in functional mode), which release 1.1 closes. Record: `runs/14_release.rst`.
