@@ -2498,6 +2498,7 @@ module eqm_tb;
       bit below;
       int placed;
       int climbs;
+      bit at_clamp;
       low = a - 1;
       high = a + 1;
       pacer = a - 2;
@@ -2532,11 +2533,20 @@ module eqm_tb;
           default: flows = '{low, a, a, pacer};
         endcase
         below = (n % 8) inside {0, 5, 7};
-        for (int attempt = 0; attempt < 12; attempt++) begin
+        // Flow a climbs until the pattern finds a cell time or a climb has
+        // met the clamp. How far below the clamp flow a starts depends on the
+        // cell times that the APB writes take, so on the ratio of the clocks,
+        // and no fixed number of climbs serves every ratio. Each climb that
+        // stays below the clamp raises the distance by three rates less one
+        // cell time; once a climb meets it, the distance is the same after
+        // every further climb, so one more search decides the pattern.
+        at_clamp = 0;
+        forever begin
           gap = edge_gap(flows, a, pacer, below);
-          if (gap >= 0)
+          if (gap >= 0 || at_clamp)
             break;
           // three cells of flow a in one c3 bring it back up to the clamp
+          at_clamp = climb_meets_clamp(a);
           plan_cells('{a, a, a, pacer});
           climbs++;
         end
@@ -2558,6 +2568,16 @@ module eqm_tb;
 
     function automatic bit meets_clamp(int f);
       return ((eqm_reference::later(planner.last[f], planner.now) - planner.now) & STAMP_MASK) + planner.rate[f]
+             > planner.clamp_distance();
+    endfunction
+
+    // whether the third cell of a climb of flow f meets the clamp; a climb
+    // whose three rates do not exceed one cell time cannot raise the
+    // distance, so it counts as met and ends the climbs
+    function automatic bit climb_meets_clamp(int f);
+      if (3 * planner.rate[f] <= CELL_TIME_STAMP)
+        return 1;
+      return ((eqm_reference::later(planner.last[f], planner.now) - planner.now) & STAMP_MASK) + 3 * planner.rate[f]
              > planner.clamp_distance();
     endfunction
 
