@@ -5,7 +5,7 @@ PYTHON ?= python3
 
 KIT_INPUTS = eco/kit.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
              $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-ECO_COMMON = $(LAYOUT_COMMON) flow/corners.tcl flow/timing.tcl eco/kit.tcl $(KIT_DIR)/banned.txt
+ECO_COMMON = $(LAYOUT_COMMON) flow/corners.tcl flow/timing.tcl eco/kit.tcl flow/banned.tcl $(KIT_DIR)/banned.txt
 
 .PHONY: kit eco-before eco-after
 

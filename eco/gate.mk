@@ -22,8 +22,8 @@ gate: $(GATE_DIRS:%=%/6_final.gds)
 $(BUILD)/gate_frozen/gate.stamp: $(DESIGN_DIR)/6_final.odb $(GATE_SCRIPTS) FORCE
 	$(call content_stamp,$(DESIGN_DIR)/6_final.odb $(GATE_SCRIPTS),THREADS=$(THREADS))
 
-$(BUILD)/gate_eco/gate.stamp: $(ECO_DIR)/6_final.odb $(GATE_SCRIPTS) eco/kit.tcl $(KIT_DIR)/banned.txt FORCE
-	$(call content_stamp,$(ECO_DIR)/6_final.odb $(GATE_SCRIPTS) eco/kit.tcl $(KIT_DIR)/banned.txt,THREADS=$(THREADS))
+$(BUILD)/gate_eco/gate.stamp: $(ECO_DIR)/6_final.odb $(GATE_SCRIPTS) eco/kit.tcl flow/banned.tcl $(KIT_DIR)/banned.txt FORCE
+	$(call content_stamp,$(ECO_DIR)/6_final.odb $(GATE_SCRIPTS) eco/kit.tcl flow/banned.tcl $(KIT_DIR)/banned.txt,THREADS=$(THREADS))
 
 $(BUILD)/gate_%/6_final.odb $(BUILD)/gate_%/6_final.def $(BUILD)/gate_%/6_final.v $(BUILD)/gate_%/6_final.spef \
   $(BUILD)/gate_%/changes.txt &: $(BUILD)/gate_%/gate.stamp

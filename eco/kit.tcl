@@ -49,22 +49,11 @@ proc apply_kit_capacitance {} {
   }
 }
 
+source [file join [file dirname [file normalize [info script]]] .. flow banned.tcl]
+
 proc banned_masters {} {
   global kit_dir
-  set banned {}
-  set channel [open [file join $kit_dir banned.txt]]
-  while {[gets $channel line] >= 0} {
-    if {[string match #* $line]} {
-      continue
-    }
-    lassign [split $line \t] master kind
-    dict set banned $master $kind
-  }
-  close $channel
-  if {[dict size $banned] == 0} {
-    error "kit: no banned masters listed"
-  }
-  return $banned
+  return [read_banned_masters $kit_dir]
 }
 
 proc banned_instances {} {

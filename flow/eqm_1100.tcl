@@ -9,18 +9,8 @@ set rc_script   [file join $kit_dir setRC.tcl]
 set rcx_rules   [file join $kit_dir rcx_patterns.rules]
 
 # The kit's banned masters are barred from every repair as well.
-set channel [open [file join $kit_dir banned.txt]]
-set banned_count 0
-while {[gets $channel line] >= 0} {
-  if {![string match #* $line]} {
-    lappend repair_dont_use [lindex [split $line \t] 0]
-    incr banned_count
-  }
-}
-close $channel
-if {$banned_count == 0} {
-  error "settings: no banned masters in [file join $kit_dir banned.txt]"
-}
+source [file join $flow_dir banned.tcl]
+lappend repair_dont_use {*}[dict keys [read_banned_masters $kit_dir]]
 
 # The outline is that of release 1.1, so the utilization follows from it and
 # is reported, not aimed at.

@@ -7,7 +7,7 @@ LAYOUT_LOGS   = $(DESIGN_DIR)/logs
 LAYOUT_ENV    = DESIGN_DIR=$(DESIGN_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) THREADS=$(THREADS) \
                 $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS=$(LEVEL_SETTINGS) KIT_DIR=$(LEVEL_KIT))
 LAYOUT_COMMON = flow/settings.tcl flow/platform.tcl flow/scan.tcl \
-                $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS) $(LEVEL_KIT)/kit.stamp)
+                $(if $(LEVEL_SETTINGS),$(LEVEL_SETTINGS) flow/banned.tcl $(LEVEL_KIT)/kit.stamp)
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(DESIGN_DIR)/2_floorplan.odb $(LAYOUT_SDC) constraints/eqm_interfaces.sdc $(LAYOUT_COMMON) \

@@ -6,7 +6,8 @@ source [file join $flow_dir scan.tcl]
 set corner $::env(CHECK_CORNER)
 read_corners [list $corner]
 read_def $::env(CHECK_DEF)
-source [file join $platform_dir setRC.tcl]
+# the level's own layer RC values, for nets that the parasitics leave out
+source $rc_script
 if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
 } else {
