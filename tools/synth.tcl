@@ -37,18 +37,8 @@ close $channel
 # flops must have a scan twin, which replaces them after the floorplan
 set dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF*}
 if {$kit ne ""} {
-  set banned 0
-  set channel [open $kit/banned.txt]
-  while {[gets $channel line] >= 0} {
-    if {![string match #* $line]} {
-      lappend dont_use [lindex [split $line \t] 0]
-      incr banned
-    }
-  }
-  close $channel
-  if {$banned == 0} {
-    error "synthesis: no banned masters in $kit/banned.txt"
-  }
+  source [file join [file dirname [file normalize [info script]]] .. flow banned.tcl]
+  lappend dont_use {*}[dict keys [read_banned_masters $kit]]
 }
 set_dont_use $dont_use
 

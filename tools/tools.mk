@@ -31,7 +31,7 @@ synth: $(DESIGN_DIR)/1_synth.v $(DESIGN_DIR)/1_synth.sdc
 SYNTH_SDC ?= constraints/eqm_func.sdc
 SYNTH_KIT ?=
 SYNTH_INPUTS = $(RTL) $(SYNTH_SDC) constraints/eqm_interfaces.sdc tools/synth.tcl scripts/cell_counts.tcl \
-               $(if $(SYNTH_KIT),$(SYNTH_KIT)/kit.stamp $(SYNTH_KIT)/banned.txt)
+               $(if $(SYNTH_KIT),flow/banned.tcl $(SYNTH_KIT)/kit.stamp $(SYNTH_KIT)/banned.txt)
 
 $(DESIGN_DIR)/1_synth.stamp: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),NFLOWS=$(NFLOWS) $(shell $(SYNTHESIS) --version))
