@@ -661,7 +661,8 @@ item            as in release 1.1
 RTL             NFLOWS 24 and every port's cycle behaviour, four cells accepted and one
                 sent per cell time, the four-cycle scheduler loop, at most 16 cycles from
                 first word in to first word out
-testbench       locked as in release 1.1, with the same twelve runs
+testbench       the same twelve runs and checks; only the clamp run's search for
+                clamp-edge cell times changed (Changed below)
 ports           774 signal pins with their edges, layers, shapes and order
 outline         die 249.912 x 192.240 um, not rotated, with the same core and rows
 macros          the 12 macros at the places and orientations of release 1.1
@@ -686,6 +687,8 @@ scan-out gate             added by the gate ECO                   made by the sc
 utilization               53% at the floorplan                    set by the outline (Utilization below)
 hold repair margins       5 ps                                    above 6 ps (Hold margin below)
 SLVT aim                  22%                                     25% (Vt policy below)
+clamp-edge search         at most 12 climbs for a pattern         climbs until the pattern is placed or a
+                                                                  climb meets the clamp (Testbench below)
 ========================  ======================================  ==========================================
 
 The updated kit is the one of Kit update and ECO above. Its technology LEF, layer RC values and extraction rules carry 15% more wire capacitance on M2 to M7, and its Liberty files mark the banned masters ``dont_use``.
@@ -763,7 +766,7 @@ Vt policy
 
 The specification's limit is 28% SLVT of the standard cells. The speed grade aims at 25% at most, so that a later ECO has 3% to use. The flow withholds SLVT from its repairs once the share reaches 25%, and where setup repair takes the share past it, cells with slack to spare go back to LVT. The clock-tree stage stops with an error above 28%. LVT is unrestricted, and RVT is not used in repairs. Flip-flops, clock gates and clock-tree cells are LVT only.
 
-No banned master of the updated kit is used anywhere. The updated Liberty files bar them from synthesis, and flow/eqm_1100.tcl adds the kit's banned list to the cells that every repair must not use.
+No banned master of the updated kit is used anywhere. The updated Liberty files bar them from synthesis, and flow/eqm_1100.tcl adds the kit's banned list to the cells that every repair must not use. Synthesis, the flow's repairs and the ECO's checks read that list with one reader, flow/banned.tcl.
 
 Hold margin
 ~~~~~~~~~~~
@@ -796,6 +799,13 @@ placed            56.43%                54.97%
 
 The floorplan check of release 1.1 still holds the utilization at 53% ±0.5%. The floorplan check of the speed grade reports the figure at the floorplan instead of judging it (``utilization_judged`` in flow/eqm_1100.tcl), and checks the outline, the macro places and the keep-out as before. The routed figure, 58.05% (run 20), is taken from the final stage's cell area. The outline is its bound.
 
+Testbench
+~~~~~~~~~
+
+The speed grade runs the testbench's twelve runs at 0.909 ns, with ``pclk`` at 10 ns. The last part of the clamp run programs flows over APB and then searches, in a copy of the reference model, for cell times at which a flow's finishing time lands 1 to 31 below or 1 to 2,047 above the clamp. Where no cell time serves, three cells of the flow in one cell time (a climb) raise its finishing time towards the clamp. How far below the clamp the flow starts depends on how many cell times the APB writes take, and so on the ratio of the two clocks. At 0.909 ns flow 10 starts four cell times lower than at 1.0 ns, and its first pattern needs a search after a twelfth climb. The search of release 1.1 made at most 12 climbs for a pattern and searched no more after the twelfth, so it placed 15 of 16 patterns at 0.92 ns and below (runs 21 and 23).
+
+In release 1.2 the search climbs until the pattern finds a cell time or a climb meets the clamp. From the clamp every pattern of both flows finds a cell time within seven cell times, so the search places all 16 patterns at any ratio of the clocks; it was run from 0.5 to 3.0 ns (run 23). Nothing else in the testbench changed, and at 1.0 ns its stimulus is that of release 1.1.
+
 Verification
 ------------
 
@@ -810,7 +820,10 @@ test=consecutive_wins  one flow winning in consecutive cell times
 test=drops             drops by index, limit and bank, with the counters
 test=queue_stall       link writes aimed at one macro, accepted rate and the deepest link-write queue
 test=clamp             a flow far above its rate against the clamp, then conforming flows, and two flows
-                       above their rates (increments 1,024 and 16,384) served 16:1 past 3,000 cell times
+                       above their rates (increments 1,024 and 16,384) served 16:1 past 3,000 cell times,
+                       then 16 patterns of each of two flows (rates 40 and 24) whose finishing times land
+                       1 to 31 below or 1 to 2,047 above the clamp, found by a search in the reference
+                       model and checked by the egress order
 test=backpressure      ``eg_ready`` low for more than 2^15 cell times with a backlog
 test=short_cells       short cells of each length ending at each phase, words outside a cell, no credit,
                        then full rate on the same stream
