@@ -42,6 +42,7 @@ eqm-frozen,synth_cells,69865
 eqm-frozen,timed_endpoints,73871
 eqm-frozen,wire_length_um,812563
 eqm_1100,bench_accepted_per_cell_time,4
+eqm_1100,bench_clamp_two_flow_ratio,15.95
 eqm_1100,bench_empty_latency_cycles,15
 eqm_1100,bench_initial_credit_cycles,67
 eqm_1100,bench_late_credit_accepted_per_cell_time,4
