@@ -133,7 +133,7 @@ The speed grade (Speed grade in the specification) and its locked limits were re
      - A hold margin of 5 ps at FF was first asked for, to cover flat chip timing, which reads hold inside a block 4 to 6 ps worse than the block alone. An end at +5.0 ps is then at -1.0 ps in the chip. Nothing held the block to the margin either. Release 1.0's flow repaired hold to 5.0 ps, and sign-off read +2.5 ps at ``scan_in[7]`` (runs 7 and 8), because it counts the port budgets from its own mean clock arrival.
      - high
      - A locked goal holds the sign-off hold slack (``hold_slack_ns``) at 6 ps or more at every corner. The constraints keep the specification's 8 ps of hold uncertainty, so the constraints handed to the chip stay true. The flow repairs hold to 10 ps after the clock tree and to 12 ps on the extracted wires after routing.
-     - sign-off goals check on ``eqm_1100`` (``hold_slack_ns`` at least 0.006), hold by mode and corner in the record of the speed grade's sign-off run
+     - sign-off goals check on ``eqm_1100`` (``hold_slack_ns`` at least 0.006), hold by mode and corner in the record of the speed grade's sign-off run (runs 21 and 24: +9.2 ps at FF, +17.8 ps at TT, +26.7 ps at SS)
    * - S2
      - The outline was sized for 53% with release 1.0. The updated kit's allowed cells take about 1,000 um² more than the banned gates that they replace (12,438 to 13,514 um², run 13), so the speed grade starts near 55%, and a floorplan check held to 53% ±0.5% fails on every landing.
      - medium
@@ -143,7 +143,7 @@ The speed grade (Speed grade in the specification) and its locked limits were re
      - The locked outline goal bounded only the die area, so a rotated die of 192.240 x 249.912 um, or one of 240.0 x 200.18 um, passed. Pins, pin order and macro places were not held at all.
      - medium
      - Locked goals on the die width and height as well. The frozen table of the sign-off configuration holds pins, pin order and outline to release 1.1's updated-kit database, and the floorplan comparison holds the macro places and the keep-out to it.
-     - sign-off goals on die area, width and height, the frozen table of signoff/eqm_1100.toml (pins, pin order and outline against release 1.1's updated-kit database), the floorplan comparison (compare_floorplan.py) with its failing case in ``make check-eco-bad`` (run 19: passed)
+     - sign-off goals on die area, width and height, the frozen table of signoff/eqm_1100.toml (pins, pin order and outline against release 1.1's updated-kit database), the floorplan comparison (compare_floorplan.py) with its failing case in ``make check-eco-bad`` (run 19: passed; frozen table passed in runs 21 and 24)
    * - S4
      - Two crossbar levers could not work as written. M7 is vertical, so over the banks only M6 carries the west-to-east buses, with about 1,140 free tracks for 640 bits, too few to space all of them wide. Staging at the west end does not shorten the worst path, which ends in the channel of banks 6 and 7, about 120 um further east.
      - medium
