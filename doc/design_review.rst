@@ -153,4 +153,4 @@ The speed grade (Speed grade in the specification) and its locked limits were re
      - Moving the scan-out gate into the scan stage that all levels share would put 16 gates into the release 1.0 databases that ``make signoff`` rebuilds. The gate ECO of release 1.1 would then add a second gate, the databases would differ from runs 15 to 17, and the check that the release 1.0 netlist fails the gate check would pass.
      - medium
      - The gate is a setting of the scan stage, off unless a level turns it on, and only the speed grade does. Release 1.1 is still built from the ungated chains and its ECO.
-     - the setting ``scan_out_gate`` in flow/settings.tcl (0) and flow/eqm_1100.tcl (1), and the release run that rebuilds the release 1.1 databases, byte for byte as in run 18, with ``make check-gate-bad`` still failing as it must
+     - the setting ``scan_out_gate`` in flow/settings.tcl (0) and flow/eqm_1100.tcl (1), and the release run that rebuilds the release 1.1 databases, byte for byte as in run 18, with ``make check-gate-bad`` still failing as it must (runs 22 and 25)

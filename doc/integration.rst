@@ -179,7 +179,7 @@ Release 1.1 holds two databases, ``build/gate_frozen`` on the installed kit and 
 Speed grade
 -----------
 
-The speed grade ``eqm_1100`` is the same block for a ``clk`` of 0.909 ns (1.1 GHz), implemented again from synthesis on the updated kit. It has no database on the installed kit. It keeps the outline, the pins with their order, the keep-out and the macro places of release 1.1's updated-kit database, so it drops into the slot of release 1.1 without a change to the chip's floorplan or pin connections. The specification gives its design (Speed grade).
+The speed grade ``eqm_1100`` is the same block for a ``clk`` of 0.909 ns (1.1 GHz), implemented again from synthesis on the updated kit. It has no database on the installed kit. It keeps the outline, the pins with their order, the keep-out and the macro places of release 1.1's updated-kit database, so it drops into the slot of release 1.1 without a change to the chip's floorplan or pin connections. The specification gives its design (Speed grade). It is signed off in release 1.2 (runs 24 and 25).
 
 ===============================  =======================================  =======================================
 item                             release 1.1                              speed grade
@@ -204,7 +204,7 @@ clk        350.9 ps           270.2 ps           224.8 ps
 pclk       133.1 ps           98.9 ps            79.5 ps
 =========  =================  =================  =================
 
-These are the mean arrivals at the registers from the clock pins in the speed grade's sign-off run (run 21).
+These are the mean arrivals at the registers from the clock pins in the speed grade's sign-off runs (runs 21, 24 and 25 read the same).
 
 A grid analysis of the chip takes the speed grade's macros at the power in the table, which is that of release 1.1 scaled with the access rate. With the same bump points the block's own static drop is 1.54% on VDD and 1.46% on VSS (run 21, an estimate), and its power at TT is 90.0 mW, of which 64.3 mW is the macros (run 21, against 82.2 mW for release 1.1's updated-kit database).
 

@@ -46,7 +46,7 @@ The scan-out gate changed only the scan outputs. In functional mode they are con
 
 ![speed grade layout](runs/eqm_1100_route.png)
 
-The speed grade runs `clk` at 0.909 ns. It was synthesized again on the updated kit and laid out anew inside release 1.1's outline, pins, keep-out and macro places (runs 19 and 20, layout scripts of commit `6742873`), and is implemented by `make eqm_1100-all` into `build/eqm_1100`. Its whole sign-off run (run 21) passed every check of the layout, timing, power and equivalence. It failed only where the locked testbench's clamp run fails at this clock: the run's search for clamp-edge cell times places 15 of its 16 patterns when `clk` runs at 0.92 ns or less, with the same RTL that places all 16 at 1.0 ns, so the bench, gate-level, coverage and mutants checks that need every run to pass are listed in `signoff/pending`. The speed grade is therefore not signed off.
+The speed grade runs `clk` at 0.909 ns. It was synthesized again on the updated kit and laid out anew inside release 1.1's outline, pins, keep-out and macro places (runs 19 and 20, layout scripts of commit `6742873`), and is implemented by `make eqm_1100-all` into `build/eqm_1100`. It is signed off: its whole sign-off run with the fixed testbench gave SIGNOFF PASS with 29 checks passed (run 24), and so did the release run of release 1.2 with the release bars (run 25). A first sign-off run (run 21) passed every check of the layout, timing, power and equivalence and failed only on the testbench's clamp run, whose search for clamp-edge cell times placed 15 of its 16 patterns when `clk` ran at 0.92 ns or less. The search gave up after 12 climbs, and at 0.909 ns the first pattern of flow 10 needed a search after a twelfth climb; the search now climbs until each pattern is placed or a climb meets the clamp, and places all 16 patterns from 0.5 to 3.0 ns (run 23). The database was not rebuilt for it, and every layout and timing figure of run 21 stands.
 
 | target | limit | speed grade (updated kit) | release 1.1, updated kit |
 |---|---|---|---|
@@ -57,19 +57,19 @@ The speed grade runs `clk` at 0.909 ns. It was synthesized again on the updated 
 | crossings, constraints, exceptions | sign-off checks | pass (run 21) | pass (run 17) |
 | accepted and sent cells per cell time | at least 4.0 and 1.0 | 4.00 and 1.00 (run 21) | 4.00 and 1.00 (run 17) |
 | first word in to first word out | at most 16 cycles | 15 (run 21) | 15 (run 17) |
-| locked testbench, twelve runs | every run passes | 11 of 12: the clamp run misses one clamp-edge pattern (run 21, listed) | 12 of 12 (run 17) |
+| testbench, twelve runs on the RTL and on the synthesized and routed netlists | every run passes | 12 of 12 on each (run 24) | 12 of 12 (run 17) |
 | SLVT share of standard cells | at most 28%, aim 25% | 4.43% (run 20) | 1.62% (run 15) |
 | banned instances | 0 | 0 (run 20) | 0 (run 15) |
 | static IR drop per rail, banks 2.75 mW and descriptor macros 1.32 mW | at most 2% | 1.54% on VDD, 1.46% on VSS (run 21, estimate) | 1.42% at 2.5 and 1.2 mW (run 17, estimate) |
 | signals on M1 to M7, keep-out free of cells and M1 to M4 | sign-off and own checks | pass (runs 20 and 21) | pass (run 17) |
-| clock skew, register farthest from the mean | 30 ps | 23.1 ps at SS, 18.1 at TT, 19.1 at FF (run 20) | 25.7 ps at SS (run 11) |
+| clock skew, register farthest from the mean | 30 ps | 23.1 ps at SS, 18.1 at TT, 19.1 at FF (run 20; the same on the updated kit's RC values, run 24) | 25.7 ps at SS (run 11) |
 | clock-pin slew at TT | at most 60 ps | 34.0 ps (run 21) | 35.8 ps (run 17) |
-| macro clock lead at FF | at least 35 ps | 47.7 ps or more (run 20) | 40.0 ps or more (run 11) |
+| macro clock lead at FF | at least 35 ps | 47.7 ps or more (run 20; the same in run 24) | 40.0 ps or more (run 11) |
 | outline: die area, width and height, pins and pin order of release 1.1 | 48,042 to 48,044 um², 249.912 x 192.240 um | 48,043 um², 249.912 x 192.240 um, pins and order as in release 1.1 (run 21) | the same |
 | equivalence with the RTL, scan_out compared | equivalent | equivalent (runs 20 and 21) | equivalent (run 17) |
 | scan shift, every chain, routed netlist | pattern and order | 16 chains, 17,708 flip-flops, in order (run 20) | the same (run 15) |
 | four-state reset run, routed netlist, scan_out at 0 | no output unknown | pass (run 20) | pass (run 15) |
-| RTL coverage and mutants | 90% each, 85% and 70% | not measured at 0.909 ns: the checks stop on the clamp run (run 21, listed) | 100%, 96.7% and 90% (run 17) |
+| RTL coverage and mutants | 90% each, 85% and 70% | 100% of lines and branches (850 and 265), 96.7% and 90% of mutants, at 0.909 ns (run 24) | 100%, 96.7% and 90% (run 17) |
 | DRC and LVS | clean | pass (run 21) | pass (run 17) |
 | router violations | 0 | 0 (run 20) | 0 (run 17) |
 
@@ -89,7 +89,9 @@ Beside release 1.1's updated-kit database, from the sign-off runs unless marked:
 
 ## Releases
 
-Release 1.2 is commit `593c299`. It rebuilds and signs off both release 1.1 databases and adds the speed grade `eqm_1100`, which is not signed off. Its release run (run 22), `make -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder, took 181 minutes. Both release 1.1 databases came out byte for byte as in run 18 and gave SIGNOFF PASS with 30 checks passed. The speed grade came out byte for byte as in run 20 and passed 26 checks, with every figure as in run 21. Its sign-off failed on the bench, gate-level, coverage and mutants checks, which stop on the locked testbench's clamp run at 0.909 ns and are listed in `signoff/pending`, so the run ended with exit code 2. Record: `runs/22_release12.rst`.
+Release 1.2 is commit `8509b09`. It signs off three databases: both release 1.1 databases, rebuilt, and the speed grade `eqm_1100`. Its release run (run 25), `make -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder and a bare environment, took 182 minutes and ended with exit code 0. Both release 1.1 databases came out byte for byte as in run 18 (GDS files but for their dates) and gave SIGNOFF PASS with 30 checks passed, every figure as in run 18 but the RTL simulation time. The speed grade came out byte for byte as in run 20 and gave SIGNOFF PASS with 30 checks passed, every figure as in run 24. Record: `runs/25_release12.rst`.
+
+The first release run of release 1.2, of commit `593c299` (run 22), ended with exit code 2 on the clamp-run miss: the testbench's clamp-edge search placed 15 of 16 patterns at 0.909 ns, so the speed grade's bench, gate-level, coverage and mutants checks failed while both release 1.1 databases passed. Commit `8509b09` fixes the search (run 23); its other changes, the clock check's RC values and one reader of the banned masters, leave every database byte for byte as it was. Record: `runs/22_release12.rst`.
 
 Release 1.1 is commit `901cf40`. It signs off the frozen database and the ECO database after the scan-out gate ECO, so that `scan_out` is 0 in functional mode as the RTL states. Its release run (run 18) built everything from a clean clone with an empty build folder by one command, `make -j3 signoff SIGNOFF_FLAGS=--release`, in 132 minutes: both release 1.0 databases, the ECO on each, their views and own checks with the failing cases, and both whole sign-off runs with the release bars. Both gave SIGNOFF PASS with 30 checks passed (the record among them), the four databases came out byte for byte as in runs 15 to 17, and every sign-off figure equals the table above. The run ended with exit code 0 and no listed failure. Record: `runs/18_release11.rst`.
 
@@ -97,11 +99,11 @@ Release 1.0 is commit `96ab702`. It signs off the frozen database on the install
 
 ## Status
 
-RTL freeze is declared at commit `84f585a`, with the frozen outline above (derivation in `doc/specification.rst`, Frozen outline). After it an RTL change needs a reason from a report, a review or a failing test. Neither the kit update nor the scan-out gate changed RTL or tests, other than the four-state bench, which now also requires `scan_out` at 0.
+RTL freeze is declared at commit `84f585a`, with the frozen outline above (derivation in `doc/specification.rst`, Frozen outline). After it an RTL change needs a reason from a report, a review or a failing test. Neither the kit update nor the scan-out gate changed RTL or tests, other than the four-state bench, which now also requires `scan_out` at 0. Release 1.2 changes no RTL; in the testbench it changes only the clamp-edge search (run 23).
 
-Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol, the RTL at full size, the self-checking testbench (twelve runs), synthesis and the placed netlist proved equal to the RTL, the frozen database to GDS and signed off, the kit update and the ECO database signed off on it, the scan-out gate on both databases with its proofs, the hand-off views of both release 1.1 databases with their own check, and the project's own checks (floorplan and keep-out, floorplan of each ECO against its start, banned instances, the scan-out gate, scan shift on every routed netlist, four-state reset simulation of the RTL, the synthesized netlist and both routed netlists of release 1.1, SLVT share, clock skew and macro leads, pin sides).
+Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol, the RTL at full size, the self-checking testbench (twelve runs), synthesis and the placed netlist proved equal to the RTL, the frozen database to GDS and signed off, the kit update and the ECO database signed off on it, the scan-out gate on both databases with its proofs, the hand-off views of both release 1.1 databases with their own check, the speed grade `eqm_1100` at 0.909 ns signed off with its own checks and views (runs 24 and 25), and the project's own checks (floorplan and keep-out, floorplan of each ECO against its start, banned instances, the scan-out gate, scan shift on every routed netlist, four-state reset simulation of the RTL, the synthesized netlist and both routed netlists of release 1.1, SLVT share, clock skew and macro leads, pin sides).
 
-Open: the planned cell count (an estimate, in `signoff/pending`), and the speed grade's sign-off, whose bench, gate-level, coverage and mutants checks stop on the locked testbench's clamp run at 0.909 ns (in `signoff/pending`, record `runs/21_eqm_1100_signoff.rst`). Every physical and timing target of the speed grade is met.
+Open: the planned cell count (an estimate, in `signoff/pending`).
 
 Known weaknesses:
 - The bank that a cell takes is not visible at the ports, so the bench's worst link-write pattern reaches a queue level of 8, not the bound of 15; the bound is shown by the model check at its own size and asserted in every run of the project's bench builds (the sign-off command's bench reads only the ports and leaves it out).
@@ -110,7 +112,8 @@ Known weaknesses:
 - Equivalence with the RTL runs with two clocks and x in the RTL treated as free, so glitches and crossings are not proved by it. The scan check covers shift only, at zero delay.
 - Hold at FF keeps only 2.6 ps in the frozen database (at the first flip-flop of scan_in[7]) and 4.6 ps in the ECO database.
 - The flow's scan stage ends each chain on a buffer for release 1.1, so a clean build reproduces the release 1.0 layouts and the gate comes from the ECO. The speed grade takes the gate into the scan stage (`scan_out_gate`).
-- The locked testbench's clamp run depends on the ratio of `clk` to `pclk`: its search for clamp-edge cell times fails one pattern at 0.92 ns and below, so the speed grade's RTL, gate-level, coverage and mutants results at 0.909 ns stop there. The same RTL passes all twelve runs at 1.0 ns.
+- Found and fixed: the testbench's search for clamp-edge cell times made at most 12 climbs for a pattern, and where a flow starts depends on the ratio of `clk` to `pclk`, so at 0.92 ns and below it placed 15 of 16 patterns (runs 21 and 22). It now climbs until each pattern is placed or a climb meets the clamp (run 23).
+- The testbench waits half a clock period at its 1 ps precision, so `+period_ns=0.909` runs the speed grade's functional runs at 0.910 ns, as the sign-off command notes; timing at 0.909 ns is signed off by the timing checks (run 24).
 - The speed grade's own hold repair after routing aims at 12 ps, and sign-off reads 9.2 ps at FF on a shift path and 10.0 ps at the crossbar input `xb_valid[2]`, against the 6 ps goal.
 - A stage's stamp holds its inputs' paths as well as their SHA-256 sums, so a stage runs again when `BUILD` is spelled another way (a link, or the folder it names), with the same result.
 
@@ -140,7 +143,7 @@ The placed count is 83,058 cells at NFLOWS 24, the smallest size in range, again
 | `make eqm_1100-all` | the speed grade to GDS, its own checks and their failing cases, and its hand-off views into `build/eqm_1100/handoff` |
 | `make eqm_1100-ci` | the speed grade's part of the landing check |
 
-The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `593c299` with an empty environment it passed every part, the speed grade's included, in 16 minutes 59 seconds, beside the release run of run 22. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
+The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `8509b09` with an empty environment it passed every part, the speed grade's included, in 16 minutes 16 seconds, beside the release run of run 25. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
 
 ## Documents
 
