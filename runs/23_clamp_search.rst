@@ -1,5 +1,5 @@
 Run 23: the clamp run's clamp-edge search, cause and fix
-======================================================
+========================================================
 
 Run 21 failed the speed grade's bench, gate-level, coverage and mutants checks on one error of the clamp run at ``clk`` 0.909 ns::
 

@@ -1,5 +1,5 @@
 Run 24: speed grade, whole sign-off run with the fixed bench
-===========================================================
+============================================================
 
 ``signoff run signoff/eqm_1100.toml --record -j 8`` ran on the speed grade's database of run 20, unchanged, with the testbench of commit ``6d19a28`` (run 23) and the pending list without the speed grade's five rows (commit ``2743899``). It took 51 minutes and gave SIGNOFF PASS::
 
