@@ -100,94 +100,101 @@ foreach entry $macros {
   incr index
 }
 
-# clock gates
-# The tree builder balances the branches behind clock gates only coarsely,
-# and the macro buffers load its nets a little. A gate whose registers
-# arrive, on average, more than a few ps away from the clock's mean at the
-# slow corner is moved to a tree net that makes up the difference.
-set clock_mean {}
-foreach pin [all_registers -clock [get_clocks $scan_clock] -clock_pins] {
-  if {[is_sequential [get_property [get_property [get_property $pin instance] liberty_cell] name]]} {
-    lappend clock_mean [arrival $pin slow]
-  }
-}
-set clock_mean [mean $clock_mean]
-set ungated [tree_nets $root_net]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gate_clock [$inst findITerm CLK]
-  set registers [register_clock_pins [[$inst findITerm GCLK] getNet]]
-  if {[lsearch -exact $ungated [$gate_clock getNet]] < 0 || [llength $registers] == 0} {
-    continue
-  }
-  set offset [expr {[mean [lmap pin $registers {arrival $pin slow}]] - $clock_mean}]
-  if {abs($offset) <= $clock_gate_offset} {
-    continue
-  }
-  set gate_pin [sta_pin $gate_clock]
-  set first_net [$gate_clock getNet]
-  lassign [hang_on_tree $gate_clock $root_net $gate_pin [expr {[arrival $gate_pin slow] - $offset}] {} slow 0.0] net
-  if {$net eq $first_net} {
-    continue
-  }
-  set after [expr {[mean [lmap pin $registers {arrival $pin slow}]] - $clock_mean}]
-  puts [format "cts: %s moved to %s, its %d registers from %+.1f to %+.1f ps off the mean" \
-    [string map {\\ {}} [$inst getName]] [$net getName] [llength $registers] $offset $after]
-  incr moved
-}
-puts "cts: $moved clock gates moved"
-
-# leaf buffers
-# Whole branches of the register tree can also land early or late, where the
-# builder balanced them against the macro pins that were taken off. A leaf
-# buffer whose registers arrive, on average, more than the same few ps off the
-# mean is moved in the same way. The leaves that are off are found first and
-# none of them is taken as a new driver, since its own registers would then
-# stay where they are.
-set leaves {}
-foreach net $ungated {
-  set driver {}
-  set gated 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set gated 1
+# A level may leave the balancing to the tree tool instead, which evens out
+# the standing tree by its own moves, judged by skew alone.
+if {$clock_balance eq "tool"} {
+  tool_even_clock_tree
+  estimate_parasitics -placement
+} else {
+  # clock gates
+  # The tree builder balances the branches behind clock gates only coarsely,
+  # and the macro buffers load its nets a little. A gate whose registers
+  # arrive, on average, more than a few ps away from the clock's mean at the
+  # slow corner is moved to a tree net that makes up the difference.
+  set clock_mean {}
+  foreach pin [all_registers -clock [get_clocks $scan_clock] -clock_pins] {
+    if {[is_sequential [get_property [get_property [get_property $pin instance] liberty_cell] name]]} {
+      lappend clock_mean [arrival $pin slow]
     }
   }
-  if {$driver eq {} || $gated || ![is_repeater [$driver getInst] {BUF*}]} {
-    continue
+  set clock_mean [mean $clock_mean]
+  set ungated [tree_nets $root_net]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gate_clock [$inst findITerm CLK]
+    set registers [register_clock_pins [[$inst findITerm GCLK] getNet]]
+    if {[lsearch -exact $ungated [$gate_clock getNet]] < 0 || [llength $registers] == 0} {
+      continue
+    }
+    set offset [expr {[mean [lmap pin $registers {arrival $pin slow}]] - $clock_mean}]
+    if {abs($offset) <= $clock_gate_offset} {
+      continue
+    }
+    set gate_pin [sta_pin $gate_clock]
+    set first_net [$gate_clock getNet]
+    lassign [hang_on_tree $gate_clock $root_net $gate_pin [expr {[arrival $gate_pin slow] - $offset}] {} slow 0.0] net
+    if {$net eq $first_net} {
+      continue
+    }
+    set after [expr {[mean [lmap pin $registers {arrival $pin slow}]] - $clock_mean}]
+    puts [format "cts: %s moved to %s, its %d registers from %+.1f to %+.1f ps off the mean" \
+      [string map {\\ {}} [$inst getName]] [$net getName] [llength $registers] $offset $after]
+    incr moved
   }
-  set registers [register_clock_pins $net]
-  if {[llength $registers] == 0 || [llength [tree_nets $net]] > 1} {
-    continue
+  puts "cts: $moved clock gates moved"
+
+  # leaf buffers
+  # Whole branches of the register tree can also land early or late, where the
+  # builder balanced them against the macro pins that were taken off. A leaf
+  # buffer whose registers arrive, on average, more than the same few ps off the
+  # mean is moved in the same way. The leaves that are off are found first and
+  # none of them is taken as a new driver, since its own registers would then
+  # stay where they are.
+  set leaves {}
+  foreach net $ungated {
+    set driver {}
+    set gated 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {$driver eq {} || $gated || ![is_repeater [$driver getInst] {BUF*}]} {
+      continue
+    }
+    set registers [register_clock_pins $net]
+    if {[llength $registers] == 0 || [llength [tree_nets $net]] > 1} {
+      continue
+    }
+    set offset [expr {[mean [lmap pin $registers {arrival $pin slow}]] - $clock_mean}]
+    if {abs($offset) > $clock_gate_offset} {
+      lappend leaves [list $net [$driver getInst] $offset]
+    }
   }
-  set offset [expr {[mean [lmap pin $registers {arrival $pin slow}]] - $clock_mean}]
-  if {abs($offset) > $clock_gate_offset} {
-    lappend leaves [list $net [$driver getInst] $offset]
+  set avoid [lmap leaf $leaves {lindex $leaf 0}]
+  set moved 0
+  foreach leaf [lsort -real -index 2 $leaves] {
+    lassign $leaf net driver offset
+    set registers [register_clock_pins $net]
+    set leaf_input [$driver findITerm A]
+    set input_pin [sta_pin $leaf_input]
+    set first_net [$leaf_input getNet]
+    lassign [hang_on_tree $leaf_input $root_net $input_pin [expr {[arrival $input_pin slow] - $offset}] {} slow 0.0 $avoid] new_net
+    if {$new_net eq $first_net} {
+      continue
+    }
+    set after [expr {[mean [lmap pin $registers {arrival $pin slow}]] - $clock_mean}]
+    puts [format "cts: leaf %s moved to %s, its %d registers from %+.1f to %+.1f ps off the mean" \
+      [$net getName] [$new_net getName] [llength $registers] $offset $after]
+    incr moved
   }
+  puts "cts: $moved of [llength $leaves] leaf buffers off the mean moved"
 }
-set avoid [lmap leaf $leaves {lindex $leaf 0}]
-set moved 0
-foreach leaf [lsort -real -index 2 $leaves] {
-  lassign $leaf net driver offset
-  set registers [register_clock_pins $net]
-  set leaf_input [$driver findITerm A]
-  set input_pin [sta_pin $leaf_input]
-  set first_net [$leaf_input getNet]
-  lassign [hang_on_tree $leaf_input $root_net $input_pin [expr {[arrival $input_pin slow] - $offset}] {} slow 0.0 $avoid] new_net
-  if {$new_net eq $first_net} {
-    continue
-  }
-  set after [expr {[mean [lmap pin $registers {arrival $pin slow}]] - $clock_mean}]
-  puts [format "cts: leaf %s moved to %s, its %d registers from %+.1f to %+.1f ps off the mean" \
-    [$net getName] [$new_net getName] [llength $registers] $offset $after]
-  incr moved
-}
-puts "cts: $moved of [llength $leaves] leaf buffers off the mean moved"
 
 foreach entry $lead_buffers {
   lassign $entry macro buffer net_name

@@ -67,7 +67,11 @@ eqm_1100-release: eqm_1100-all $(GRADE_EXTERNAL) $(GRADE_REFERENCE)
 # release 1.1; no
 # banned cell; the scan-out gates; scan shift of every chain; the four-state
 # reset run; the netlist equal to the RTL with scan_out in functional mode.
+# The compact derivative runs the same checks with only the pins and their
+# order held to release 1.1 (GRADE_COMPARE).
 .PHONY: grade-check grade-check-bad
+GRADE_COMPARE ?= --supplies
+GRADE_TESTS    = $(notdir $(DESIGN_DIR))
 grade-check: $(DESIGN_DIR)/check_grade.log
 
 $(DESIGN_DIR)/check_grade.log: $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.v $(DESIGN_DIR)/rtl.equiv \
@@ -76,24 +80,24 @@ $(DESIGN_DIR)/check_grade.log: $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.v
   scripts/check_scan_gate.py $(LAYOUT_COMMON)
 	@rm -f $@.new
 	$(PYTHON) scripts/compare_floorplan.py --frozen $(GRADE_REFERENCE) --layout $(DESIGN_DIR)/6_final.def \
-	  --macros $(MACRO_MASTERS) --supplies >> $@.new 2>&1 || { grep -E '^FAIL' $@.new; exit 1; }
+	  --macros $(MACRO_MASTERS) $(GRADE_COMPARE) >> $@.new 2>&1 || { grep -E '^FAIL' $@.new; exit 1; }
 	$(call run_check,scripts/check_banned.tcl,CHECK_DEF=$(DESIGN_DIR)/6_final.def KIT_DIR=$(LEVEL_KIT))
 	$(SCAN_GATE_CHECK) --netlist $(DESIGN_DIR)/6_final.v --chains $(DESIGN_DIR)/4_cts_scan_chains.txt >> $@.new 2>&1 \
 	  || { grep -E '^(FAIL|check_scan_gate)' $@.new; exit 1; }
-	$(call scan_prepare,$(DESIGN_DIR)/6_final.v,$(DESIGN_DIR)/4_cts_scan_chains.txt,$(BUILD)/tests/scan/eqm_1100)
-	@$(call scan_simulate,$(BUILD)/tests/scan/eqm_1100); \
-	if [ $$status -ne 0 ] || ! grep -qx 'SCAN PASS' $(BUILD)/tests/scan/eqm_1100/scan.log; then \
-	  tail -n 5 $(BUILD)/tests/scan/eqm_1100/scan.log; echo "FAIL scan-shift: $(DESIGN_DIR)/6_final.v"; exit 1; fi; \
-	grep -E '^(scan shift|flip-flops)' $(BUILD)/tests/scan/eqm_1100/scan.log >> $@.new; \
+	$(call scan_prepare,$(DESIGN_DIR)/6_final.v,$(DESIGN_DIR)/4_cts_scan_chains.txt,$(BUILD)/tests/scan/$(GRADE_TESTS))
+	@$(call scan_simulate,$(BUILD)/tests/scan/$(GRADE_TESTS)); \
+	if [ $$status -ne 0 ] || ! grep -qx 'SCAN PASS' $(BUILD)/tests/scan/$(GRADE_TESTS)/scan.log; then \
+	  tail -n 5 $(BUILD)/tests/scan/$(GRADE_TESTS)/scan.log; echo "FAIL scan-shift: $(DESIGN_DIR)/6_final.v"; exit 1; fi; \
+	grep -E '^(scan shift|flip-flops)' $(BUILD)/tests/scan/$(GRADE_TESTS)/scan.log >> $@.new; \
 	echo "PASS scan-shift: every chain of $(DESIGN_DIR)/6_final.v" >> $@.new
-	@mkdir -p $(BUILD)/tests/xprop_eqm_1100
+	@mkdir -p $(BUILD)/tests/xprop_$(GRADE_TESTS)
 	@printf '%s\n' $(abspath $(CELL_VIEWS) $(SIM_MODELS) $(DESIGN_DIR)/6_final.v $(XPROP_BENCH)) \
-	  > $(BUILD)/tests/xprop_eqm_1100/files.f
-	@$(call xprop_simulate,$(BUILD)/tests/xprop_eqm_1100,$(SIM_NETLIST_FLAGS)); \
-	if [ $$status -ne 0 ] || ! grep -qx 'XPROP PASS' $(BUILD)/tests/xprop_eqm_1100/xprop.log; then \
-	  grep -E '^(core|apb|ERROR)|is .* cycle' $(BUILD)/tests/xprop_eqm_1100/xprop.log; \
+	  > $(BUILD)/tests/xprop_$(GRADE_TESTS)/files.f
+	@$(call xprop_simulate,$(BUILD)/tests/xprop_$(GRADE_TESTS),$(SIM_NETLIST_FLAGS)); \
+	if [ $$status -ne 0 ] || ! grep -qx 'XPROP PASS' $(BUILD)/tests/xprop_$(GRADE_TESTS)/xprop.log; then \
+	  grep -E '^(core|apb|ERROR)|is .* cycle' $(BUILD)/tests/xprop_$(GRADE_TESTS)/xprop.log; \
 	  echo "FAIL xprop: $(DESIGN_DIR)/6_final.v"; exit 1; fi; \
-	grep -E '^(core|apb):' $(BUILD)/tests/xprop_eqm_1100/xprop.log >> $@.new; \
+	grep -E '^(core|apb):' $(BUILD)/tests/xprop_$(GRADE_TESTS)/xprop.log >> $@.new; \
 	echo "PASS xprop: four-state reset run of $(DESIGN_DIR)/6_final.v" >> $@.new
 	@sed 's/^/equiv rtl: /' $(DESIGN_DIR)/rtl.equiv >> $@.new
 	@grep -E '^(PASS|FAIL|INFO|check_|compare_|scan shift|core|apb|equiv)' $@.new

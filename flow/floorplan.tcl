@@ -70,9 +70,18 @@ lassign [lmap value $core_area {expr {round($value * $dbu)}}] core_x0 core_y0 co
 # Its west and south edges are snapped outward to the site and row grid.
 set site_dbu [expr {round($site_width * $dbu)}]
 set row_dbu [expr {round($row_pair / 2 * $dbu)}]
-set side [expr {round($keepout_fraction * ($die_y1 - $die_y0))}]
-set keep_x0 [expr {$core_x0 + (($die_x1 - $side - $core_x0) / $site_dbu) * $site_dbu}]
-set keep_y0 [expr {$core_y0 + (($die_y1 - $side - $core_y0) / $row_dbu) * $row_dbu}]
+# A level in a fixed slot sets the box instead, which must then stand at the
+# die's northeast corner on the same grid.
+if {$keepout_box eq {}} {
+  set side [expr {round($keepout_fraction * ($die_y1 - $die_y0))}]
+  set keep_x0 [expr {$core_x0 + (($die_x1 - $side - $core_x0) / $site_dbu) * $site_dbu}]
+  set keep_y0 [expr {$core_y0 + (($die_y1 - $side - $core_y0) / $row_dbu) * $row_dbu}]
+} else {
+  lassign [lmap value $keepout_box {expr {round($value * $dbu)}}] keep_x0 keep_y0 keep_x1 keep_y1
+  if {$keep_x1 != $die_x1 || $keep_y1 != $die_y1 || ($keep_x0 - $core_x0) % $site_dbu || ($keep_y0 - $core_y0) % $row_dbu} {
+    error "floorplan: the keep-out box {$keepout_box} is not at the die's northeast corner on the site and row grid"
+  }
+}
 set keepout [list $keep_x0 $keep_y0 $die_x1 $die_y1]
 
 # The row just below the square is cut too, because its upper rail would
@@ -170,6 +179,20 @@ foreach descriptor $descriptors {
   place_macro -macro_name [$descriptor getName] -location [list [microns $x] [microns $y]] \
     -orientation [expr {$column ? "MY" : "R0"}] -exact
   incr index
+}
+# A level may set every macro's place in a table, which then wins over the
+# places derived above.
+if {[dict size $macro_places] > 0} {
+  set listed [lsort [dict keys $macro_places]]
+  set found [lsort [lmap macro [concat $banks $descriptors] {$macro getName}]]
+  if {$listed ne $found} {
+    error "floorplan: the macro table names {$listed}, the netlist holds {$found}"
+  }
+  foreach macro [concat $banks $descriptors] {
+    lassign [dict get $macro_places [$macro getName]] x y orient
+    $macro setPlacementStatus PLACED
+    place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orient -exact
+  }
 }
 foreach macro [concat $banks $descriptors] {
   $macro setPlacementStatus FIRM

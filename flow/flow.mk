@@ -51,6 +51,23 @@ $(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.def $(DESIGN_DIR)/3_place.v $(DE
 	  $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_LOGS)/3_place_picture.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_LOGS)/3_place_picture.log; exit 1; }
 
+# congestion map of the placed design: a picture of the routing congestion
+# heat map and its sums by floorplan region
+.PHONY: congestion
+congestion: $(DESIGN_DIR)/reports/3_place_congestion.txt
+
+$(DESIGN_DIR)/reports/3_place_congestion.txt $(DESIGN_DIR)/3_place_congestion.png &: $(DESIGN_DIR)/3_place.def \
+  $(LAYOUT_COMMON) flow/congestion.tcl scripts/congestion_summary.py
+	@mkdir -p $(LAYOUT_LOGS) $(DESIGN_DIR)/reports
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(DESIGN_DIR)/3_place.def PICTURE=$(DESIGN_DIR)/3_place_congestion.png \
+	  HEATMAP_CSV=$(DESIGN_DIR)/reports/3_place_congestion.csv $(OPENROAD) -threads $(THREADS) -exit flow/congestion.tcl \
+	  > $(LAYOUT_LOGS)/3_place_congestion.log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/3_place_congestion.log; exit 1; }
+	$(PYTHON) scripts/congestion_summary.py --def $(DESIGN_DIR)/3_place.def --csv $(DESIGN_DIR)/reports/3_place_congestion.csv \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	  --layer-csv M6 $(DESIGN_DIR)/reports/3_place_congestion_M6.csv > $@.new
+	@cat $@.new
+	@mv $@.new $@
+
 # floorplan and scan targets, on the floorplan and on the placed design
 $(DESIGN_DIR)/check_floorplan.log: $(DESIGN_DIR)/check_floorplan.stamp
 	CHECK_DEF=$(DESIGN_DIR)/2_floorplan.def $(LAYOUT_ENV) $(PNR) -exit scripts/check_floorplan.tcl > $@.new 2>&1 \
@@ -62,7 +79,8 @@ $(DESIGN_DIR)/check_floorplan.log: $(DESIGN_DIR)/check_floorplan.stamp
 	@mv $@.new $@
 
 # The check must fail on a placed design whose eastmost bank was moved into
-# the keep-out.
+# the keep-out, with a standard cell moved into the keep-out too and a
+# crossbar pin moved to the east edge.
 check-floorplan-bad: $(DESIGN_DIR)/3_place.def
 	@mkdir -p $(LAYOUT_LOGS)
 	CHECK_DEF=$(DESIGN_DIR)/3_place.def BAD_DEF=$(DESIGN_DIR)/bank_in_keepout.def $(LAYOUT_ENV) \
@@ -71,8 +89,9 @@ check-floorplan-bad: $(DESIGN_DIR)/3_place.def
 	@if CHECK_DEF=$(DESIGN_DIR)/bank_in_keepout.def $(LAYOUT_ENV) $(PNR) -exit scripts/check_floorplan.tcl \
 	  >> $(LAYOUT_LOGS)/check_floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan-bad: the check passed a bank in the keep-out"; exit 1; fi
-	@grep -q '^FAIL keepout.instances' $(LAYOUT_LOGS)/check_floorplan_bad.log
+	@grep -q '^FAIL keepout.instances: 2 instances' $(LAYOUT_LOGS)/check_floorplan_bad.log
 	@grep -q '^FAIL macros.banks' $(LAYOUT_LOGS)/check_floorplan_bad.log
+	@grep -q '^FAIL pins.sides' $(LAYOUT_LOGS)/check_floorplan_bad.log
 	@grep -E '^FAIL' $(LAYOUT_LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed as it must"
 

@@ -25,6 +25,8 @@ set aspect_ratio       1.3
 set core_margin_y      1.08
 set core_margin_x      [expr {$aspect_ratio * $core_margin_y}]
 set keepout_fraction   0.25
+# A level in a fixed slot sets the keep-out box in um; empty derives it.
+set keepout_box        {}
 
 # macros
 set bank_master       fakeram_256x128
@@ -34,6 +36,11 @@ set keepout_clearance 2.0
 set macro_halo        1.08
 set macro_grid        0.048
 set macro_spacing     0.072
+# the descriptor columns stand within this distance of the core's middle, in um
+set descriptor_reach  20.0
+# A level may set each macro's place: instance name to {x y orientation},
+# x and y of the lower left corner in um. Empty derives them.
+set macro_places      {}
 
 # rows and taps
 set site         asap7sc7p5t
@@ -88,6 +95,9 @@ set macro_clock_pin    clk
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set macro_clock_lead   {35 48 55}
 set clock_gate_offset  8
+# moves: the flow moves clock gates and leaf buffers whose registers stray
+# from the mean; tool: the tree tool evens out the tree instead.
+set clock_balance      moves
 
 # repair
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* ICG* DHL* DLL* ASYNC*}

@@ -41,7 +41,11 @@ proc layer_level {name} {
 }
 
 # settings
-verdict [expr {$target_utilization == $required_utilization}] settings.utilization "target $target_utilization"
+if {$utilization_judged} {
+  verdict [expr {$target_utilization == $required_utilization}] settings.utilization "target $target_utilization"
+} else {
+  puts "INFO settings.utilization: the outline is set, so the utilization follows from it and is reported"
+}
 verdict [expr {$aspect_ratio == $required_aspect}] settings.aspect "aspect $aspect_ratio"
 verdict [expr {$keepout_fraction == $required_keepout_fraction}] settings.keepout "side $keepout_fraction of the height"
 verdict [expr {$bank_channel >= [lindex $channel_range 0] && $bank_channel <= [lindex $channel_range 1]}] \
@@ -56,6 +60,20 @@ verdict [expr {[layer_level [lindex $signal_layers 1]] <= $top_level && [layer_l
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($aspect - $required_aspect) < 0.002}] outline.aspect [format "%.3f x %.3f um, %.4f:1" \
   [microns [$die dx]] [microns [$die dy]] $aspect]
+
+# boxes that the level sets
+proc box_text {values} {
+  return [join [lmap value $values {format %.3f [expr {$value / double($::dbu)}]}] " "]
+}
+proc in_dbu {values} {
+  return [lmap value $values {expr {round($value * $::dbu)}}]
+}
+if {$frozen_die_area ne {}} {
+  set found [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  verdict [expr {$found eq [in_dbu $frozen_die_area]}] outline.die "die [box_text $found], set [box_text [in_dbu $frozen_die_area]]"
+  set found [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  verdict [expr {$found eq [in_dbu $frozen_core_area]}] outline.core "core [box_text $found], set [box_text [in_dbu $frozen_core_area]]"
+}
 
 # keep-out
 set side [expr {$required_keepout_fraction * [$die dy]}]
@@ -77,6 +95,9 @@ if {$keepout eq {}} {
     keepout.square [format "%.3f x %.3f um for a side of %.3f um" [microns $width] [microns $height] [microns $side]]
 }
 lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
+if {$keepout_box ne {}} {
+  verdict [expr {$keepout eq [in_dbu $keepout_box]}] keepout.box "keep-out [box_text $keepout], set [box_text [in_dbu $keepout_box]]"
+}
 
 set blocked {}
 foreach obstruction [$block getObstructions] {
@@ -356,6 +377,12 @@ if {[llength $descriptors] != 4} {
 }
 set band_top [expr {[llength $banks] ? [[[lindex $banks 0] getBBox] yMin] : [$core yMax]}]
 set center [expr {([$core xMin] + [$core xMax]) / 2}]
+# the two columns stand back to back about the cluster's own middle
+set cluster 0
+foreach descriptor $descriptors {
+  set box [$descriptor getBBox]
+  set cluster [expr {$cluster + ([$box xMin] + [$box xMax]) / 2.0 / [llength $descriptors]}]
+}
 foreach descriptor $descriptors {
   set box [$descriptor getBBox]
   set name [$descriptor getName]
@@ -365,15 +392,42 @@ foreach descriptor $descriptors {
   if {[$box yMax] > $band_top || [overlaps $box {*}$keepout]} {
     lappend wrong "$name outside the logic band"
   }
-  set west [expr {[$box xMax] <= $center + $grid}]
+  set west [expr {([$box xMin] + [$box xMax]) / 2.0 < $cluster}]
   if {[$descriptor getOrient] ne [expr {$west ? "R0" : "MY"}]} {
     lappend wrong "$name faces the middle"
   }
-  if {abs(([$box xMin] + [$box xMax]) / 2 - $center) > 20 * $dbu} {
-    lappend wrong "$name away from the middle"
+  if {$west ? ([$box xMax] > $cluster || $cluster - [$box xMax] >= $macro_spacing * $dbu + $grid) : ([$box xMin] < $cluster || [$box xMin] - $cluster >= $macro_spacing * $dbu + $grid)} {
+    lappend wrong "$name not back to back"
   }
 }
-verdict [expr {[llength $wrong] == 0}] macros.descriptors "[llength $descriptors] descriptor macros in the middle of the band, pins outward[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}]"
+if {[llength $descriptors] > 0 && abs($cluster - $center) > $descriptor_reach * $dbu} {
+  lappend wrong [format "the columns stand %.1f um from the middle" [microns [expr {abs($cluster - $center)}]]]
+}
+verdict [expr {[llength $wrong] == 0}] macros.descriptors [format "%d descriptor macros back to back %.1f um from the middle of the band, pins outward%s" \
+  [llength $descriptors] [microns [expr {abs($cluster - $center)}]] [expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}]]
+
+# places that the level sets
+if {[dict size $macro_places] > 0} {
+  set wrong {}
+  set listed [lsort [dict keys $macro_places]]
+  set found [lsort [lmap macro [concat $banks $descriptors] {$macro getName}]]
+  if {$listed ne $found} {
+    lappend wrong "the table names [llength $listed] macros, the layout holds [llength $found]"
+  }
+  foreach macro [concat $banks $descriptors] {
+    set name [$macro getName]
+    if {![dict exists $macro_places $name]} {
+      continue
+    }
+    lassign [dict get $macro_places $name] x y orient
+    set box [$macro getBBox]
+    if {[$box xMin] != round($x * $dbu) || [$box yMin] != round($y * $dbu) || [$macro getOrient] ne $orient} {
+      lappend wrong [format "%s %s at %.3f %.3f, set %s at %.3f %.3f" $name [$macro getOrient] \
+        [microns [$box xMin]] [microns [$box yMin]] $orient $x $y]
+    }
+  }
+  verdict [expr {[llength $wrong] == 0}] macros.places "[dict size $macro_places] macros at their set places[expr {[llength $wrong] ? ": [lrange $wrong 0 2]" : ""}]"
+}
 
 set overlapping 0
 set macros [concat $banks $descriptors]

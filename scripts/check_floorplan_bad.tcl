@@ -20,4 +20,29 @@ $eastmost setPlacementStatus PLACED
 $eastmost setLocation [expr {$x + $shift}] $y
 $eastmost setPlacementStatus FIRM
 puts "moved [$eastmost getName] east by [expr {$shift / double([$block getDbUnitsPerMicron])}] um"
+
+# a standard cell moved into the keep-out's southwest corner
+set box [$keepout getBBox]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setLocation [expr {[$box xMin] + [$block getDbUnitsPerMicron]}] [expr {[$box yMin] + [$block getDbUnitsPerMicron]}]
+    puts "moved [$inst getName] into the keep-out"
+    break
+  }
+}
+
+# a crossbar pin moved to the east edge, halfway up
+set bterm [$block findBTerm {xb_valid[0]}]
+set die [$block getDieArea]
+foreach bpin [$bterm getBPins] {
+  set pin_box [lindex [$bpin getBoxes] 0]
+  set layer [$pin_box getTechLayer]
+  set width [$pin_box dx]
+  set height [$pin_box dy]
+  odb::dbBox_destroy $pin_box
+  set y [expr {[$die yMin] + [$die dy] / 4}]
+  odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] $y [$die xMax] [expr {$y + $height}]
+}
+puts "moved xb_valid\[0\] to the east edge"
 write_def $::env(BAD_DEF)

@@ -110,6 +110,8 @@ def main():
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--changes", help="instances and nets that an ECO names; all others must stay as they were")
     parser.add_argument("--supplies", action="store_true", help="the power grid's wires too, for a new layout")
+    parser.add_argument("--new-outline", action="store_true",
+                        help="a layout in an outline of its own: only the signal pins, their edges and their order")
     arguments = parser.parse_args()
     frozen = read_layout(arguments.frozen, arguments.macros)
     layout = read_layout(arguments.layout, arguments.macros)
@@ -119,6 +121,21 @@ def main():
         nonlocal failures
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         failures += not passed
+
+    if arguments.new_outline:
+        missing = sorted(set(frozen["pins"]) - set(layout["pins"]))
+        added = sorted(set(layout["pins"]) - set(frozen["pins"]))
+        verdict(not missing and not added, "frozen.pin_names",
+                f"{len(layout['pins'])} signal pins, {len(missing)} missing {missing[:5]}, {len(added)} added {added[:5]}")
+        frozen_order = edge_order(frozen["pins"], frozen["die"])
+        order = edge_order(layout["pins"], layout["die"])
+        differ = {edge: sum(a != b for a, b in zip(frozen_order.get(edge, []), order.get(edge, [])))
+                  for edge in sorted(set(frozen_order) | set(order))}
+        verdict(frozen_order == order, "frozen.pin_order",
+                ", ".join(f"{edge} {len(order.get(edge, []))} ({len(frozen_order.get(edge, []))} frozen, "
+                          f"{differ[edge]} out of order)" for edge in sorted(differ)))
+        print(f"compare_floorplan: {failures} failed")
+        sys.exit(1 if failures else 0)
 
     verdict(frozen["units"] == layout["units"] and frozen["die"] == layout["die"], "frozen.die",
             f"{layout['die']} at {layout['units']} units a micron")

@@ -3,7 +3,9 @@ set skip_liberty 1
 source [file join $flow_dir platform.tcl]
 source [file join $flow_dir corners.tcl]
 source [file join $flow_dir timing.tcl]
-read_corners slow
+# Setup at the slow corner, or with CLASS_DELAY=min hold at the fast corner.
+set delay [expr {[info exists ::env(CLASS_DELAY)] ? $::env(CLASS_DELAY) : "max"}]
+read_corners [expr {$delay eq "min" ? "fast" : "slow"}]
 read_db $::env(CLASS_ODB)
 
 # The database is timed as its stage left it: estimated wires before
@@ -41,6 +43,21 @@ set classes {
   other       {}                      {}
 }
 
+# hold classes: scan inputs, chain paths into the shift pins, crossbar,
+# egress and APB inputs, macro inputs, outputs and register to register
+if {$delay eq "min"} {
+  set classes {
+    scan_in     {scan_in*}              {}
+    chain       {}                      {*/SI}
+    crossbar_in {xb_*}                  {}
+    egress_in   {eg_*}                  {}
+    apb_in      {apb_* pclk presetn}    {}
+    outputs     {}                      {xb_* eg_* apb_* scan_out*}
+    macros      {}                      {u_buffer.u_bank_*/* u_desc.u_macro_*/*}
+    registers   {}                      {}
+  }
+}
+
 proc matches {name patterns} {
   if {[llength $patterns] == 0} {
     return 1
@@ -53,12 +70,12 @@ proc matches {name patterns} {
   return 0
 }
 
-set margin [expr {[info exists ::env(CLASS_MARGIN)] ? $::env(CLASS_MARGIN) : 30.0}]
+set margin [expr {[info exists ::env(CLASS_MARGIN)] ? $::env(CLASS_MARGIN) : ($delay eq "min" ? 10.0 : 30.0)}]
 set worst {}
 set failing {}
 set near {}
 set example {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $margin] {
+foreach path [find_timing_paths -path_delay $delay -group_path_count 200000 -endpoint_path_count 1 -slack_max $margin] {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
   set slack [get_property $path slack]
@@ -76,7 +93,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200000 -endpoi
     dict incr failing $class
   }
 }
-puts [format "classes: setup at the slow corner, ends within %.0f ps of failing" $margin]
+puts [format "classes: %s at the %s corner, ends within %.0f ps of failing" [expr {$delay eq "min" ? "hold" : "setup"}] \
+  [expr {$delay eq "min" ? "fast" : "slow"}] $margin]
 foreach class [lsort -unique [dict keys $worst]] {
   puts [format "class %-12s worst %7.1f ps  failing %5d  near %5d  %s" $class [dict get $worst $class] \
     [expr {[dict exists $failing $class] ? [dict get $failing $class] : 0}] [dict get $near $class] \
