@@ -5,3 +5,9 @@
 proc tool_tree_options {} {
   return [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
 }
+
+# laypnr evens out a standing tree by its own moves of clock cells and
+# connections, here judged by skew alone and held to the tree's skew limit.
+proc tool_even_clock_tree {} {
+  repair_clock_tree -no_timing -max_skew $::clock_max_skew -rounds 4
+}
