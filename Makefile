@@ -24,6 +24,7 @@ include tests/xprop/xprop.mk
 include eco/eco.mk
 include eco/gate.mk
 include flow/eqm_1100.mk
+include flow/eqm_compact.mk
 
 # sign-off command and the landing check
 SIGNOFF = signoff
