@@ -43,6 +43,7 @@ ci:
 	$(MAKE) $(BUILD)/eqm/3_place.equiv
 	$(MAKE) early
 	$(MAKE) eqm_1100-ci
+	$(MAKE) eqm_compact-ci
 
 # constraints and taps on the placed design
 EARLY_OUT ?= $(BUILD)/signoff/early
@@ -58,12 +59,14 @@ signoff/bumps.toml: $(BUILD)/eqm/power_sources.toml
 # the kit ECO), the scan-out gate ECO on each, their hand-off views, the
 # project's own checks and the whole sign-off run of each 1.1 database.
 # Release 1.2 adds the speed grade eqm_1100, its own checks and views, and
-# its whole sign-off run.
+# its whole sign-off run. Release 1.3 adds the compact derivative eqm_compact
+# in the same way.
 signoff: final check-backend check-floorplan scan-shift-final xprop kit kit-eco eco-before eco-after check-eco \
   check-eco-bad gate gate-before gate-after check-gate check-gate-bad gate-handoff check-views-bad \
-  eqm_1100-release
+  eqm_1100-release eqm_compact-release
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status

@@ -78,7 +78,8 @@ scan-shift-bad: $(CELL_VIEWS) $(SCAN_NETLIST) $(SCAN_CHAINS)
 SCAN_GATE_NETLIST ?=
 SCAN_GATE_CHAINS  ?=
 SCAN_GATE_RUN     ?= check
-SCAN_GATE_BUILD    = $(BUILD)/tests/scan_gate
+# one folder a level, since the release build checks the levels side by side
+SCAN_GATE_BUILD    = $(BUILD)/tests/scan_gate/$(notdir $(DESIGN_DIR))
 SCAN_GATE_CHECK    = python3 -B scripts/check_scan_gate.py
 
 .PHONY: check-scan-gate check-scan-gate-bad
