@@ -36,14 +36,14 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: ci early signoff
 
-# the whole landing check; its parts stop on the first failure
+# the whole landing check; its parts stop on the first failure, and the
+# speed grade's and the compact derivative's parts run side by side
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 	$(MAKE) place check-floorplan check-floorplan-bad
 	$(MAKE) $(BUILD)/eqm/3_place.equiv
 	$(MAKE) early
-	$(MAKE) eqm_1100-ci
-	$(MAKE) eqm_compact-ci
+	$(MAKE) -j2 eqm_1100-ci eqm_compact-ci
 
 # constraints and taps on the placed design
 EARLY_OUT ?= $(BUILD)/signoff/early

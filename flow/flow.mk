@@ -68,6 +68,16 @@ $(DESIGN_DIR)/reports/3_place_congestion.txt $(DESIGN_DIR)/3_place_congestion.pn
 	@cat $@.new
 	@mv $@.new $@
 
+# pin map of the routed layout for the integration notes
+.PHONY: pin-map
+pin-map: $(DESIGN_DIR)/reports/pin_map.txt
+
+$(DESIGN_DIR)/reports/pin_map.txt: $(DESIGN_DIR)/6_final.def scripts/pin_map.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_map.py --def $< > $@.new
+	@mv $@.new $@
+	@head -n 1 $@
+
 # floorplan and scan targets, on the floorplan and on the placed design
 $(DESIGN_DIR)/check_floorplan.log: $(DESIGN_DIR)/check_floorplan.stamp
 	CHECK_DEF=$(DESIGN_DIR)/2_floorplan.def $(LAYOUT_ENV) $(PNR) -exit scripts/check_floorplan.tcl > $@.new 2>&1 \
