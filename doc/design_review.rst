@@ -154,3 +154,33 @@ The speed grade (Speed grade in the specification) and its locked limits were re
      - medium
      - The gate is a setting of the scan stage, off unless a level turns it on, and only the speed grade does. Release 1.1 is still built from the ungated chains and its ECO.
      - the setting ``scan_out_gate`` in flow/settings.tcl (0) and flow/eqm_1100.tcl (1), and the release run that rebuilds the release 1.1 databases, byte for byte as in run 18, with ``make check-gate-bad`` still failing as it must (runs 22 and 25)
+
+Compact outline
+---------------
+
+The compact derivative (Compact outline in the specification) and its locked limits were reviewed in one round before any work on it, by a reviewer who had no part in them. The review worked its cases against the requirements, the plan, the limits and the released design's records, and reported only faults that it could show. The plan or the limits were then fixed, as the specification now gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The plan set 65% starting utilization and a new outline after RTL freeze, while requirement 4 sets 53% and fixes the outline at RTL freeze, and the plan also said that every target of the requirements stays. At 53% the speed grade's 11,553 um² of standard cells needs a die of about 49,050 um², far above the 40,400 um² ceiling of the first limits.
+     - high
+     - The derivative is a new level in a slot that the chip's floorplan gives it. Requirement 4's 53% and frozen outline still bind release 1.1 and the speed grade, which keep them. The derivative's starting utilization follows from its slot and is reported. The RTL stays frozen.
+     - floorplan check of ``eqm_compact``, which reports the utilization at the floorplan and placed instead of judging it (run 26: 65.19% and 67.79%); the release run that rebuilds release 1.1 and the speed grade byte for byte (planned for release 1.3)
+   * - C2
+     - The first limits bounded die area (at most 40,400 um²) and aspect only, and the floorplan stage derived the die from the synthesized area. 11,553 um² gives 228.150 x 175.500 um and 11,064.8 um² gives 226.044 x 173.880 um. Both passed, yet every pin, the keep-out edge and every bump moved with the synthesis. A larger outline, the plan's last lever, would fail the ceiling and could never pass the release bars.
+     - medium
+     - The slot is fixed before any work at 227.448 x 174.960 um, on the row and site grid, with a keep-out of 43.740 um. Die area, width and height are locked goals. A larger slot would be a new decision of the chip with new limits, and a miss after three attempts stays listed.
+     - sign-off goals on die area, width and height; the floorplan check of the set die, core, keep-out and macro places, with its failing case (``make eqm_compact-check-floorplan-bad`` and ``compact-floorplan-bad``: a bank moved into the keep-out, a cell in the keep-out, a crossbar pin on the east edge) (run 26)
+   * - C3
+     - The plan named the crossbar inputs as the worst hold class. In the speed grade's sign-off the worst hold was +9.2 ps at FF on a shift path into the ingress staging registers, and in release 1.1 +2.6 ps at ``scan_in[7]``. A denser placement shortens chain wires most, and the 6 ps goal binds shift mode too.
+     - low
+     - Hold at FF is read in both modes, scan inputs and chain paths included, and the speed grade's repair margins of 10 and 12 ps are used from the first run.
+     - hold classes at FF in both modes on the flow's extraction (run 26: chain paths +12.0 ps, scan inputs +12.4 ps, crossbar inputs +12.4 ps) and hold by mode and corner in the sign-off record (run 27)

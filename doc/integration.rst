@@ -209,3 +209,74 @@ These are the mean arrivals at the registers from the clock pins in the speed gr
 A grid analysis of the chip takes the speed grade's macros at the power in the table, which is that of release 1.1 scaled with the access rate. With the same bump points the block's own static drop is 1.54% on VDD and 1.46% on VSS (run 21, an estimate), and its power at TT is 90.0 mW, of which 64.3 mW is the macros (run 21, against 82.2 mW for release 1.1's updated-kit database).
 
 Each ``scan_out`` is 0 while ``test_mode`` is 0, as in release 1.1, through the same AND of the chain's end and ``test_mode`` in front of the port buffer. The chains are stitched again on the speed grade's own placement, so their order, lengths and inversions must be taken from its own chain file and not from that of release 1.1.
+
+Compact derivative
+------------------
+
+The compact derivative ``eqm_compact`` is the same block at 1.0 GHz in the chip's smaller slot, implemented again from synthesis on the updated kit. It has no database on the installed kit. Its ports, clocks, modes, constraints and port budgets are those of release 1.1, and its pins stand on the same edges, on the same layers and in the same order, spread over the new edges. The specification gives its design (Compact outline).
+
+===============================  =======================================  =======================================
+item                             release 1.1, updated kit                 compact derivative
+===============================  =======================================  =======================================
+die                              249.912 x 192.240 um, 48,043 um²         227.448 x 174.960 um, 39,794 um²
+core                             (1.404, 1.080) to (248.508, 191.160)     (1.404, 1.080) to (226.044, 173.880)
+keep-out                         48.060 um square at the northeast        43.740 um square at the northeast
+                                 corner, from (201.852, 144.180)          corner, from (183.708, 131.220)
+bumps                            32 VDD and 31 VSS on a 27 um             24 VDD and 24 VSS on a 27 um
+                                 checkerboard                             checkerboard
+macros                           bank row from x 25.968, descriptor       bank row from x 7.824, descriptor
+                                 columns in the middle of the band        columns 25 um west of the middle
+``clk``, ``pclk``, modes         1.0 ns and 10 ns, ``func`` and           the same
+                                 ``shift``
+``scan_out`` in func             0, from the gate ECO                     0, from the scan stage
+===============================  =======================================  =======================================
+
+Pin map
+~~~~~~~
+
+Positions are the pin centers along their edge, in um from the die's south-west corner, as ``make eqm_compact-pin-map`` reads them from the routed DEF (``scripts/pin_map.py``, run 26). Each group is ordered along its edge as in release 1.1; the abstract and the DEF give every pin's shape.
+
+======  ======================================  ========  ====  ==========================
+edge    group                                   layers    pins  from, to (um)
+======  ======================================  ========  ====  ==========================
+west    stream 0: xb_credit[0], xb_soc[0],      M4, M6    131   y 173.724 down to 130.860
+        xb_valid[0], xb_data[127:0]
+west    stream 1: the bits [1] and              M4, M6    131   y 130.524 down to 87.660
+        xb_data[255:128]
+west    stream 2: the bits [2] and              M4, M6    131   y 87.324 down to 44.460
+        xb_data[383:256]
+west    stream 3: the bits [3] and              M4, M6    131   y 44.124 down to 1.260
+        xb_data[511:384]
+east    eg_ready, eg_soc, eg_valid,             M4, M6    131   y 129.660 down to 1.596
+        eg_data[127:0]
+south   scan_in[0], scan_out[0] to              M5        14    x 4.620 to 88.668
+        scan_in[6], scan_out[6]
+south   apb_paddr, apb_penable, apb_prdata,     M5        81    x 92.604 to 131.004
+        apb_pready, apb_psel, apb_pslverr,
+        apb_pwdata, apb_pwrite
+south   clk, pclk, presetn, rst_n, scan_en,     M5        8     x 131.484 to 134.844
+        scan_in[15], scan_out[15], test_mode
+south   scan_in[7], scan_out[7] to              M5        16    x 138.396 to 223.212
+        scan_in[14], scan_out[14]
+======  ======================================  ========  ====  ==========================
+
+The west pins alternate between M4 and M6, one every 0.33 um; the east pins likewise over the 129 um below the keep-out. No pin stands on the north edge or beside the keep-out.
+
+Bump map
+~~~~~~~~
+
+The drop was analysed with the supply entering at 48 bumps, four feed points on the M9 strap under each 16 um pad (signoff/bumps_compact.toml, written by ``make compact-bumps`` from the floorplan stage). The bumps stand in six rows at y = 19.98, 46.98, 73.98, 100.98, 127.98 and 154.98 um, eight to a row, alternating between the nets at a pitch of 27 um:
+
+========================  ====================================  ====================================
+rows                      VDD bumps at x (um)                   VSS bumps at x (um)
+========================  ====================================  ====================================
+y 19.98, 73.98, 127.98    44.604, 98.604, 152.604, 206.604      17.604, 71.604, 125.604, 179.604
+y 46.98, 100.98, 154.98   23.004, 77.004, 131.004, 185.004      50.004, 104.004, 158.004, 212.004
+========================  ====================================  ====================================
+
+The grid is continued over the keep-out on M5 to M9, and the last row's bumps at x 185.004 and 212.004 stand over it. A chip grid that feeds the block other than at these points needs its own analysis.
+
+Keep-out
+~~~~~~~~
+
+The square from (183.708, 131.220) to the die's north-east corner holds no cell, row or tap and no shape on M1 to M4 or their vias, so the chip can route the process monitor's and thermal sensor's sense lines through it on M1 to M4, as in release 1.1. The block's own signals and its power grid cross it on M5 and above.

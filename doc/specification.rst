@@ -806,6 +806,104 @@ The speed grade runs the testbench's twelve runs at 0.909 ns, with ``pclk`` at 1
 
 In release 1.2 the search climbs until the pattern finds a cell time or a climb meets the clamp. From the clamp every pattern of both flows finds a cell time within seven cell times, so the search places all 16 patterns at any ratio of the clocks; it was run from 0.5 to 3.0 ns (run 23). Nothing else in the testbench changed, and at 1.0 ns its stimulus is that of release 1.1.
 
+Compact outline
+---------------
+
+The compact derivative ``eqm_compact`` is this block implemented again for a smaller slot in the chip's floorplan: 227.448 x 174.960 um (39,794 um², 83% of release 1.1's 48,043 um²), at the same 1.0 GHz, on the updated kit. The chip's 64 slices then take 2.55 mm² where they took 3.07 mm². The RTL is that of release 1.2 at NFLOWS 24, with the top module ``eqm`` as one flat level, and the testbench is release 1.2's, run at ``clk`` 1.0 ns. The pin places and the macro places are new; the edges, the pin order, the aspect ratio and the keep-out rule stay. Everything inside the slot is implemented again from synthesis: macro places, standard-cell placement, scan chains, clock tree, power grid and routing.
+
+``make eqm_compact-STAGE`` runs one stage of the flow for the derivative into ``build/eqm_compact`` at 8 threads (``make eqm_compact-place``, for example). The settings of flow/eqm_compact.tcl are read after the common ones. The sign-off configuration is signoff/eqm_compact.toml, with the locked limits of signoff/eqm_compact.limits.toml. The clocks, modes, constraints and port budgets are those of release 1.1 (constraints/eqm_func.sdc and eqm_shift.sdc).
+
+The slot
+~~~~~~~~
+
+The slot is the chip's, fixed before any work on this level and not derived from a synthesis result. The derivative is a level of its own, so requirement 4's 53% starting utilization and its outline fixed at RTL freeze still bind release 1.1 and the speed grade, which keep theirs. The boxes are set in flow/eqm_compact.tcl, and the floorplan stage and the floorplan check hold the layout to them.
+
+==========  ======================================  ==================================================
+box         corners (um)                            derivation
+==========  ======================================  ==================================================
+die         (0, 0) to (227.448, 174.960)            the chip's slot, 1.3:1, not rotated
+core        (1.404, 1.080) to (226.044, 173.880)    release 1.1's margins, 1.080 um at the top and
+                                                    bottom and 1.3 x 1.080 = 1.404 um at the sides;
+                                                    640 rows of 0.270 um, 4,160 sites of 0.054 um
+keep-out    (183.708, 131.220) to (227.448,         a quarter of the die height, 43.740 um, on a side
+            174.960)                                at the northeast corner; 3,376 sites and 482 rows
+                                                    from the core's corner, so on the site and row grid
+==========  ======================================  ==================================================
+
+The keep-out holds no rows, cells or taps, and a routing blockage covers M1 to M4 and their vias, as in release 1.1. The rows end at its west edge from the row just below it up.
+
+Utilization
+~~~~~~~~~~~
+
+The starting utilization follows from the slot and synthesis, and is reported, not aimed at. It is counted as in Floorplan above: the standard cells with flip-flops at their scan area, plus the 12 macros, over the core less the part of the keep-out inside the core, 224.640 x 172.800 - 42.336 x 42.660 = 37,012.5 um².
+
+==================  ==========================  ==================================================
+stage               utilization (run 26)        figures
+==================  ==========================  ==================================================
+floorplan           65.19%                      11,447.2 um² of cells, 12,680.4 um² of macros
+placed              67.79%
+==================  ==========================  ==================================================
+
+Counted over the core less the whole keep-out square (36,904.6 um²), as the plan first counted it, the same floorplan is at 65.38%.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis reads the updated kit's slow-corner Liberty files with its banned masters barred, against the functional constraints at 1.0 ns. It trades the time that the clock leaves for area, so it recovers area once timing is met. The first synthesis (run 26) has 78,837 cells, 17,708 flip-flops and 10,156.2 um² of standard cells without scan, 107.7 um² less than the speed grade's at 0.909 ns, and misses 1.0 ns by 101 ps by its estimate of the layout. Its cells by unit are in the record of run 26. The standard-cell area of the routed database is held by a locked goal to 13,500 um² at most (release 1.1's updated-kit database has 13,515.6 um²), and aimed at 12,800 um².
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps release 1.1's topology, which follows the data flow: the bank row along the north edge west of the keep-out in four mirrored pairs, with each pair's write and read logic in the channel between its banks, the logic band below it from ingress in the west to egress in the east, the descriptor macros back to back in the band, and control at the middle of the south edge. The macro places are set in a table in flow/eqm_compact.tcl, and the floorplan check holds each macro to it.
+
+==================  =========================================  ====================================================
+macros              places (lower left, um)                    orientation
+==================  =========================================  ====================================================
+banks 0 to 7        x 7.824, 34.512, 51.312, 78.000, 94.800,   even banks mirrored (MY), pins east; odd banks R0,
+                    121.488, 138.288, 164.976; y 89.856         pins west; each pair faces across its channel
+descriptor macros   x 71.952 (0, 2) and 88.752 (1, 3);         west column R0, pins west; east column MY,
+                    y 44.928 (0, 1) and 23.232 (2, 3)           pins east; back to back
+==================  =========================================  ====================================================
+
+The bank row runs from 7.824 to 181.696 um and ends 2 um west of the keep-out. Its channels are 9.968 um, release 1.1's setting of 10 um rounded down to the track grid, and the back-to-back gap of each pair is 0.080 um. The logic band below the row is 88.8 um high, against 105 um in release 1.1.
+
+The channel width and the descriptor places were chosen at placement from the congestion map and the path classes (run 26):
+
+- Channels of 8 um shorten the row by 8 um and bring the channels of banks 6 and 7 closer to the ingress, so the crossbar paths into them gained 6 to 32 ps at placement. But the channel logic keeps its cells, and the channels' share of grid cells over 80% on the congestion map rose from 5 to 29% to 13 to 43%. The crossbar class was within the reach of the setup repair after the clock tree at either width, so the channels keep release 1.1's width.
+- With the descriptor columns in the middle of the band, the placer put the descriptor logic (16,500 cells) 70 um east of its macros, beside the allocation, in the band's warmer east half. With the columns 25 um west of the middle, the descriptor logic sits beside them, the flow state, allocation and scheduler take the east half, its share of grid cells over 80% falls from 1.8% to 0.6%, and M6 use at the global route of the placement falls from 33.7% to 32.1%. Columns further east failed 56 crossbar ends.
+
+The pins keep release 1.1's edges, layers and order, spread over the new edges by the same rules (Pins above): the four crossbar streams on the west edge, 524 pins on 172.8 um of core height, one every 0.33 um over M4 and M6; the egress on the east edge below the keep-out, 131 pins on 129.1 um; APB, clocks, resets, test pins and scan on the south edge. The landing check and the sign-off configuration's frozen table hold the pin edges and order to release 1.1's (``make compact-floorplan``, ``keep = ["pin_order"]``).
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid has the layers, straps and pitches of release 1.1 (Power grid above), built by the same stage over the new core. The bumps stand on the same 27 um checkerboard, centered on the new die and continued over the keep-out: 24 on VDD and 24 on VSS, against 32 and 31 in release 1.1, with four feed points on the M9 strap under each 16 um pad (signoff/bumps_compact.toml, written by ``make compact-bumps``). The macros are taken at the power of the requirements, 2.5 mW for each bank and 1.2 mW for each descriptor macro, at 1.0 GHz. By scaling the drop of release 1.1 with the bump count, the plan expected about 1.9% on VDD against the 2% limit. Stronger straps on M7 to M9 are the first lever before any change of the bump pitch.
+
+Clock tree
+~~~~~~~~~~
+
+The denser placement left the tree builder's branches behind clock gates and its ungated leaves up to 29 ps from the registers' mean arrival, and the flow's moves of gates and leaves (Macro clock lead and Clock gating above) then left registers from -42 to +51 ps off the mean (run 26). The derivative therefore leaves the balancing to the tree tool (``clock_balance`` in flow/eqm_compact.tcl), which evens out the standing tree by its own moves, judged by skew alone and held to the tree's skew limit. The macro clock leads are then set as before. The own clock check holds the register farthest from the mean to 30 ps at each corner and the macro leads to 35 ps at FF, on the updated kit's RC values and the extracted wires.
+
+Kept from the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan stage gates each ``scan_out`` with ``test_mode`` (``scan_out_gate``). Hold is repaired to 10 ps after the clock tree and 12 ps after routing, so that sign-off keeps the locked 6 ps at every corner. SLVT is aimed at 25% with the limit of 28%, and every repair bars the updated kit's banned masters.
+
+Risks and levers
+~~~~~~~~~~~~~~~~
+
+==================  ===============================================================  ==========================================
+risk                first figure read                                                  run 26
+==================  ===============================================================  ==========================================
+band congestion     overflow and the congestion map at placement                     no overflow; band 0.6 to 3.4% over 80%
+crossbar buses      M6 use at global route, crossbar class at SS                     32.9% of M6 routed globally; met
+east pins           egress port slack, pin access at detailed route                  over 60 ps setup, +31.5 ps hold; 0 DRC
+IR drop             drop on each rail at the first routed database                   in the sign-off record (run 27)
+hold                hold at FF in both modes, scan inputs and chain paths            +12.0 ps at FF (chain), own extraction
+==================  ===============================================================  ==========================================
+
+The levers were taken in the order of the plan: synthesis on the updated kit with area recovery, the floorplan chosen at placement, placement density and repeaters, and downsizing after routing. The first two closed timing and routing; the clock tree needed the change above.
+
 Verification
 ------------
 
