@@ -62,3 +62,24 @@ eqm_1100,setup_slack_ns,0.02972
 eqm_1100,synth_cells,80890
 eqm_1100,timed_endpoints,73870
 eqm_1100,wire_length_um,858876
+eqm_compact,bench_accepted_per_cell_time,4
+eqm_compact,bench_clamp_two_flow_ratio,15.95
+eqm_compact,bench_empty_latency_cycles,15
+eqm_compact,bench_initial_credit_cycles,67
+eqm_compact,bench_late_credit_accepted_per_cell_time,4
+eqm_compact,bench_queue_stall_accepted_per_cell_time,4
+eqm_compact,bench_sent_per_cell_time,1
+eqm_compact,bench_short_cells_full_rate,1
+eqm_compact,cell_area_um2,12848.3
+eqm_compact,core_area_um2,38817.8
+eqm_compact,die_area_um2,39794.3
+eqm_compact,excepted_endpoints,6084
+eqm_compact,exceptions,10
+eqm_compact,hold_slack_ns,0.009101
+eqm_compact,max_delays_ns,11
+eqm_compact,period_ns,1
+eqm_compact,power_mw,81.6347
+eqm_compact,setup_slack_ns,0.032272
+eqm_compact,synth_cells,78837
+eqm_compact,timed_endpoints,73871
+eqm_compact,wire_length_um,788983
