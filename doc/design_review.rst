@@ -178,9 +178,9 @@ The compact derivative (Compact outline in the specification) and its locked lim
      - The first limits bounded die area (at most 40,400 um²) and aspect only, and the floorplan stage derived the die from the synthesized area. 11,553 um² gives 228.150 x 175.500 um and 11,064.8 um² gives 226.044 x 173.880 um. Both passed, yet every pin, the keep-out edge and every bump moved with the synthesis. A larger outline, the plan's last lever, would fail the ceiling and could never pass the release bars.
      - medium
      - The slot is fixed before any work at 227.448 x 174.960 um, on the row and site grid, with a keep-out of 43.740 um. Die area, width and height are locked goals. A larger slot would be a new decision of the chip with new limits, and a miss after three attempts stays listed.
-     - sign-off goals on die area, width and height; the floorplan check of the set die, core, keep-out and macro places, with its failing case (``make eqm_compact-check-floorplan-bad`` and ``compact-floorplan-bad``: a bank moved into the keep-out, a cell in the keep-out, a crossbar pin on the east edge) (run 26)
+     - sign-off goals on die area, width and height (run 27: 39,794.3 um², 227.448 x 174.960 um); the floorplan check of the set die, core, keep-out and macro places, with its failing case (``make eqm_compact-check-floorplan-bad`` and ``compact-floorplan-bad``: a bank moved into the keep-out, a cell in the keep-out, a crossbar pin on the east edge) (run 26)
    * - C3
      - The plan named the crossbar inputs as the worst hold class. In the speed grade's sign-off the worst hold was +9.2 ps at FF on a shift path into the ingress staging registers, and in release 1.1 +2.6 ps at ``scan_in[7]``. A denser placement shortens chain wires most, and the 6 ps goal binds shift mode too.
      - low
      - Hold at FF is read in both modes, scan inputs and chain paths included, and the speed grade's repair margins of 10 and 12 ps are used from the first run.
-     - hold classes at FF in both modes on the flow's extraction (run 26: chain paths +12.0 ps, scan inputs +12.4 ps, crossbar inputs +12.4 ps) and hold by mode and corner in the sign-off record (run 27)
+     - hold classes at FF in both modes on the flow's extraction (run 26: chain paths +12.0 ps, scan inputs +12.4 ps, crossbar inputs +12.4 ps) and hold by mode, corner and port class in the sign-off record (run 27: +9.1 ps at FF in both modes on an ingress staging path, ``scan_in`` +12.0 ps, ``xb_data`` +9.8 ps, APB inputs +9.7 ps)

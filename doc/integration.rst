@@ -276,6 +276,41 @@ y 46.98, 100.98, 154.98   23.004, 77.004, 131.004, 185.004      50.004, 104.004,
 
 The grid is continued over the keep-out on M5 to M9, and the last row's bumps at x 185.004 and 212.004 stand over it. A chip grid that feeds the block other than at these points needs its own analysis.
 
+Clocks and port timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The external delays that the crossbar, the PCS and the APB see are those of release 1.1 (Clocks above), counted from the mean clock arrival at the block's registers. The derivative has its own tree, so the chip's tree delivers ``clk`` to the block's pin ahead of the neighbours' registers by these insertion delays, the mean arrivals at the registers from the clock pins in the derivative's sign-off run (run 27):
+
+=========  =================  =================  =================
+clock      SS                 TT                 FF
+=========  =================  =================  =================
+clk        301.3 ps           225.2 ps           184.0 ps
+pclk       112.6 ps           83.6 ps            67.1 ps
+=========  =================  =================  =================
+
+Worst port timing by class, from the per-endpoint tables of run 27. Shift mode keeps the functional port delays against the 10 ns clock, so its hold figures are the functional ones but for the APB inputs (+9.9 ps), and it adds the scan outputs.
+
+=================  ===============================  ===============================
+port class         setup at SS, func                hold at FF, both modes
+=================  ===============================  ===============================
+xb_valid, xb_soc   +100.5 ps at xb_valid[0]         +19.8 ps at xb_valid[2]
+xb_data            +150.4 ps at xb_data[5]          +9.8 ps at xb_data[21]
+xb_credit          +169.9 ps at xb_credit[0]        +59.6 ps at xb_credit[3]
+eg_ready           +216.3 ps                        +36.8 ps
+eg outputs         +268.0 ps at eg_data[29]         +70.6 ps at eg_data[79]
+apb inputs         +5,315.1 ps at apb_paddr[4]      +9.7 ps at apb_paddr[11]
+apb outputs        +5,255.4 ps at apb_prdata[0]     +66.8 ps at apb_pready
+scan_in            +317.3 ps at scan_in[11]         +12.0 ps at scan_in[14]
+scan_out           +5,171.4 ps at scan_out[12],     +43.4 ps at scan_out[1], shift
+                   shift; no timed path in func
+=================  ===============================  ===============================
+
+Every port keeps more than the 6 ps of hold that flat chip timing needs beside the block's own. The block's worst setup is +32.3 ps at SS in the stamping, and its worst hold +9.1 ps at FF on an ingress staging path (run 27).
+
+A grid analysis of the chip takes the macros at the power of the requirements, 2.5 mW for each bank and 1.2 mW for each descriptor macro. With the bump points above the block's own static drop is 1.38% on VDD and 1.45% on VSS (run 27, an estimate), and its power at TT is 81.6 mW, of which 58.6 mW is the macros (run 27, against 82.2 mW for release 1.1's updated-kit database).
+
+The chains are stitched again on the derivative's own placement, 15 on ``clk`` and one on ``pclk``, each ``scan_out`` gated by ``test_mode`` in the scan stage, so their order, lengths and inversions must be taken from the derivative's own chain file (``build/eqm_compact/4_cts_scan_chains.txt``) and not from that of release 1.1.
+
 Keep-out
 ~~~~~~~~
 

@@ -877,7 +877,7 @@ The pins keep release 1.1's edges, layers and order, spread over the new edges b
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
 
-The grid has the layers, straps and pitches of release 1.1 (Power grid above), built by the same stage over the new core. The bumps stand on the same 27 um checkerboard, centered on the new die and continued over the keep-out: 24 on VDD and 24 on VSS, against 32 and 31 in release 1.1, with four feed points on the M9 strap under each 16 um pad (signoff/bumps_compact.toml, written by ``make compact-bumps``). The macros are taken at the power of the requirements, 2.5 mW for each bank and 1.2 mW for each descriptor macro, at 1.0 GHz. By scaling the drop of release 1.1 with the bump count, the plan expected about 1.9% on VDD against the 2% limit. Stronger straps on M7 to M9 are the first lever before any change of the bump pitch.
+The grid has the layers, straps and pitches of release 1.1 (Power grid above), built by the same stage over the new core. The bumps stand on the same 27 um checkerboard, centered on the new die and continued over the keep-out: 24 on VDD and 24 on VSS, against 32 and 31 in release 1.1, with four feed points on the M9 strap under each 16 um pad (signoff/bumps_compact.toml, written by ``make compact-bumps``). The macros are taken at the power of the requirements, 2.5 mW for each bank and 1.2 mW for each descriptor macro, at 1.0 GHz. By scaling the drop of release 1.1 with the bump count, the plan expected about 1.9% on VDD against the 2% limit, with stronger straps on M7 to M9 as the first lever before any change of the bump pitch. Sign-off read 1.38% on VDD and 1.45% on VSS (run 27, an estimate, since the macros have no power views), so the grid of release 1.1 stands unchanged.
 
 Clock tree
 ~~~~~~~~~~
@@ -898,11 +898,11 @@ risk                first figure read                                           
 band congestion     overflow and the congestion map at placement                     no overflow; band 0.6 to 3.4% over 80%
 crossbar buses      M6 use at global route, crossbar class at SS                     32.9% of M6 routed globally; met
 east pins           egress port slack, pin access at detailed route                  over 60 ps setup, +31.5 ps hold; 0 DRC
-IR drop             drop on each rail at the first routed database                   in the sign-off record (run 27)
+IR drop             drop on each rail at the first routed database                   1.38% VDD, 1.45% VSS (run 27)
 hold                hold at FF in both modes, scan inputs and chain paths            +12.0 ps at FF (chain), own extraction
 ==================  ===============================================================  ==========================================
 
-The levers were taken in the order of the plan: synthesis on the updated kit with area recovery, the floorplan chosen at placement, placement density and repeaters, and downsizing after routing. The first two closed timing and routing; the clock tree needed the change above.
+The levers were taken in the order of the plan: synthesis on the updated kit with area recovery, the floorplan chosen at placement, placement density and repeaters, and downsizing after routing. The first two closed timing and routing; the clock tree needed the change above. Sign-off (run 27) read setup +32.3 ps at SS, hold +9.1 ps at FF, +14.9 ps at TT and +22.9 ps at SS, and 12,848.3 um² of standard cells, under the 13,500 um² goal and 48.3 um² over the aim of 12,800 um². The flow's power recovery after setup repair gave no area (run 27).
 
 Verification
 ------------

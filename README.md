@@ -1,6 +1,6 @@
 # Egress queue manager (EQM)
 
-The EQM is the output-queued cell buffer of one fabric output link: four crossbar streams deliver up to four 64-byte cells a cell time, 512 cells wait in eight SRAM banks as per-flow linked lists, and a virtual-clock scheduler sends one cell a cell time (128 Gb/s) to the link PCS. It is built for ASAP7 at 1.0 GHz as one flat block with 12 SRAM macros, and is programmed over APB on its own 100 MHz clock. NFLOWS is 24. A speed grade, `eqm_1100`, runs the same RTL at 1.1 GHz (140.8 Gb/s) on the updated kit, in the same outline, pins and macro places.
+The EQM is the output-queued cell buffer of one fabric output link: four crossbar streams deliver up to four 64-byte cells a cell time, 512 cells wait in eight SRAM banks as per-flow linked lists, and a virtual-clock scheduler sends one cell a cell time (128 Gb/s) to the link PCS. It is built for ASAP7 at 1.0 GHz as one flat block with 12 SRAM macros, and is programmed over APB on its own 100 MHz clock. NFLOWS is 24. A speed grade, `eqm_1100`, runs the same RTL at 1.1 GHz (140.8 Gb/s) on the updated kit, in the same outline, pins and macro places. A compact derivative, `eqm_compact`, runs it at 1.0 GHz on the updated kit in the chip's smaller slot of 227.448 x 174.960 um, 83% of release 1.1's die.
 
 ![routed layout](runs/final_route.png)
 
@@ -87,7 +87,54 @@ Beside release 1.1's updated-kit database, from the sign-off runs unless marked:
 | leakage | 1.67 mW | 1.65 mW |
 | static IR drop on VDD | 1.54% (10.8 mV) | 1.42% (9.9 mV) |
 
+## Compact derivative eqm_compact
+
+![compact derivative layout](runs/eqm_compact_route.png)
+
+The compact derivative is the same RTL and testbench (release 1.2, NFLOWS 24) at 1.0 ns, synthesized again on the updated kit and laid out anew in the slot that the chip's floorplan gives it: die 227.448 x 174.960 um, core and keep-out set by the plan, pins on release 1.1's edges and in its order, and new macro places chosen at placement from the congestion map and the path classes (run 26, layout scripts and settings of commit `48be58e`; specification, Compact outline). It is implemented by `make eqm_compact-all` into `build/eqm_compact`, and its whole sign-off run gave SIGNOFF PASS with 29 checks passed (run 27). It is not yet released: release 1.3, with all four databases, waits for its release run.
+
+| target | limit | compact derivative (updated kit) | release 1.1, updated kit |
+|---|---|---|---|
+| core clock setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | slack at least 0 | +32.3 ps (run 27) | +25.4 ps (run 17) |
+| hold at every corner, 8 ps uncertainty | at least 6 ps (locked goal) | +9.1 ps at FF, +14.9 at TT, +22.9 at SS (run 27) | +4.6 ps at FF (run 17) |
+| port budgets (550 ps in on the crossbar, 500 out on credits, 350 each way on egress, 4.5 ns on APB) | slack at least 0 | worst port setup +100.5 ps at xb_valid[0], hold +9.7 ps at apb_paddr[11] (run 27) | met (run 17) |
+| scan shift at 10 ns | slack at least 0 | +5,171.4 ps setup at scan_out[12], hold +9.1 ps (run 27) | met (run 17) |
+| die area, width and height: the chip's slot | 39,793 to 39,795 um², 227.448 x 174.960 um | 39,794.3 um², 227.448 x 174.960 um (run 27) | 48,043 um², 249.912 x 192.240 um |
+| pin edges and order of release 1.1 | the same | the same, 774 pins (runs 26 and 27) | the reference |
+| standard-cell area | at most 13,500 um², aim 12,800 | 12,848.3 um² (run 27); the aim is missed by 48.3 um² | 13,515.6 um² (run 17) |
+| accepted and sent cells per cell time | at least 4.0 and 1.0 | 4.00 and 1.00 (run 27) | 4.00 and 1.00 (run 17) |
+| first word in to first word out | at most 16 cycles | 15 (run 27) | 15 (run 17) |
+| testbench on the RTL and the synthesized and routed netlists | every run passes | 12 of 12 on each (run 27) | 12 of 12 (run 17) |
+| RTL coverage and mutants | 90% each, 85% and 70% | 100% of lines and branches, 96.7% and 90% of mutants (run 27) | 100%, 96.7% and 90% (run 17) |
+| SLVT share of standard cells | at most 28%, aim 25% | 1.75% (run 26) | 1.62% (run 15) |
+| banned instances | 0 | 0 (run 26) | 0 (run 15) |
+| static IR drop per rail, banks 2.5 mW and descriptor macros 1.2 mW | at most 2% | 1.38% on VDD, 1.45% on VSS at the slot's 48 bumps (run 27, estimate) | 1.42% at 63 bumps (run 17, estimate) |
+| clock skew, register farthest from the mean | 30 ps | 22.8 ps at SS, 19.9 at TT, 19.8 at FF, on the updated kit's RC values (run 26) | 25.7 ps at SS (run 11) |
+| clock-pin slew at TT | at most 60 ps | 26.2 ps (run 27) | 35.8 ps (run 17) |
+| macro clock lead at FF | at least 35 ps | 48.2 ps or more (run 26) | 40.0 ps or more (run 11) |
+| equivalence with the RTL, scan_out compared | equivalent | equivalent (runs 26 and 27) | equivalent (run 17) |
+| scan shift, every chain, routed netlist; four-state reset run, scan_out at 0 | pattern and order; no output unknown | 16 chains, 17,708 flip-flops, in order; pass (run 26) | the same (run 15) |
+| signals on M1 to M7, keep-out free of cells and M1 to M4 | sign-off and own checks | pass (runs 26 and 27) | pass (run 17) |
+| DRC, LVS, router violations | clean, 0 | pass, 0 (runs 26 and 27) | pass, 0 (run 17) |
+
+Beside release 1.1's updated-kit database:
+
+| figure | compact derivative | release 1.1, updated kit (run 17) |
+|---|---|---|
+| die area | 39,794.3 um², 8,249 um² (17.2%) less | 48,043 um² |
+| utilization of the core less the keep-out | 65.19% at the floorplan, 67.79% placed (own figures, run 26); 66.2% routed by sign-off's count (run 27) | 53.03% at the floorplan (run 7), 58.50% routed (run 11) |
+| placed cells | 92,740 (run 27) | 95,440 |
+| standard-cell area | 12,848.3 um² (run 27) | 13,515.6 um² |
+| wire length | 788,983 um (run 27) | 832,529 um |
+| power at TT, total | 81.6 mW (run 27) | 82.2 mW |
+| of which macros, sequential, clock, combinational | 58.6, 11.4, 5.6, 6.0 mW | 58.6, 11.5, 5.7, 6.2 mW |
+| static IR drop on the worst rail | 1.45% on VSS (10.2 mV) | 1.42% on VDD (9.9 mV) |
+
+The slot holds 48 bumps against 63, and the grid of release 1.1 kept the drop under 1.5% without a change. The denser placement left the tree builder's branches further from the mean, so the derivative leaves the balancing of the clock tree to the tree tool, which is named in `tools/` (run 26).
+
 ## Releases
+
+Release 1.3 is not yet cut. It adds the compact derivative beside the three databases of release 1.2, and its release run from a clean clone, `make signoff SIGNOFF_FLAGS=--release`, is to show all four databases with SIGNOFF PASS and release 1.1's two and the speed grade byte for byte as in runs 18, 20 and 25. The flow changes of the derivative leave the floorplan and clock-tree stages of the frozen database (from which release 1.1's installed-kit database is built) and of the speed grade byte for byte as in run 25, checked from run 25's synthesized and placed databases; the rest of that proof is the release run.
 
 Release 1.2 is commit `8509b09`. It signs off three databases: both release 1.1 databases, rebuilt, and the speed grade `eqm_1100`. Its release run (run 25), `make -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder and a bare environment, took 182 minutes and ended with exit code 0. Both release 1.1 databases came out byte for byte as in run 18 (GDS files but for their dates) and gave SIGNOFF PASS with 30 checks passed, every figure as in run 18 but the RTL simulation time. The speed grade came out byte for byte as in run 20 and gave SIGNOFF PASS with 30 checks passed, every figure as in run 24. Record: `runs/25_release12.rst`.
 
@@ -101,9 +148,9 @@ Release 1.0 is commit `96ab702`. It signs off the frozen database on the install
 
 RTL freeze is declared at commit `84f585a`, with the frozen outline above (derivation in `doc/specification.rst`, Frozen outline). After it an RTL change needs a reason from a report, a review or a failing test. Neither the kit update nor the scan-out gate changed RTL or tests, other than the four-state bench, which now also requires `scan_out` at 0. Release 1.2 changes no RTL; in the testbench it changes only the clamp-edge search (run 23).
 
-Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol, the RTL at full size, the self-checking testbench (twelve runs), synthesis and the placed netlist proved equal to the RTL, the frozen database to GDS and signed off, the kit update and the ECO database signed off on it, the scan-out gate on both databases with its proofs, the hand-off views of both release 1.1 databases with their own check, the speed grade `eqm_1100` at 0.909 ns signed off with its own checks and views (runs 24 and 25), and the project's own checks (floorplan and keep-out, floorplan of each ECO against its start, banned instances, the scan-out gate, scan shift on every routed netlist, four-state reset simulation of the RTL, the synthesized netlist and both routed netlists of release 1.1, SLVT share, clock skew and macro leads, pin sides).
+Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol, the RTL at full size, the self-checking testbench (twelve runs), synthesis and the placed netlist proved equal to the RTL, the frozen database to GDS and signed off, the kit update and the ECO database signed off on it, the scan-out gate on both databases with its proofs, the hand-off views of both release 1.1 databases with their own check, the speed grade `eqm_1100` at 0.909 ns signed off with its own checks and views (runs 24 and 25), the compact derivative `eqm_compact` in the chip's smaller slot signed off with its own checks and views (runs 26 and 27), and the project's own checks (floorplan and keep-out, floorplan of each ECO against its start, banned instances, the scan-out gate, scan shift on every routed netlist, four-state reset simulation of the RTL, the synthesized netlist and both routed netlists of release 1.1, SLVT share, clock skew and macro leads, pin sides).
 
-Open: the planned cell count (an estimate, in `signoff/pending`).
+Open: the release run of release 1.3, which signs off all four databases from a clean clone; and the planned cell count (an estimate, in `signoff/pending`).
 
 Known weaknesses:
 - The bank that a cell takes is not visible at the ports, so the bench's worst link-write pattern reaches a queue level of 8, not the bound of 15; the bound is shown by the model check at its own size and asserted in every run of the project's bench builds (the sign-off command's bench reads only the ports and leaves it out).
@@ -115,6 +162,9 @@ Known weaknesses:
 - Found and fixed: the testbench's search for clamp-edge cell times made at most 12 climbs for a pattern, and where a flow starts depends on the ratio of `clk` to `pclk`, so at 0.92 ns and below it placed 15 of 16 patterns (runs 21 and 22). It now climbs until each pattern is placed or a climb meets the clamp (run 23).
 - The testbench waits half a clock period at its 1 ps precision, so `+period_ns=0.909` runs the speed grade's functional runs at 0.910 ns, as the sign-off command notes; timing at 0.909 ns is signed off by the timing checks (run 24).
 - The speed grade's own hold repair after routing aims at 12 ps, and sign-off reads 9.2 ps at FF on a shift path and 10.0 ps at the crossbar input `xb_valid[2]`, against the 6 ps goal.
+- The compact derivative misses its standard-cell area aim of 12,800 um² by 48.3 um² (12,848.3 um², run 27), under the 13,500 um² goal; half of its area is scan flip-flops, and the repair's power recovery gave no area (run 27).
+- The compact derivative's worst hold ends keep +9.1 ps (ingress staging, FF), +9.7 ps (`apb_paddr[11]`) and +9.8 ps (`xb_data[21]`) against the 6 ps goal (run 27).
+- The congestion map that chose the compact derivative's macro places is OpenROAD's global route of the placed DEF, on its own grid and capacities; it ranks regions and arrangements, and the flow's own global route gives the usage per layer (run 26).
 - A stage's stamp holds its inputs' paths as well as their SHA-256 sums, so a stage runs again when `BUILD` is spelled another way (a link, or the folder it names), with the same result.
 
 The placed count is 83,058 cells at NFLOWS 24, the smallest size in range, against the planned 52,000: 83,042 in release 1.0 and the 16 gates. The plan's 12,600 flip-flops are fewer than the storage that the specification itself needs (17,708 at NFLOWS 24, derived in the specification, Units), and the link-write queues that the second review called for added about 9,000 cells, so the planned size is corrected to the measured one. The design is neither padded nor cut. The ECO database holds 95,440 placed cells, because every banned gate became two.
@@ -123,13 +173,13 @@ The placed count is 83,058 cells at NFLOWS 24, the smallest size in range, again
 
 | command | does |
 |---|---|
-| `make ci` | the landing check: the sign-off command's lock, design, bench, coverage and mutants checks, synthesis, floorplan and placement, the floorplan and scan check with its failing case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design; then the same for the speed grade, with its design and bench checks at 0.909 ns and its floorplan held to release 1.0's |
+| `make ci` | the landing check: the sign-off command's lock, design, bench, coverage and mutants checks, synthesis, floorplan and placement, the floorplan and scan check with its failing case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design; then the same for the speed grade, with its design and bench checks at 0.909 ns and its floorplan held to release 1.0's, and beside it for the compact derivative, with its design check, its floorplan check's failing cases and its pin order held to release 1.1's |
 | `make bench` | every testbench run in Verilator |
 | `make bench-sim` | every testbench run in the four-state simulator |
 | `make model` | the list-protocol model checks (outside CI, needs rumur) |
 | `make scan-shift`, `make scan-shift-final` | scan shift through all 16 chains of the placed or routed netlist |
 | `make xprop` | four-state reset simulation of the RTL and the synthesized netlist |
-| `make signoff` | releases 1.1 and 1.2: both release 1.0 databases, the scan-out gate ECO on each, the speed grade, their hand-off views, the project's own checks and the whole sign-off run of each release 1.1 database and of the speed grade (outside CI; `SIGNOFF_FLAGS=--release` for the release bars, `--record` to renew `runs/signoff.csv`) |
+| `make signoff` | releases 1.1 to 1.3: both release 1.0 databases, the scan-out gate ECO on each, the speed grade, the compact derivative, their hand-off views, the project's own checks and the whole sign-off run of each release 1.1 database, of the speed grade and of the compact derivative (outside CI; `SIGNOFF_FLAGS=--release` for the release bars, `--record` to renew `runs/signoff.csv`) |
 | `make kit`, `make kit-eco` | the updated kit into `build/kit`, and the release 1.0 ECO database into `build/eco` |
 | `make eco-before`, `make eco-after`, `make check-eco`, `make check-eco-bad` | the frozen and the ECO database measured on the updated kit, the ECO database's own checks and their failing cases |
 | `make gate` | the scan-out gate ECO on both release 1.0 databases, into `build/gate_frozen` and `build/gate_eco` |
@@ -142,8 +192,11 @@ The placed count is 83,058 cells at NFLOWS 24, the smallest size in range, again
 | `make eqm_1100-STAGE` | a stage of the speed grade into `build/eqm_1100`, such as `make eqm_1100-place`, at its pinned 8 threads |
 | `make eqm_1100-all` | the speed grade to GDS, its own checks and their failing cases, and its hand-off views into `build/eqm_1100/handoff` |
 | `make eqm_1100-ci` | the speed grade's part of the landing check |
+| `make eqm_compact-STAGE`, `make eqm_compact-all`, `make eqm_compact-ci` | the same for the compact derivative, into `build/eqm_compact` at 8 threads |
+| `make congestion`, `make pin-map` | the congestion map of a placed design by floorplan region, and the pin map of a routed one (`make eqm_compact-congestion`, for example) |
+| `make compact-bumps` | the compact slot's bump list, `signoff/bumps_compact.toml` |
 
-The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `8509b09` with an empty environment it passed every part, the speed grade's included, in 16 minutes 16 seconds, beside the release run of run 25. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
+The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `cc8c660` with an empty environment it passed every part, the speed grade's and the compact derivative's included, in 18 minutes 47 seconds, its first 14 minutes beside the sign-off run of run 27. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
 
 ## Documents
 
