@@ -167,6 +167,14 @@ $(DESIGN_DIR)/5_route.odb $(DESIGN_DIR)/5_route.def &: $(DESIGN_DIR)/5_route.sta
 $(DESIGN_DIR)/5_eco.odb &: $(DESIGN_DIR)/5_eco.stamp
 	$(call layout_stage,5_eco,flow/eco.tcl)
 
+# Area recovery trial on the routed database, which no release target reads:
+# cells with setup slack to spare step down to a smaller master, hold is held
+# at its margin, and their nets are routed again and extracted, into
+# 5_downsize.odb and 5_downsize.spef beside the ECO database
+.PHONY: downsize
+downsize: $(DESIGN_DIR)/5_eco.odb flow/downsize.tcl
+	$(call layout_stage,5_downsize,flow/downsize.tcl)
+
 # fill, netlist, abstract, parasitics, timing of both modes, GDS and picture
 $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.v $(DESIGN_DIR)/6_final.lef \
   $(DESIGN_DIR)/6_final.spef $(DESIGN_DIR)/6_final_func.sdc $(DESIGN_DIR)/6_final_shift.sdc \
