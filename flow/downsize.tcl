@@ -44,7 +44,7 @@ proc std_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
+    if {[$master isBlock] || ![string match CORE* [$master getType]]} {
       continue
     }
     set name [$master getName]
