@@ -173,7 +173,7 @@ The compact derivative (Compact outline in the specification) and its locked lim
      - The plan set 65% starting utilization and a new outline after RTL freeze, while requirement 4 sets 53% and fixes the outline at RTL freeze, and the plan also said that every target of the requirements stays. At 53% the speed grade's 11,553 um² of standard cells needs a die of about 49,050 um², far above the 40,400 um² ceiling of the first limits.
      - high
      - The derivative is a new level in a slot that the chip's floorplan gives it. Requirement 4's 53% and frozen outline still bind release 1.1 and the speed grade, which keep them. The derivative's starting utilization follows from its slot and is reported. The RTL stays frozen.
-     - floorplan check of ``eqm_compact``, which reports the utilization at the floorplan and placed instead of judging it (run 26: 65.19% and 67.79%); the release run that rebuilds release 1.1 and the speed grade byte for byte (planned for release 1.3)
+     - floorplan check of ``eqm_compact``, which reports the utilization at the floorplan and placed instead of judging it (run 26: 65.19% and 67.79%); the release run of release 1.3, which rebuilt release 1.1's two databases and the speed grade byte for byte as release 1.2's commit builds them (run 28)
    * - C2
      - The first limits bounded die area (at most 40,400 um²) and aspect only, and the floorplan stage derived the die from the synthesized area. 11,553 um² gives 228.150 x 175.500 um and 11,064.8 um² gives 226.044 x 173.880 um. Both passed, yet every pin, the keep-out edge and every bump moved with the synthesis. A larger outline, the plan's last lever, would fail the ceiling and could never pass the release bars.
      - medium

@@ -902,7 +902,7 @@ IR drop             drop on each rail at the first routed database              
 hold                hold at FF in both modes, scan inputs and chain paths            +12.0 ps at FF (chain), own extraction
 ==================  ===============================================================  ==========================================
 
-The levers were taken in the order of the plan: synthesis on the updated kit with area recovery, the floorplan chosen at placement, placement density and repeaters, and downsizing after routing. The first two closed timing and routing; the clock tree needed the change above. Sign-off (run 27) read setup +32.3 ps at SS, hold +9.1 ps at FF, +14.9 ps at TT and +22.9 ps at SS, and 12,848.3 um² of standard cells, under the 13,500 um² goal and 48.3 um² over the aim of 12,800 um². The flow's power recovery after setup repair gave no area (run 27).
+Of the plan's levers the first two served: synthesis on the updated kit with area recovery, and the floorplan chosen at placement, closed timing and routing with the flow's placement density and repair as they stand; the clock tree needed the change above. Sign-off (run 27, and the release run, run 28) read setup +32.3 ps at SS, hold +9.1 ps at FF, +14.9 ps at TT and +22.9 ps at SS, and 12,848.3 um² of standard cells, under the 13,500 um² goal and 48.3 um² over the aim of 12,800 um². The flow's power recovery after setup repair gave no area (run 27). Downsizing after routing (the fourth lever), tried on the released database outside the release (``make eqm_compact-downsize``, run 29), stepped 5,372 cells down to the next smaller master and gave 12,752.6 um², 47.4 um² under the aim, at +11.0 ps of setup at SS and +11.3 ps of hold at FF by the flow's own extraction, after 9,104 nets were routed again. It is not signed off and not in release 1.3; a later release can take it into the ECO stage ahead of the hold pass.
 
 Verification
 ------------

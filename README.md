@@ -91,7 +91,7 @@ Beside release 1.1's updated-kit database, from the sign-off runs unless marked:
 
 ![compact derivative layout](runs/eqm_compact_route.png)
 
-The compact derivative is the same RTL and testbench (release 1.2, NFLOWS 24) at 1.0 ns, synthesized again on the updated kit and laid out anew in the slot that the chip's floorplan gives it: die 227.448 x 174.960 um, core and keep-out set by the plan, pins on release 1.1's edges and in its order, and new macro places chosen at placement from the congestion map and the path classes (run 26, layout scripts and settings of commit `48be58e`; specification, Compact outline). It is implemented by `make eqm_compact-all` into `build/eqm_compact`, and its whole sign-off run gave SIGNOFF PASS with 29 checks passed (run 27). It is not yet released: release 1.3, with all four databases, waits for its release run.
+The compact derivative is the same RTL and testbench (release 1.2, NFLOWS 24) at 1.0 ns, synthesized again on the updated kit and laid out anew in the slot that the chip's floorplan gives it: die 227.448 x 174.960 um, core and keep-out set by the plan, pins on release 1.1's edges and in its order, and new macro places chosen at placement from the congestion map and the path classes (run 26, layout scripts and settings of commit `48be58e`; specification, Compact outline). It is implemented by `make eqm_compact-all` into `build/eqm_compact`, and its whole sign-off run gave SIGNOFF PASS with 29 checks passed (run 27). It is released in release 1.3 (commit `9e32d1d`), whose release run gave it SIGNOFF PASS with the release bars, 30 checks passed and every recorded figure as in run 27 (run 28).
 
 | target | limit | compact derivative (updated kit) | release 1.1, updated kit |
 |---|---|---|---|
@@ -105,7 +105,7 @@ The compact derivative is the same RTL and testbench (release 1.2, NFLOWS 24) at
 | accepted and sent cells per cell time | at least 4.0 and 1.0 | 4.00 and 1.00 (run 27) | 4.00 and 1.00 (run 17) |
 | first word in to first word out | at most 16 cycles | 15 (run 27) | 15 (run 17) |
 | testbench on the RTL and the synthesized and routed netlists | every run passes | 12 of 12 on each (run 27) | 12 of 12 (run 17) |
-| RTL coverage and mutants | 90% each, 85% and 70% | 100% of lines and branches, 96.7% and 90% of mutants (run 27) | 100%, 96.7% and 90% (run 17) |
+| RTL coverage and mutants | 90% each, 85% and 70% | 100% of lines and branches, 96.7% and 90% of mutants (run 27); 96.7% and 85% in run 28 | 100%, 96.7% and 90% (run 17) |
 | SLVT share of standard cells | at most 28%, aim 25% | 1.75% (run 26) | 1.62% (run 15) |
 | banned instances | 0 | 0 (run 26) | 0 (run 15) |
 | static IR drop per rail, banks 2.5 mW and descriptor macros 1.2 mW | at most 2% | 1.38% on VDD, 1.45% on VSS at the slot's 48 bumps (run 27, estimate) | 1.42% at 63 bumps (run 17, estimate) |
@@ -134,7 +134,7 @@ The slot holds 48 bumps against 63, and the grid of release 1.1 kept the drop un
 
 ## Releases
 
-Release 1.3 is not yet cut. It adds the compact derivative beside the three databases of release 1.2, and its release run from a clean clone, `make signoff SIGNOFF_FLAGS=--release`, is to show all four databases with SIGNOFF PASS and release 1.1's two and the speed grade byte for byte as in runs 18, 20 and 25. The flow changes of the derivative leave the floorplan and clock-tree stages of the frozen database (from which release 1.1's installed-kit database is built) and of the speed grade byte for byte as in run 25, checked from run 25's synthesized and placed databases; the rest of that proof is the release run.
+Release 1.3 is commit `9e32d1d`. It signs off four databases: both release 1.1 databases and the speed grade, rebuilt, and the compact derivative `eqm_compact`. Its release run (run 28), `make -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder and a bare environment, took 385 minutes and ended with exit code 0. Release 1.1's two databases and the speed grade came out byte for byte as release 1.2's commit `8509b09` builds them (netlists, DEFs and SPEF; GDS files but for their dates), built again on the same machine because the caches of run 25 were not kept, and all four databases gave SIGNOFF PASS with 30 checks passed, the record among them: every recorded figure of release 1.1 and the speed grade as in runs 16, 17 and 24, and the compact derivative's as in run 27. The commits after `9e32d1d` add the area recovery trial (run 29), which no release target reads, and documents and records. Record: `runs/28_release13.rst`.
 
 Release 1.2 is commit `8509b09`. It signs off three databases: both release 1.1 databases, rebuilt, and the speed grade `eqm_1100`. Its release run (run 25), `make -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder and a bare environment, took 182 minutes and ended with exit code 0. Both release 1.1 databases came out byte for byte as in run 18 (GDS files but for their dates) and gave SIGNOFF PASS with 30 checks passed, every figure as in run 18 but the RTL simulation time. The speed grade came out byte for byte as in run 20 and gave SIGNOFF PASS with 30 checks passed, every figure as in run 24. Record: `runs/25_release12.rst`.
 
@@ -148,9 +148,9 @@ Release 1.0 is commit `96ab702`. It signs off the frozen database on the install
 
 RTL freeze is declared at commit `84f585a`, with the frozen outline above (derivation in `doc/specification.rst`, Frozen outline). After it an RTL change needs a reason from a report, a review or a failing test. Neither the kit update nor the scan-out gate changed RTL or tests, other than the four-state bench, which now also requires `scan_out` at 0. Release 1.2 changes no RTL; in the testbench it changes only the clamp-edge search (run 23).
 
-Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol, the RTL at full size, the self-checking testbench (twelve runs), synthesis and the placed netlist proved equal to the RTL, the frozen database to GDS and signed off, the kit update and the ECO database signed off on it, the scan-out gate on both databases with its proofs, the hand-off views of both release 1.1 databases with their own check, the speed grade `eqm_1100` at 0.909 ns signed off with its own checks and views (runs 24 and 25), the compact derivative `eqm_compact` in the chip's smaller slot signed off with its own checks and views (runs 26 and 27), and the project's own checks (floorplan and keep-out, floorplan of each ECO against its start, banned instances, the scan-out gate, scan shift on every routed netlist, four-state reset simulation of the RTL, the synthesized netlist and both routed netlists of release 1.1, SLVT share, clock skew and macro leads, pin sides).
+Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol, the RTL at full size, the self-checking testbench (twelve runs), synthesis and the placed netlist proved equal to the RTL, the frozen database to GDS and signed off, the kit update and the ECO database signed off on it, the scan-out gate on both databases with its proofs, the hand-off views of both release 1.1 databases with their own check, the speed grade `eqm_1100` at 0.909 ns signed off with its own checks and views (runs 24 and 25), the compact derivative `eqm_compact` in the chip's smaller slot signed off with its own checks and views (runs 26 to 28), the release run of release 1.3 with all four databases (run 28), and the project's own checks (floorplan and keep-out, floorplan of each ECO against its start, banned instances, the scan-out gate, scan shift on every routed netlist, four-state reset simulation of the RTL, the synthesized netlist and both routed netlists of release 1.1, SLVT share, clock skew and macro leads, pin sides).
 
-Open: the release run of release 1.3, which signs off all four databases from a clean clone; and the planned cell count (an estimate, in `signoff/pending`).
+Open: the planned cell count (an estimate, in `signoff/pending`).
 
 Known weaknesses:
 - The bank that a cell takes is not visible at the ports, so the bench's worst link-write pattern reaches a queue level of 8, not the bound of 15; the bound is shown by the model check at its own size and asserted in every run of the project's bench builds (the sign-off command's bench reads only the ports and leaves it out).
@@ -162,7 +162,8 @@ Known weaknesses:
 - Found and fixed: the testbench's search for clamp-edge cell times made at most 12 climbs for a pattern, and where a flow starts depends on the ratio of `clk` to `pclk`, so at 0.92 ns and below it placed 15 of 16 patterns (runs 21 and 22). It now climbs until each pattern is placed or a climb meets the clamp (run 23).
 - The testbench waits half a clock period at its 1 ps precision, so `+period_ns=0.909` runs the speed grade's functional runs at 0.910 ns, as the sign-off command notes; timing at 0.909 ns is signed off by the timing checks (run 24).
 - The speed grade's own hold repair after routing aims at 12 ps, and sign-off reads 9.2 ps at FF on a shift path and 10.0 ps at the crossbar input `xb_valid[2]`, against the 6 ps goal.
-- The compact derivative misses its standard-cell area aim of 12,800 um² by 48.3 um² (12,848.3 um², run 27), under the 13,500 um² goal; half of its area is scan flip-flops, and the repair's power recovery gave no area (run 27).
+- The compact derivative misses its standard-cell area aim of 12,800 um² by 48.3 um² (12,848.3 um², runs 27 and 28), under the 13,500 um² goal; half of its area is scan flip-flops, and the repair's power recovery gave no area (run 27). Downsizing after routing, tried outside the release on the released database (`make eqm_compact-downsize`, run 29), gave 12,752.6 um² at +11.0 ps of setup at SS and +11.3 ps of hold at FF by the flow's own extraction, 0.7 ps under the flow's hold margin; it is not signed off, and a later release can take it into the ECO stage.
+- In the release run the compact derivative's mutant draw kept mutant 102 (`rtl/eqm_sched.sv:219`, `u_sched.root_step` stuck at 1), which the other three databases' runs set aside by the sign-off command's rule and redrew, and it survived: control logic reads 85% (17 of 20) against 90% in run 27 and the 70% bar. The testbench is locked, so no test was added (run 28).
 - The compact derivative's worst hold ends keep +9.1 ps (ingress staging, FF), +9.7 ps (`apb_paddr[11]`) and +9.8 ps (`xb_data[21]`) against the 6 ps goal (run 27).
 - The congestion map that chose the compact derivative's macro places is OpenROAD's global route of the placed DEF, on its own grid and capacities; it ranks regions and arrangements, and the flow's own global route gives the usage per layer (run 26).
 - A stage's stamp holds its inputs' paths as well as their SHA-256 sums, so a stage runs again when `BUILD` is spelled another way (a link, or the folder it names), with the same result.
@@ -195,8 +196,9 @@ The placed count is 83,058 cells at NFLOWS 24, the smallest size in range, again
 | `make eqm_compact-STAGE`, `make eqm_compact-all`, `make eqm_compact-ci` | the same for the compact derivative, into `build/eqm_compact` at 8 threads |
 | `make congestion`, `make pin-map` | the congestion map of a placed design by floorplan region, and the pin map of a routed one (`make eqm_compact-congestion`, for example) |
 | `make compact-bumps` | the compact slot's bump list, `signoff/bumps_compact.toml` |
+| `make eqm_compact-downsize` | the area recovery trial on the compact derivative's routed database, into `build/eqm_compact/5_downsize.odb`; no release target reads it (run 29) |
 
-The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `cc8c660` with an empty environment it passed every part, the speed grade's and the compact derivative's included, in 18 minutes 47 seconds, its first 14 minutes beside the sign-off run of run 27. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
+The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `9e32d1d` with an empty environment it passed every part, the speed grade's and the compact derivative's included, in 23 minutes 9 seconds, all of it beside the build steps of the release run (run 28); from a clean clone of `cc8c660` it took 18 minutes 47 seconds beside a sign-off run (run 27). The commits after `9e32d1d` add one make rule that the landing check does not run, the trial's script and documents. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
 
 ## Documents
 
