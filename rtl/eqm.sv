@@ -37,6 +37,7 @@ module eqm #(
   logic core_reset;
   logic apb_reset;
   logic crossing_reset_apb;
+  logic crossing_block_apb;
   logic crossing_reset_core;
 
   eqm_reset u_reset (
@@ -48,6 +49,7 @@ module eqm #(
     .core_reset          (core_reset),
     .apb_reset           (apb_reset),
     .crossing_reset_apb  (crossing_reset_apb),
+    .crossing_block_apb  (crossing_block_apb),
     .crossing_reset_core (crossing_reset_core)
   );
 
@@ -418,6 +420,7 @@ module eqm #(
     .core_reset          (core_reset),
     .apb_reset           (apb_reset),
     .crossing_reset_apb  (crossing_reset_apb),
+    .crossing_block_apb  (crossing_block_apb),
     .crossing_reset_core (crossing_reset_core),
     .scan_en             (scan_en),
     .apb_psel            (apb_psel),

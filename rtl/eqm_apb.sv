@@ -6,6 +6,7 @@ module eqm_apb #(
   input  logic        core_reset,
   input  logic        apb_reset,
   input  logic        crossing_reset_apb,
+  input  logic        crossing_block_apb,
   input  logic        crossing_reset_core,
   input  logic        scan_en,
   input  logic        apb_psel,
@@ -62,7 +63,6 @@ module eqm_apb #(
   // transfer control on pclk
   logic        waiting;
   logic        responded;
-  logic        crossing_late;
   logic        request_toggle;
   logic        acknowledge_toggle;
   logic        acknowledge_seen;
@@ -80,7 +80,7 @@ module eqm_apb #(
 
   // the registered pins still show the ending access while apb_pready is high and in the cycle after
   assign request_seen = select_in & ~apb_pready & ~(enable_in & responded);
-  assign start = ~waiting & request_seen & ~crossing_reset_apb & ~crossing_late;
+  assign start = ~waiting & request_seen & ~crossing_block_apb;
   assign finish_normal = waiting & (acknowledge_seen == request_toggle);
 
   always_ff @(posedge pclk) begin
@@ -97,13 +97,9 @@ module eqm_apb #(
     end
   end
 
-  // the request toggle is cleared a cycle after the core end, so the core never sees it move
+  // request toggle
   always_ff @(posedge pclk) begin
-    crossing_late <= crossing_reset_apb;
-  end
-
-  always_ff @(posedge pclk) begin
-    if (crossing_late) begin
+    if (crossing_reset_apb) begin
       request_toggle <= 1'b0;
     end else if (start) begin
       request_toggle <= ~request_toggle;

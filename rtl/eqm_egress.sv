@@ -93,22 +93,22 @@ module eqm_egress (
     assign fifo_data[e] = stored_data;
   end
 
-  // words promised by a dequeue that have not left the capture register
-  logic [3:0] pending;
-  logic [3:0] pending_next;
-  logic [4:0] words_next;
+  // words owed to the link: read chain, fifo and output slice
+  // a cell fits when at most six are owed, since the slice and the fifo hold ten
+  logic [3:0] owed;
+  logic [3:0] owed_next;
+  logic       leave;
 
-  assign pending_next = pending + (dequeue ? 4'd4 : 4'd0) - 4'(capture_valid);
-  assign words_next = 5'(fifo_count + 4'(push) - 4'(pop)) + 5'(pending_next);
+  assign leave = eg_valid & eg_ready;
+  assign owed_next = owed + (dequeue ? 4'd4 : 4'd0) - 4'(leave);
 
-  // room for a whole cell in the fifo, as the next c3 will see it
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending <= 4'd0;
+      owed <= 4'd0;
       room <= 1'b0;
     end else begin
-      pending <= pending_next;
-      room <= words_next < 5'd5;
+      owed <= owed_next;
+      room <= owed_next < 4'd7;
     end
   end
 

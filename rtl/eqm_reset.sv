@@ -7,6 +7,7 @@ module eqm_reset (
   output logic core_reset,
   output logic apb_reset,
   output logic crossing_reset_apb,
+  output logic crossing_block_apb,
   output logic crossing_reset_core
 );
 
@@ -30,20 +31,25 @@ module eqm_reset (
   assign apb_reset = test_mode ? ~presetn : ~apb_released;
 
   // the apb reset also clears the core end of the crossing, after the apb end
+  // the core end stays in reset for a pclk cycle after the last clear of the request toggle,
+  // so that the cleared toggle has passed its synchronizer when the core end starts
   logic crossing_apb;
+  logic crossing_hold;
   logic crossing_core;
 
   always_ff @(posedge pclk) begin
     crossing_apb <= apb_reset;
+    crossing_hold <= apb_reset | crossing_apb;
   end
 
   eqm_sync u_sync_crossing (
     .clk      (clk),
-    .data_in  (crossing_apb),
+    .data_in  (crossing_hold),
     .data_out (crossing_core)
   );
 
   assign crossing_reset_apb = test_mode ? ~presetn : crossing_apb;
+  assign crossing_block_apb = test_mode ? ~presetn : crossing_hold;
   assign crossing_reset_core = test_mode ? ~presetn : crossing_core;
 
 endmodule

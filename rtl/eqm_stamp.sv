@@ -387,7 +387,18 @@ module eqm_stamp #(
     end
 
     // a candidate dropped by bank still moves now, one dropped by index or limit does not
-    assign candidate_reach[s] = passed[s] & reach;
+    // a cell behind a bank drop of its own flow is stamped as if that drop had been accepted, and
+    // its own stamp equals the dropped cell's, so only the lower cell counts
+    logic behind_drop;
+
+    always_comb begin
+      behind_drop = 1'b0;
+      for (int t = 0; t < s; t++) begin
+        behind_drop = behind_drop | (same[s][t] & passed[t] & ~accepted[t]);
+      end
+    end
+
+    assign candidate_reach[s] = passed[s] & reach & ~behind_drop;
     assign candidate_excess[s] = excess;
   end
 
