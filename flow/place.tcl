@@ -58,7 +58,7 @@ estimate_parasitics -placement
 set setup_check [file join $report_dir 3_place_constraints.rpt]
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $setup_check
 set file [open $setup_check]
-set unconstrained [regexp -inline {There are ([0-9]+) unconstrained endpoints} [read $file]]
+set unconstrained [regexp -inline {There (?:is|are) ([0-9]+) unconstrained endpoints?} [read $file]]
 close $file
 set timing [file join $report_dir 3_place_timing.rpt]
 report_wns > $timing
