@@ -116,17 +116,17 @@ The crossbar may send a cell only while it holds a credit for that stream, and m
 Link PCS
 --------
 
-The PCS abuts the east edge. ``eg_valid``, ``eg_soc`` and ``eg_data`` come from the output slice flip-flops at the pins. ``eg_ready`` drives only the enables of the two-entry output slice. Holding ``eg_ready`` low stops the link time ``now``, so a PCS that pauses the link for any length of time leaves the stamp order intact.
+The PCS abuts the east edge. ``eg_valid``, ``eg_soc`` and ``eg_data`` come from the output slice flip-flops at the pins. ``eg_ready`` drives the enables of the two-entry output slice and the count of words owed to the link beside it. Holding ``eg_ready`` low stops the normal advance of the link time ``now`` by 16 a cell time, so a PCS that pauses the link for any length of time leaves the stamp order intact. A jump for cells that arrive far ahead of ``now`` still moves it, never past the earliest head stamp.
 
 APB
 ---
 
-Every access crosses to the core, so an access takes several ``pclk`` cycles. ``presetn`` must be held low for at least three ``pclk`` cycles. An access that is pending when the core is reset ends with ``apb_pslverr``, or, if it overlaps a short core reset, is served before or after it. It is never lost or repeated.
+Every access crosses to the core, so an access takes several ``pclk`` cycles. ``presetn`` must be held low for at least two ``pclk`` cycles. A shorter pulse may be missed as a whole, and every pulse that the block takes resets both ends of the crossing. An access that is pending when the core is reset ends with ``apb_pslverr``, or, if it overlaps a short core reset, is served before or after it. It is never lost or repeated.
 
 Resets and test pins
 --------------------
 
-``rst_n`` and ``presetn`` are asynchronous at the pins, and both clocks must run while either is low. At power-up ``rst_n`` must stay low until at least six ``pclk`` cycles after ``presetn`` has gone low. Only the APB reset clears the core end of the APB crossing, and it takes about four ``pclk`` cycles to get there, so a shorter overlap could let the core see a request that the APB never made. ``test_mode`` and ``scan_en`` are static in each mode. In functional mode both are 0.
+``rst_n`` and ``presetn`` are asynchronous at the pins, and both clocks must run while either is low. ``rst_n`` must be held low for at least four ``clk`` cycles, so that no credit pulse that the slice decided before its reset reaches the crossbar after the pin has risen. At power-up ``rst_n`` must stay low until at least six ``pclk`` cycles after ``presetn`` has gone low. Only the APB reset clears the core end of the APB crossing, and it takes about four ``pclk`` cycles to get there, so a shorter overlap could let the core see a request that the APB never made. ``test_mode`` and ``scan_en`` are static in each mode. In functional mode both are 0.
 
 Scan
 ----

@@ -53,7 +53,7 @@ A cell is short when, in its word 1, 2 or 3, ``xb_valid[s]`` is 0 or ``xb_soc[s]
 Credits
 ~~~~~~~
 
-Each stream has three staging slots, so the crossbar may hold at most three credits for it. The crossbar clears its credit counter for this slice whenever ``rst_n`` is low (an integration rule). After the core reset each stream receives three credit pulses on consecutive cycles. The first of them is on ``xb_credit`` no earlier than 64 and no later than 72 cycles after the first rising edge of ``clk`` at which ``rst_n`` is sampled high, so that a crossbar whose own reset synchronizer releases later does not lose them. After that, one credit is returned for each cell that the stream delivered with a credit, when the cell is committed (accepted or dropped at commit by index, limit or bank) or dropped as short. A cell sent without credit returns none, so the crossbar holds three credits on every stream whenever the stream is idle. A pulse lasts one cycle. Pulses of one stream may come on consecutive cycles.
+Each stream has three staging slots, so the crossbar may hold at most three credits for it. The crossbar clears its credit counter for this slice whenever ``rst_n`` is low (an integration rule). After the core reset each stream receives three credit pulses on consecutive cycles. The first of them is on ``xb_credit`` no earlier than 64 and no later than 72 cycles after the first rising edge of ``clk`` at which ``rst_n`` is sampled high, so that a crossbar whose own reset synchronizer releases later does not lose them. After that, one credit is returned for each cell that the stream delivered with a credit, when the cell is committed (accepted or dropped at commit by index, limit or bank) or dropped as short. A cell sent without credit returns none, so the crossbar holds three credits on every stream whenever the stream is idle. A pulse lasts one cycle. Pulses of one stream may come on consecutive cycles. The credit of a short cell is on ``xb_credit`` two cycles after the cycle that cuts it, one cycle later for each other credit that the stream is due then.
 
 The slice counts the credits that the crossbar holds. A cell whose word 0 arrives while that count is 0 was sent without credit. It is discarded with all its words, counted as DROP_CREDIT, and no credit is returned for it.
 
@@ -76,7 +76,7 @@ Buffer banks
 
 The buffer has eight banks of 64 cells. A cell accepted in cell time k is written in cell time k+1, one bank for each cell. A bank can take a cell in cell time k when it has a free slot, is not the bank read in cell time k+1, and was not given to a lower stream in the same c3. The bank and slot that a cell takes are not visible at the ports.
 
-A cell is therefore dropped by bank only when every bank left to it is full. Seven banks can be used and lower streams take at most three, so this needs at least four full banks. With fewer than 4 x 64 = 256 cells held no cell is dropped by bank. Verification predicts limit drops exactly and accepts a bank drop only while the buffer holds 256 cells or more.
+A cell is therefore dropped by bank only when every bank left to it is full. Seven banks can be used and lower streams take at most three, so this needs at least four full banks. With fewer than 4 x 64 = 256 cells held no cell is dropped by bank. A cell is held from the c3 that accepts it to the c3 that dequeues it. Verification predicts limit drops exactly and accepts a bank drop only while the buffer holds 256 cells or more.
 
 Stamps
 ~~~~~~
@@ -87,7 +87,7 @@ A cell accepted in cell time k into flow f gets the finishing time
 
     F = max(last(f), now) + (j + 1) x RATE(f)
 
-where ``now`` is its value during cell time k, ``last(f)`` is the finishing time of the flow's last accepted cell (0 after the core reset), and j is the number of cells of flow f already accepted by lower streams in the same c3. The maximum is taken in modular order (below). After the cell, ``last(f)`` is F. All sums are modulo 2^20.
+where ``now`` is its value during cell time k, ``last(f)`` is the finishing time of the flow's last accepted cell (0 after the core reset), and j is the number of cells of flow f already accepted by lower streams in the same c3. The maximum is taken in modular order (below). After the cell, ``last(f)`` is F. While a flow holds no cell, ``last(f)`` is raised to ``now`` at the end of every cell time in which ``now`` has passed it. All sums are modulo 2^20.
 
 F is then clamped with C = 376,831 and an allowance L(k) in cell times. Let m(k-1) be the earliest head finishing time among the flows that held a cell at the start of cell time k-1, whether or not that cell time dequeued, and d = (m(k-1) - now) mod 2^20.
 
@@ -101,14 +101,14 @@ otherwise                                   0
 
 When (F - now) mod 2^20 is more than C + 16 L(k), F becomes now + C + 16 L(k). Over the candidates of cell time k that are not dropped by index or limit, jump(k) is the largest of floor(((F - now) mod 2^20) / 16) - 23,551 with the clamped F, and 0 when none is positive. It is at most L(k).
 
-Stamp a comes before stamp b when (a - b) mod 2^20 is at least 2^19. These rules keep every live stamp within 2^19 of each other (the specification derives the bounds). A flow that keeps to its rate never meets the clamp and causes no jump. Two flows above their rates keep the ratio of their increments, because ``now`` follows them instead of clamping them.
+Stamp a comes before stamp b when (a - b) mod 2^20 is at least 2^19. These rules keep every live stamp within 2^19 of each other (the specification derives the bounds). A flow that keeps to its rate never meets the clamp and causes no jump. Two flows above their rates keep the ratio of their increments while the cells that each holds span at most C, that is while its cell count times its RATE is at most C = 376,831, because ``now`` then follows them instead of clamping them. A jump never takes ``now`` past the earliest head stamp, so the later cells of a flow whose queued cells span more than C + 16 L(k) are clamped, and the flow with the larger increment is then served more often than its increment gives.
 
 Scheduling
 ~~~~~~~~~~
 
 In every cell time the scheduler picks, among the flows that hold a cell at the start of the cell time, the one whose head cell has the earliest finishing time, and the lower flow index on equal stamps. The winner is dequeued in c3 of the same cell time. Its cells leave in the order in which they were accepted. A flow that wins in cell time k may win again in cell time k+1.
 
-A cell time has no winner when no flow holds a cell, or when the egress FIFO could not take four more words by the time the cell arrives there.
+A cell time has a winner whenever a flow holds a cell and at most six words of the cells dequeued before it have not moved on the egress at the start of its c3. With seven or more such words it has no winner, because the output slice and the FIFO hold ten words between them and the cell needs four places even if ``eg_ready`` stays low from then on.
 
 Egress stream
 -------------
@@ -166,18 +166,21 @@ an enqueue and a dequeue of one flow in one c3    both take effect; the limit ch
 a link write and a refill read of one entry       the read returns the written data (internal, not visible at the ports)
 an APB write of RATE or LIMIT and an enqueue      cells committed after the transfer ends use the new value, cells
                                                   committed before its setup phase the old one, and cells in between either
-a counter read and increments of the counter      the value at one cycle between the setup phase and the end of the transfer
+a counter read and increments of the counter      the value at one cycle between the setup phase and the end of the transfer.
+                                                  All increments of one c3 take effect in the same cycle.
 two transfers                                     APB is one transfer at a time, so order is the bus order
 ================================================  ============================================================================
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous at the pins and active low. Each passes a two-flip-flop synchronizer in its own domain, so the block enters and leaves reset two to three cycles of its clock after the pin. The clock must run during reset. At power-up ``rst_n`` must stay low until at least six ``pclk`` cycles after ``presetn`` has gone low, so that the APB reset has cleared both ends of the crossing before the core leaves reset. In test mode (``test_mode`` at 1) the synchronizers are bypassed and each reset comes straight from its pin. A reset pulse shorter than two cycles of its clock may be missed as a whole, and one of two cycles or more is always taken.
+``rst_n`` and ``presetn`` are asynchronous at the pins and active low. Each passes a two-flip-flop synchronizer in its own domain, so the block enters and leaves reset two to three cycles of its clock after the pin. The clock must run during reset. At power-up ``rst_n`` must stay low until at least six ``pclk`` cycles after ``presetn`` has gone low, so that the APB reset has cleared both ends of the crossing before the core leaves reset. In test mode (``test_mode`` at 1) the synchronizers are bypassed and each reset comes straight from its pin.
 
-While the core is in reset, the crossbar and egress ports take no transfer. ``xb_credit`` and ``eg_valid`` are 0, and words on ``xb_*`` are ignored. A core reset clears the buffer, the flow state, the registers and the link time, and discards every cell in staging, in the buffer and in the egress. An APB access whose request reaches the core while the core is in reset ends with ``apb_pslverr`` and has no effect. The request of an access takes two to three ``clk`` cycles through its synchronizer after the setup phase, so an access that overlaps a short core reset may instead be served before the reset (its effect then cleared by it) or after it, normally. Every access either takes effect exactly once or ends with ``apb_pslverr``, and none is lost without an error or repeated.
+``rst_n`` must be held low for at least four ``clk`` cycles. The crossbar is not in the slice's clock domain, and the slice enters reset two to three ``clk`` edges after the pin, so after a shorter pulse a credit that the slice decided before its reset can be on ``xb_credit`` after the pin has risen again, and a crossbar that clears its credit counter while ``rst_n`` is low counts it on top of the three initial credits. ``presetn`` must be held low for at least two ``pclk`` cycles. A shorter pulse may be missed as a whole, and every pulse that the synchronizer takes resets both ends of the APB crossing, so no access is repeated.
 
-While the APB is in reset, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An APB reset alone leaves traffic running with the programmed rates and limits. The APB reset, synchronized into ``clk``, resets both ends of every crossing between the two domains. A core reset leaves the APB end as it is, and the core end answers every request that is pending or that arrives during the core reset with an error, keeping the handshake's parity, so no handshake is left half done. An access in the first ``pclk`` cycle after either reset ends is served normally (after the core reset, once the core's own synchronizer has released it).
+While the core is in reset, the crossbar and egress ports take no transfer. ``xb_credit`` and ``eg_valid`` are 0, and words on ``xb_*`` are ignored. A core reset clears the buffer, the flow state, the registers and the link time, and discards every cell in staging, in the buffer and in the egress. An APB access whose request reaches the core while the core is in reset ends with ``apb_pslverr`` and has no effect. The request of an access leaves at the end of its first access cycle and takes two to three ``clk`` cycles through its synchronizer, so an access that overlaps a short core reset may instead be served before the reset (its effect then cleared by it) or after it, normally. Every access either takes effect exactly once or ends with ``apb_pslverr``, and none is lost without an error or repeated.
+
+While the APB is in reset, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An APB reset alone leaves traffic running with the programmed rates and limits. The APB reset, synchronized into ``clk``, resets both ends of every crossing between the two domains. A core reset leaves the APB end as it is, and the core end answers every request that is pending or that arrives during the core reset with an error, keeping the handshake's parity, so no handshake is left half done. An access in the first ``pclk`` cycle after either reset ends is served normally if the core is out of reset when its request reaches it.
 
 Test mode
 ---------

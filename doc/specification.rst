@@ -175,14 +175,14 @@ A record is 141 flip-flops, and 24 records are 3,384. The second cell's pointer 
 
 The four enqueue ports and the dequeue port may all name one flow in one c3. The dequeue is then applied first and the accepted cells are appended after it in port order, so a flow that held two cells takes a new cell as its second without a link write.
 
-At the end of every cell time, each flow that holds no cell after the dequeue and the enqueues of that c3, and whose last finishing time is behind the new ``now``, has last set to the new ``now``. ``now`` can move by up to 65,552 in one cell time (below), so every idle flow is raised in the same step, and its last finishing time never ages out of the compare window. The raise changes nothing that the ports can see, because a finishing time takes the later of last and ``now`` anyway.
+At the end of every cell time, each flow that holds no cell after the dequeue and the enqueues of that c3, and whose last finishing time is behind the new ``now``, has last set to the new ``now``. ``now`` can move by up to 65,552 in one cell time (below), so every idle flow is raised in the same step, and its last finishing time never ages out of the compare window. Without the raise, a flow idle for more than 2^19 of link time would have a last finishing time that compares as ahead of ``now``, and its next cell would be clamped behind every other flow. The raise keeps such a flow on the virtual clock, and the interface document states it as part of the stamp rule.
 
 Stamps
 ------
 
 Stamps and ``now`` are 20-bit values with four fractional bits, so one cell time of link time is 16. A flow with a rate ρ, as a fraction of the link, has a rate increment of 16/ρ. The 16-bit increment therefore gives rates from the whole link (16) down to about 1/4,096 of it (65,535). The finishing time is that of the virtual clock (Output-Buffer ATM Packet Switching for Integrated-Services Communication Networks, section IV.B). The interface document gives its exact form, with several cells of one flow in one cell time.
 
-``now`` is link time and always a multiple of 16. It advances by 16 at the end of each cell time in which a cell is dequeued or the buffer is empty, and it stands still while the PCS holds the link. It also catches up with flows that run ahead of it, as given below.
+``now`` is link time and always a multiple of 16. It advances by 16 at the end of each cell time in which a cell is dequeued or the buffer is empty, so this normal advance stops while the PCS holds the link. It also catches up with flows that run ahead of it, as given below, and such a jump still moves ``now`` while the link is held, never past the earliest head stamp.
 
 Stamp a comes before stamp b when (a - b) mod 2^20 is at least 2^19. This order is correct only while all live stamps lie within 2^19 of each other. A flow that sends faster than its rate while the link has spare capacity gains on ``now`` without bound, so new finishing times must be held within a window ahead of ``now``. A plain clamp at a fixed distance ahead of ``now`` would keep the window, but once two such flows both reach it their new cells all get the same clamped stamp, and service follows arrival order. Two flows with increments of 1,024 and 16,384, each refilled as soon as a cell leaves, reach the clamp after about 550 cell times and are then served 1:1 where the virtual clock gives 16:1. Their stamps could still be compared with each other, and only ``now`` had fallen behind. ``now`` therefore moves forward by what a new stamp would exceed the window, as far as the queued cells allow, and only the rest is clamped.
 
@@ -195,7 +195,7 @@ Two bounds keep the live stamps within 2^19 of each other.
 
 A flow that keeps to its rate never meets the clamp or causes a jump, so the catch-up and the link-time ``now`` change the virtual clock only where its stamps could no longer be compared. With the two flows above, ``now`` follows their stamps, nothing is clamped and the service stays at 16:1 (test=clamp). Before the clamp, F - ``now`` is below 2^20 (at most C from last, plus four increments of 65,535), so the difference taken modulo 2^20 is its true value and the clamp is a single compare.
 
-Stamping takes two cycles before the commit. The first reads last, rate, count and limit of each candidate's flow through 32-to-1 multiplexers. The second adds, takes the modular maximum, applies the clamp and checks the limit. A candidate behind k accepted candidates of its own flow uses (k + 1) times the increment and the count plus k. The allowance and the clamp threshold are computed from registered values before the second stage, and the jump is taken from the registered stamps after it.
+Stamping takes two cycles before the commit. The first reads last, rate, count and limit of each candidate's flow through 32-to-1 multiplexers. The second adds, takes the modular maximum, applies the clamp and checks the limit. A candidate behind k accepted candidates of its own flow uses (k + 1) times the increment and the count plus k. A cell behind a cell of its own flow that was dropped by bank in the same c3 has the same stamp as that cell, because neither counts the other, so the jump takes only the lower of the two. The allowance and the clamp threshold are computed from registered values before the second stage, and the jump is taken from the registered stamps after it.
 
 Scheduler
 ---------
@@ -210,7 +210,7 @@ NFLOWS   level 1 to 2 to 3     nodes per level
 36       36 to 9 to 3 to 1     9, 3, 1
 =======  ====================  ====================
 
-A node with two levels of two-input compare and select was found to need about 1,230 ps at SS in LVT (design review, R12), so every level has a cycle of its own. A cell time has no winner when no flow holds a cell or when the egress FIFO could not take four more words by the time the cell reaches it.
+A node with two levels of two-input compare and select was found to need about 1,230 ps at SS in LVT (design review, R12), so every level has a cycle of its own. A cell time has no winner when no flow holds a cell or when more than six words of earlier cells are still owed to the link at its c3.
 
 Allocation
 ----------
@@ -257,7 +257,7 @@ The three initial credits of each stream are held back after the core reset unti
 Egress
 ------
 
-The read data passes an AND-OR chain eastward to the egress registers. The bank selects are one-hot. Each bank channel forms the AND-OR term of its pair and ORs it into the chain, so the westmost bank passes one AND-OR level and four OR levels. The egress has a FIFO of two cells and a two-entry output slice next to the east pins. ``eg_ready`` drives only the slice, so its 350 ps budget ends there. The scheduler dequeues only when the FIFO will have room for the four words of the cell when they arrive.
+The read data passes an AND-OR chain eastward to the egress registers. The bank selects are one-hot. Each bank channel forms the AND-OR term of its pair and ORs it into the chain, so the westmost bank passes one AND-OR level and four OR levels. The egress has a FIFO of two cells and a two-entry output slice next to the east pins. ``eg_ready`` drives the slice and the count of words owed to the link, both beside the pins, so its 350 ps budget ends there. The count covers the read chain, the FIFO and the slice, which hold ten words between them, and the scheduler dequeues only while at most six are owed, so the four words of the cell fit even if ``eg_ready`` stays low.
 
 Control and clock-domain crossings
 ----------------------------------
@@ -298,7 +298,7 @@ Setup and hold are signed off at SS (0.63 V, 100 C), TT and FF with 5% OCV. Setu
 
 ``rst_n`` and ``presetn`` are asynchronous at the pins. Each passes the two-flip-flop synchronizer of its domain for both assertion and release, so the clock must run during reset. Control flip-flops (valid bits, pointers, counts, credit counters, queue levels, free bitmaps and state machines) have a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. Datapath registers have none. In test mode each synchronizer is bypassed and the reset comes from its pin. The APB reset is also synchronized into ``clk`` and clears both ends of every crossing. The core reset is not taken into ``pclk``, because the APB side cannot know when the core's synchronizer releases, and clearing the APB end from it would fail an access in the first ``pclk`` cycle after the reset. Instead the core end answers every request that is pending or arrives during the core reset with an error, and keeps the handshake's parity, so no handshake is left half done.
 
-A reset pulse shorter than two cycles of its clock may be missed by the synchronizer. That is harmless, because the whole domain then misses it, and a pulse of two cycles or more is always taken. A core reset of a few cycles that falls between two ``pclk`` edges changes neither end of the APB crossing, and an access pending across it ends with an error like any other.
+A reset pulse shorter than two cycles of its clock may be missed by the synchronizer. For ``presetn`` that is harmless, because the whole APB domain then misses it, and a pulse of two ``pclk`` cycles or more is always taken. ``rst_n`` must be held low for at least four ``clk`` cycles. The crossbar is outside the slice's domain and the slice enters reset two to three edges after the pin, so after a shorter pulse a credit that the slice decided before its reset can reach a crossbar that has already cleared its counter. The APB reset clears the request toggle at the APB end and holds the core end in reset from before the toggle falls until a ``pclk`` cycle after its last clear, so the cleared toggle has passed its synchronizer when the core end starts again. The core end then never sees a request that the APB did not make, whatever the width of the pulse that the APB synchronizer took. A core reset of a few cycles that falls between two ``pclk`` edges changes neither end of the APB crossing, and an access pending across it ends with an error like any other.
 
 =======================================  ================================================  ================================================
 state                                    core reset alone                                  APB reset alone
