@@ -64,7 +64,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=wrap",
-      "+test=late_credit"
+      "+test=late_credit",
+      "+test=egress_room"
     ]
   },
   "spec": "doc/specification.rst",

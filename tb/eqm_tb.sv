@@ -1241,6 +1241,19 @@ module eqm_tb;
     cycle <= cycle + 1;
   end
 
+  // egress record of a room case, from its release on
+  longint room_from = NEVER;
+  longint room_till = NEVER;
+  bit room_valid [$];
+  bit room_ready [$];
+
+  always @(posedge clk) begin
+    if (cycle >= room_from && cycle <= room_till) begin
+      room_valid.push_back(eg_valid === 1'b1);
+      room_ready.push_back(eg_ready === 1'b1);
+    end
+  end
+
   // The link-write queue levels come from a probe that only the bench's own
   // builds bind in, because the netlist has no such signal.
   int queue_level_most = -1;
@@ -3213,6 +3226,177 @@ module eqm_tb;
       wait_idle();
       check_all_registers();
     endtask
+
+    // fill while the egress is held
+    int fill_cursor;
+
+    function automatic int fill_flow(int first, int count);
+      fill_cursor++;
+      return first + fill_cursor % count;
+    endfunction
+
+    // Four cells a cell time while the fourth still has a bank to spare
+    // (fewer than 320 cells held), then one, so that every bank outcome is
+    // known.
+    task automatic fill_frozen(int target, int first, int count);
+      longint c0;
+      int fast;
+      int slow;
+      fast = 288 - model.held;
+      if (fast > target - model.held)
+        fast = target - model.held;
+      if (fast < 0)
+        fast = 0;
+      fast -= fast % 4;
+      slow = target - model.held - fast;
+      c0 = next_c0(8);
+      for (int k = 0; k < fast; k++)
+        send_cell(k % 4, fill_flow(first, count), c0 + 4 * (k / 4));
+      for (int k = 0; k < slow; k++)
+        send_cell(0, fill_flow(first, count), c0 + 4 * (fast / 4 + k));
+      quiet();
+    endtask
+
+    // A cell dequeued in c3 t shows word 0 in t+4, or right after the words
+    // ahead of it have moved, so a later word 0 proves a later dequeue. The
+    // check follows the laziest schedule that the rule allows, and so fails
+    // only where no schedule within the rule explains the egress.
+    task automatic room_case(int period, int cycles, output real share);
+      longint c0;
+      int cells;
+      int owed_start;
+      int held_start;
+      longint release_at;
+      longint shown_at [$];
+      longint moved_at [$];
+      bit showing;
+      int ready_cycles;
+      int carried;
+      int next_cell;
+      int moved;
+      int owed;
+      int word;
+      int eligible;
+      int skipped;
+      longint t;
+      longint due;
+      longint previous;
+      string first_skip;
+
+      cells = cycles * (period - 1) / period / 4 + 16;
+      if (cells > 500)
+        cells = 500;
+
+      // backlog, egress held, buffer filled
+      c0 = next_c0(8);
+      for (int k = 0; k < 12; k++)
+        send_cell(k % 4, fill_flow(0, model_flows), c0 + 4 * (k / 4));
+      hold_after_backlog();
+      resolve_hold();
+      fill_frozen(cells, 0, model_flows);
+
+      // release into the pattern
+      owed_start = 4 * expected_cells.size() - expected_word;
+      held_start = model.held;
+      room_valid.delete();
+      room_ready.delete();
+      @(posedge clk);
+      release_at = cycle + 1;
+      room_from = release_at;
+      room_till = release_at + cycles + 63;
+      push_event(EV_RELEASE, release_at);
+      for (int i = 0; i < cycles + 64; i++) begin
+        eg_ready_next = (i >= cycles) || (i % period != period - 1);
+        @(posedge clk);
+      end
+      eg_ready_next = 1'b1;
+      wait_synced();
+      room_from = NEVER;
+      room_till = NEVER;
+
+      // port times of each word
+      showing = 0;
+      ready_cycles = 0;
+      carried = 0;
+      foreach (room_valid[i]) begin
+        if (room_valid[i] && !showing) begin
+          shown_at.push_back(release_at + i);
+          showing = 1;
+        end
+        if (room_valid[i] && room_ready[i]) begin
+          moved_at.push_back(release_at + i);
+          showing = 0;
+        end
+        if (i < cycles && room_ready[i]) begin
+          ready_cycles++;
+          if (room_valid[i])
+            carried++;
+        end
+      end
+      share = real'(carried) / ready_cycles;
+
+      // laziest schedule within the rule
+      next_cell = 0;
+      moved = 0;
+      eligible = 0;
+      skipped = 0;
+      t = release_at;
+      while ((t % 4) != phase)
+        t++;
+      for (; t < release_at + cycles; t += 4) begin
+        word = owed_start + 4 * next_cell;
+        if (next_cell >= held_start || word >= shown_at.size())
+          break;
+        while (moved < moved_at.size() && moved_at[moved] < t)
+          moved++;
+        owed = owed_start + 4 * next_cell - moved;
+        previous = (word == 0) ? release_at - 1 : moved_at[word - 1];
+        due = (t + 4 > previous + 1) ? t + 4 : previous + 1;
+        if (owed <= 6) begin
+          eligible++;
+          if (shown_at[word] > due) begin
+            if (skipped == 0)
+              first_skip = $sformatf("c3 %0d with %0d words owed, word 0 of the next cell in cycle %0d, due by %0d",
+                                     t, owed, shown_at[word], due);
+            skipped++;
+            continue;
+          end
+        end else if (shown_at[word] >= t + 8) begin
+          continue;
+        end
+        if (shown_at[word] > previous + 1 && (shown_at[word] - 4) % 4 != phase)
+          fail($sformatf("word 0 in cycle %0d after an empty egress, not four cycles after a c3", shown_at[word]));
+        next_cell++;
+      end
+      if (t < release_at + cycles)
+        fail($sformatf("bench: the backlog of %0d cells did not last the %0d cycles with eg_ready low one cycle in %0d",
+                       held_start, cycles, period));
+
+      note($sformatf("eg_ready low one cycle in %0d: %0d of %0d ready cycles carried a word (%0.3f), %0d cell times with cells waiting and at most six words owed",
+                     period, carried, ready_cycles, share, eligible));
+      if (skipped > 0)
+        fail($sformatf("eg_ready low one cycle in %0d: %0d of %0d cell times with cells waiting and at most six words owed had no winner, the first at %s",
+                       period, skipped, eligible, first_skip));
+    endtask
+
+    task automatic run_egress_room();
+      int periods [8] = '{2, 3, 4, 5, 7, 8, 9, 13};
+      real share;
+      real lowest;
+      for (int f = 0; f < model_flows; f++) begin
+        apb_write('h100 + 16 * f, 16 * (1 + f % 4));
+        apb_write('h104 + 16 * f, 32);
+      end
+      probe();
+      lowest = 1.0;
+      foreach (periods[i]) begin
+        room_case(periods[i], 2000, share);
+        if (share < lowest)
+          lowest = share;
+      end
+      $display("FIGURE egress_room_ready_share %0.3f", lowest);
+      check_all_registers();
+    endtask
   endclass
 
   bench_steps steps;
@@ -3351,6 +3535,7 @@ module eqm_tb;
       "apb_reset": steps.run_apb_reset();
       "wrap": steps.run_wrap();
       "late_credit": steps.run_late_credit();
+      "egress_room": steps.run_egress_room();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps.credit_conservation();

@@ -21,7 +21,8 @@ TB_RUNS = \
   test=core_reset \
   test=apb_reset \
   test=wrap \
-  test=late_credit
+  test=late_credit \
+  test=egress_room
 
 .PHONY: bench bench-sim bench-build
 
