@@ -65,7 +65,8 @@
       "+test=apb_reset",
       "+test=wrap",
       "+test=late_credit",
-      "+test=egress_room"
+      "+test=egress_room",
+      "+test=bank_jump"
     ]
   },
   "spec": "doc/specification.rst",

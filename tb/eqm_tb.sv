@@ -3397,6 +3397,129 @@ module eqm_tb;
       $display("FIGURE egress_room_ready_share %0.3f", lowest);
       check_all_registers();
     endtask
+
+    // jump in cell times of a stamp some rates past last, after the clamp
+    function automatic int jump_of(int ahead, int rates, int rate, int allowance);
+      int distance;
+      distance = ahead + rates * rate;
+      if (distance > CLAMP_OFFSET + CELL_TIME_STAMP * allowance)
+        distance = CLAMP_OFFSET + CELL_TIME_STAMP * allowance;
+      return (distance / 16 - CLAMP_OFFSET / 16 > 0) ? distance / 16 - CLAMP_OFFSET / 16 : 0;
+    endfunction
+
+    task automatic read_register(int addr, output int value);
+      bit error;
+      bit aborted;
+      longint from;
+      longint till;
+      apb_transfer(1'b0, addr, 0, value, error, from, till, aborted);
+      if (!aborted)
+        apb_judge(1'b0, addr, 0, value, error, from, till);
+    endtask
+
+    // With every bank full, four cells of flow a in one c3 are all dropped by
+    // bank, so each is stamped last(a) + RATE. Flow e's head sets the
+    // allowance. The fillers take their first cell at a rate of 0xFFFF and
+    // the rest at 0, so that their heads lie behind flow e's and their stamps
+    // never move now.
+    task automatic run_bank_jump();
+      longint c0;
+      int a;
+      int e;
+      int earliest;
+      int ahead;
+      int allowance;
+      int jump;
+      int counted;
+      int now_before;
+      int now_after;
+      int drops_before;
+      int drops_after;
+      int waited;
+      a = 5;
+      e = 6;
+      for (int f = 8; f < 20; f++) begin
+        apb_write('h100 + 16 * f, 'hFFFF);
+        apb_write('h104 + 16 * f, 1023);
+      end
+      apb_write('h100 + 16 * e, 'hFD30);
+      apb_write('h100 + 16 * a, 'hFFFF);
+      apb_write('h104 + 16 * a, 1023);
+      probe();
+
+      // flow a runs into the clamp, so last(a) ends near now + C
+      c0 = next_c0(8);
+      for (int k = 0; k < 8; k++)
+        send_cell(k % 4, a, c0 + 4 * (k / 4));
+      wait_idle();
+      program_flow(a, 'h9C40, -1);
+
+      // one cell of each filler, then the egress held
+      c0 = next_c0(8);
+      for (int k = 0; k < 12; k++)
+        send_cell(k % 4, 8 + k, c0 + 4 * (k / 4));
+      hold_after_backlog();
+      resolve_hold();
+      for (int f = 8; f < 20; f++)
+        apb_write('h100 + 16 * f, 0);
+      send_cell(0, e);
+      quiet();
+      fill_frozen(BUFFER_CELLS, 8, 12);
+      if (model.held != BUFFER_CELLS)
+        fail($sformatf("bench: %0d cells held, the buffer was to be full", model.held));
+
+      // expected jump
+      earliest = -1;
+      for (int f = 0; f < model.nflows; f++)
+        if (model.count(f) > 0 && (earliest < 0 || eqm_reference::precedes(model.cells[f][0].stamp, earliest)))
+          earliest = model.cells[f][0].stamp;
+      allowance = (earliest - model.now) & STAMP_MASK;
+      allowance = (allowance > 0 && allowance < STAMP_HALF) ? allowance / 16 : 0;
+      if (allowance > CATCH_UP_LIMIT)
+        allowance = CATCH_UP_LIMIT;
+      ahead = (model.last[a] - model.now) & STAMP_MASK;
+      jump = jump_of(ahead, 1, model.rate[a], allowance);
+      counted = jump_of(ahead, 4, model.rate[a], allowance);
+      note($sformatf("last(%0d) %0d ahead of now, allowance %0d cell times, jump %0d, %0d if the drops counted",
+                     a, ahead, allowance, jump, counted));
+      if (earliest < 0 || ahead >= STAMP_HALF || jump == 0 || jump == counted)
+        fail("bench: the state does not tell a jump by the rule from one that counts the dropped cells");
+
+      // now moves only by the jump while the egress is held
+      read_register('h008, now_before);
+      read_register('h020, drops_before);
+      c0 = next_c0(8);
+      for (int s = 0; s < 4; s++)
+        send_cell(s, a, c0);
+      quiet();
+      read_register('h008, now_after);
+      read_register('h020, drops_after);
+      if (now_after != ((now_before + CELL_TIME_STAMP * jump) & STAMP_MASK))
+        fail($sformatf("NOW went from %05h to %05h after four cells of flow %0d were dropped by bank in one c3, a jump of %0d cell times; expected %05h, a jump of %0d",
+                       now_before, now_after, a, ((now_after - now_before) & STAMP_MASK) / 16,
+                       (now_before + CELL_TIME_STAMP * jump) & STAMP_MASK, jump));
+      if (drops_after != drops_before + 4)
+        fail($sformatf("DROP_BANK went from %0d to %0d after four cells were dropped by bank", drops_before, drops_after));
+      apb_read_check('h108 + 16 * a);
+      apb_read_check('h10C + 16 * a);
+      apb_read_check('h00C);
+
+      // drain in order, then a core reset, since last(a) stays far ahead of now
+      release_egress();
+      waited = 0;
+      while ((model.held > 0 || expected_cells.size() > 0) && waited < 8000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 8000)
+        fail($sformatf("the buffer did not drain in 8000 cycles (%0d cells held)", model.held));
+      wait_cycles(LAG + 8);
+      core_reset(30);
+      repeat (3) @(posedge clk);
+      wait_credits();
+      probe();
+      check_all_registers();
+    endtask
   endclass
 
   bench_steps steps;
@@ -3536,6 +3659,7 @@ module eqm_tb;
       "wrap": steps.run_wrap();
       "late_credit": steps.run_late_credit();
       "egress_room": steps.run_egress_room();
+      "bank_jump": steps.run_bank_jump();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps.credit_conservation();

@@ -22,7 +22,8 @@ TB_RUNS = \
   test=apb_reset \
   test=wrap \
   test=late_credit \
-  test=egress_room
+  test=egress_room \
+  test=bank_jump
 
 .PHONY: bench bench-sim bench-build
 
