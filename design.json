@@ -66,7 +66,8 @@
       "+test=wrap",
       "+test=late_credit",
       "+test=egress_room",
-      "+test=bank_jump"
+      "+test=bank_jump",
+      "+test=apb_repeat"
     ]
   },
   "spec": "doc/specification.rst",

@@ -89,11 +89,20 @@ module eqm_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // apb clock, asynchronous to clk
+  // apb clock, asynchronous to clk; a run may stretch one low phase to move it against clk
+  real pclk_lag = 0.0;
+
   initial begin
     pclk = 0;
     #2.3;
-    forever #5.0 pclk = ~pclk;
+    forever begin
+      #5.0;
+      if (!pclk && pclk_lag > 0.0) begin
+        #(pclk_lag);
+        pclk_lag = 0.0;
+      end
+      pclk = ~pclk;
+    end
   end
 
   // a run stops at its twentieth error, so that broken designs cost little time
@@ -3520,6 +3529,75 @@ module eqm_tb;
       probe();
       check_all_registers();
     endtask
+
+    // presetn low for 15 ns from the given time ahead of a rising pclk edge,
+    // so across that edge alone from more than 5 ns ahead and across the next
+    // one too from less; pclk moves 0.45 ns against clk in each case
+    task automatic apb_repeat_case(int index, real lead);
+      int value;
+      bit error;
+      bit aborted;
+      longint from;
+      longint till;
+      int edges;
+      real offset;
+      edges = (lead > 5.0) ? 1 : 2;
+      pclk_lag = 0.45;
+      apb_reset(4);
+
+      // an even count of transfers, then the write
+      @(posedge pclk);
+      if (index % 2 == 1) begin
+        apb_read_check('h000);
+        apb_read_check('h004);
+      end
+      apb_write('h100, 'h1234);
+      if (apb_transfers % 2 != 1)
+        fail("bench: the write of RATE did not leave an odd count of transfers");
+
+      // core reset with the apb idle
+      core_reset(50);
+      repeat (3) @(posedge clk);
+      wait_credits();
+
+      // short apb reset with the apb idle
+      @(posedge pclk);
+      offset = $realtime - 0.5 * period_ns;
+      offset = offset - period_ns * $floor(offset / period_ns);
+      #(10.0 - lead);
+      presetn_next = 1'b0;
+      presetn = 1'b0;
+      #15.0;
+      presetn_next = 1'b1;
+      presetn = 1'b1;
+      apb_transfers = 0;
+      repeat (6) begin
+        @(posedge pclk);
+        if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)
+          fail($sformatf("apb_pready %b apb_pslverr %b on an idle bus after a presetn pulse of 15 ns", apb_pready, apb_pslverr));
+      end
+
+      // no access is repeated
+      apb_transfer(1'b0, 'h100, 0, value, error, from, till, aborted);
+      if (aborted || error !== 1'b0 || value !== 32'h0000_0200)
+        fail($sformatf("RATE of flow 0 read %08h with pslverr %b after a core reset and a presetn pulse of 15 ns across %0d pclk edges, %0.1f ns ahead of the first (pclk %0.2f ns after clk); expected 00000200 without error",
+                       value, error, edges, lead, offset));
+      else
+        note($sformatf("presetn pulse of 15 ns across %0d pclk edges, %0.1f ns ahead of the first (pclk %0.2f ns after clk): RATE of flow 0 read %08h",
+                       edges, lead, offset, value));
+      apb_read_check('h000);
+      apb_read_check('h104);
+      apb_read_check('h100);
+    endtask
+
+    task automatic run_apb_repeat();
+      real leads [12] = '{9.0, 8.0, 7.0, 6.0, 4.0, 3.0, 2.0, 1.0, 8.5, 6.5, 3.5, 1.5};
+      probe();
+      foreach (leads[i])
+        apb_repeat_case(i, leads[i]);
+      probe();
+      check_all_registers();
+    endtask
   endclass
 
   bench_steps steps;
@@ -3660,6 +3738,7 @@ module eqm_tb;
       "late_credit": steps.run_late_credit();
       "egress_room": steps.run_egress_room();
       "bank_jump": steps.run_bank_jump();
+      "apb_repeat": steps.run_apb_repeat();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps.credit_conservation();

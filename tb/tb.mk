@@ -23,7 +23,8 @@ TB_RUNS = \
   test=wrap \
   test=late_credit \
   test=egress_room \
-  test=bank_jump
+  test=bank_jump \
+  test=apb_repeat
 
 .PHONY: bench bench-sim bench-build
 
