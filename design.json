@@ -64,10 +64,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=wrap",
-      "+test=late_credit",
-      "+test=egress_room",
-      "+test=bank_jump",
-      "+test=apb_repeat"
+      "+test=late_credit"
     ]
   },
   "spec": "doc/specification.rst",

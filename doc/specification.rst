@@ -915,21 +915,29 @@ testbench run          checks
 test=workload          empty-buffer latency of a lone cell at each phase, then four streams at full rate
                        over all flows (accepted and sent per cell time), then a steady load for power
 test=consecutive_wins  one flow winning in consecutive cell times
-test=drops             drops by index, limit and bank, with the counters
+test=drops             drops by index, limit and bank, with the counters; after a core reset, four cells of
+                       one flow dropped by bank in one c3 with the buffer full and the link held, where
+                       ``now`` must jump by the stamp of one cell (j = 0) and not of the fourth
 test=queue_stall       link writes aimed at one macro, accepted rate and the deepest link-write queue
 test=clamp             a flow far above its rate against the clamp, then conforming flows, and two flows
                        above their rates (increments 1,024 and 16,384) served 16:1 past 3,000 cell times,
                        then 16 patterns of each of two flows (rates 40 and 24) whose finishing times land
                        1 to 31 below or 1 to 2,047 above the clamp, found by a search in the reference
                        model and checked by the egress order
-test=backpressure      ``eg_ready`` low for more than 2^15 cell times with a backlog
+test=backpressure      ``eg_ready`` low for more than 2^15 cell times with a backlog; after a core reset, a
+                       held backlog released with ``eg_ready`` low one cycle in every 2, 3, 4, 5, 7, 8, 9 and
+                       13, where every cell time with cells waiting and at most six words owed at its c3 must
+                       have a winner, and the share of ready cycles that carry a word
 test=short_cells       short cells of each length ending at each phase, words outside a cell, no credit,
                        then full rate on the same stream
 test=apb               identity, decode, errors and programming in mid-traffic
 test=core_reset        core reset alone in mid-traffic after odd and even transfer counts, with and without
                        an access in flight, then an access in the first cycle after it ends; a 6 ns core reset
                        between two ``pclk`` edges with a write pending, at both parities
-test=apb_reset         APB reset alone, the same cases, and a ``presetn`` pulse shorter than a ``pclk`` period
+test=apb_reset         APB reset alone, the same cases, and a ``presetn`` pulse shorter than a ``pclk`` period;
+                       then a RATE write, a core reset and a ``presetn`` pulse across one or two ``pclk``
+                       edges at twelve phases of ``pclk`` against ``clk``, after which RATE must read its
+                       reset value
 test=late_credit       the crossbar's credit counters leave reset 60 cycles after the block, then full rate
 test=wrap              idle flows past 2^19 of link time, and backlogged and over-rate flows across the wrap
 =====================  ======================================================================================

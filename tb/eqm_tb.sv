@@ -3127,6 +3127,15 @@ module eqm_tb;
       wait_credits();
     endtask
 
+    // a core reset between two parts of one run, so that the second starts from the reset values
+    task automatic restart_core();
+      wait_idle();
+      core_reset(30);
+      repeat (3) @(posedge clk);
+      wait_credits();
+      probe();
+    endtask
+
     // twenty cell times with a cell on every stream in each, over all flows
     task automatic full_rate_streams(string when, inout real slowest);
       longint from;
@@ -3713,7 +3722,9 @@ module eqm_tb;
     started = 1;
 
     case (test_name)
-      "backpressure": watchdog_cycles = 220000;
+      "drops": watchdog_cycles = 120000;
+      "backpressure": watchdog_cycles = 260000;
+      "apb_reset": watchdog_cycles = 120000;
       "wrap": watchdog_cycles = 420000;
       default: watchdog_cycles = 80000;
     endcase
@@ -3726,19 +3737,27 @@ module eqm_tb;
     case (test_name)
       "workload": steps.run_workload();
       "consecutive_wins": steps.run_consecutive_wins();
-      "drops": steps.run_drops();
+      "drops": begin
+        steps.run_drops();
+        steps.restart_core();
+        steps.run_bank_jump();
+      end
       "queue_stall": steps.run_queue_stall();
       "clamp": steps.run_clamp();
-      "backpressure": steps.run_backpressure();
+      "backpressure": begin
+        steps.run_backpressure();
+        steps.restart_core();
+        steps.run_egress_room();
+      end
       "short_cells": steps.run_short_cells();
       "apb": steps.run_apb();
       "core_reset": steps.run_core_reset();
-      "apb_reset": steps.run_apb_reset();
+      "apb_reset": begin
+        steps.run_apb_reset();
+        steps.run_apb_repeat();
+      end
       "wrap": steps.run_wrap();
       "late_credit": steps.run_late_credit();
-      "egress_room": steps.run_egress_room();
-      "bank_jump": steps.run_bank_jump();
-      "apb_repeat": steps.run_apb_repeat();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps.credit_conservation();

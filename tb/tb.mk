@@ -21,10 +21,7 @@ TB_RUNS = \
   test=core_reset \
   test=apb_reset \
   test=wrap \
-  test=late_credit \
-  test=egress_room \
-  test=bank_jump \
-  test=apb_repeat
+  test=late_credit
 
 .PHONY: bench bench-sim bench-build
 
