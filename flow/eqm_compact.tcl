@@ -29,14 +29,6 @@ set scan_out_gate 1
 set hold_margin      10
 set late_hold_margin 12
 
-# clock tree
-# In the denser slot the tree builder's branches behind clock gates and its
-# ungated leaves stray up to 29 ps from the mean, and the flow's moves of
-# gates and leaves loaded the trunk nets and left registers from -42 to +51 ps
-# off it (run 26). The tree tool's own evening out, judged by skew, left them
-# from -16 to +19 ps.
-set clock_balance tool
-
 # SLVT is held to 25%, so that a later ECO has 3% to use.
 set slvt_aim 0.25
 

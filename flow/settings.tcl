@@ -95,9 +95,11 @@ set macro_clock_pin    clk
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set macro_clock_lead   {35 48 55}
 set clock_gate_offset  8
-# moves: the flow moves clock gates and leaf buffers whose registers stray
-# from the mean; tool: the tree tool evens out the tree instead.
-set clock_balance      moves
+# tool: the tree tool builds the tree by skew alone and evens it out; moves:
+# the flow moves clock gates and leaf buffers whose registers stray from the
+# mean, as the layouts up to release 1.3 did. On the mended netlists the
+# moves left registers up to 51 ps off the mean once routed (run 31).
+set clock_balance      tool
 
 # repair
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* ICG* DHL* DLL* ASYNC*}
