@@ -29,6 +29,11 @@ set scan_out_gate 1
 set hold_margin      10
 set late_hold_margin 12
 
+# clock tree
+# In the denser slot the tree built by skew alone strayed 45.0 ps from the
+# mean once routed, and the tree built with the data paths 22.5 ps (run 31).
+set clock_tree_by_skew 0
+
 # SLVT is held to 25%, so that a later ECO has 3% to use.
 set slvt_aim 0.25
 

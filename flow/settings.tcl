@@ -100,6 +100,10 @@ set clock_gate_offset  8
 # mean, as the layouts up to release 1.3 did. On the mended netlists the
 # moves left registers up to 51 ps off the mean once routed (run 31).
 set clock_balance      tool
+# The tree is built by skew alone, without looking at the data paths. Built
+# with them, the speed grade's routed tree strayed 31.9 ps from the mean, and
+# by skew alone 21.4 ps (run 31).
+set clock_tree_by_skew 1
 
 # repair
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* ICG* DHL* DLL* ASYNC*}
