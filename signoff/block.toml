@@ -59,8 +59,8 @@ reason = "held from before the toggle is sent until it is acknowledged, and capt
 # resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset.crossing_apb*"]
-reason = "the APB reset clears the core end of the handshake through a two-flop synchronizer"
+from = ["u_reset.crossing_hold*"]
+reason = "the APB reset, held a pclk cycle past the last clear of the request toggle, clears the core end of the handshake through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
