@@ -393,6 +393,11 @@ channel flip-flops to macros       850 ps at SS         short paths, macro clock
 
 The time on the bank read path is the 1,000 ps period less 30 ps of uncertainty, plus the 65 ps by which the macro clock leads at SS. At RTL freeze the slow corner must keep at least 30 ps of setup slack on the crossbar buses and the read chain. The kit update adds 15% to the wire capacitance of M2 to M7, and these wire-dominated paths are where it lands. The margin covers that rise on up to about 200 ps of wire delay.
 
+Clock tree
+~~~~~~~~~~
+
+The tree tool builds the register tree by skew alone, within a limit of 20 ps on estimated wires, and evens out the standing tree by its own moves. The SRAM clock pins are taken off the clock net while it works and hung on afterwards (Macro clock offset below). After routing, the flow moves each clock gate whose registers stray more than 8 ps from the mean to another tree net by the extracted arrivals, and then each macro's clock buffer that leads by less than 35 ps at FF. The project's clock check holds every register within 30 ps of its clock's mean arrival at SS, TT and FF, on the extracted wires. The layouts up to release 1.3 also moved gates and leaf buffers on the tree's estimated wires. On the mended netlists those moves left registers up to 51 ps off the mean once routed, and the tool's balancing with the tree built by skew alone kept them within 23 ps (run 31).
+
 Macro clock offset
 ~~~~~~~~~~~~~~~~~~
 
@@ -436,6 +441,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at the commit that sets the frozen outline, after the second design review (R13 to R17) and a pass of its netlist to GDS with setup, hold and the flow's clock checks met. From then on an RTL change needs a reason from a report, a review or a failing test, and is recorded in the run records with it.
+
+After release 1.3 three faults were mended this way, each with a testbench case that fails before the mend (run 30): the egress room rule, the jump of a cell dropped by bank behind a bank drop of its flow, and the reset order of the APB crossing. Every database was laid out again from the mended RTL (run 31). The frozen outline, pins and macro places are unchanged.
 
 Bank row
 ~~~~~~~~
@@ -636,7 +643,7 @@ Before the ECO the scan outputs were timed as mission outputs. After it they are
 Speed grade
 -----------
 
-The speed grade ``eqm_1100`` is this block implemented again for a ``clk`` of 0.909 ns (1.1 GHz), for a derivative of the chip whose fabric runs at that clock. A cell time is then 3.636 ns, and each slice carries 140.8 Gb/s. The RTL is that of release 1.1 at NFLOWS 24, with the top module ``eqm`` as one flat level. The speed grade takes the slot of release 1.1 in the chip floorplan, so its outline, pins, keep-out and macro places are those of release 1.1's updated-kit database. The standard cells, scan chains, clock tree and routing inside the outline are implemented again from synthesis, on the updated kit only.
+The speed grade ``eqm_1100`` is this block implemented again for a ``clk`` of 0.909 ns (1.1 GHz), for a derivative of the chip whose fabric runs at that clock. A cell time is then 3.636 ns, and each slice carries 140.8 Gb/s. The RTL is the project's at NFLOWS 24, with the top module ``eqm`` as one flat level. Releases 1.2 and 1.3 laid it out from the RTL of release 1.1, and run 31 from the mended RTL (RTL freeze). The speed grade takes the slot of release 1.1 in the chip floorplan, so its outline, pins, keep-out and macro places are those of release 1.1's updated-kit database. The standard cells, scan chains, clock tree and routing inside the outline are implemented again from synthesis, on the updated kit only.
 
 ``make eqm_1100-STAGE`` runs one stage of the flow for the speed grade into ``build/eqm_1100`` (``make eqm_1100-place``, for example). The settings of flow/eqm_1100.tcl are read after the common ones. The sign-off configuration is signoff/eqm_1100.toml, with the locked limits of signoff/eqm_1100.limits.toml.
 
@@ -661,7 +668,7 @@ item            as in release 1.1
 RTL             NFLOWS 24 and every port's cycle behaviour, four cells accepted and one
                 sent per cell time, the four-cycle scheduler loop, at most 16 cycles from
                 first word in to first word out
-testbench       the same twelve runs and checks; only the clamp run's search for
+testbench       the same runs and checks; only the clamp run's search for
                 clamp-edge cell times changed (Changed below)
 ports           774 signal pins with their edges, layers, shapes and order
 outline         die 249.912 x 192.240 um, not rotated, with the same core and rows
@@ -802,14 +809,14 @@ The floorplan check of release 1.1 still holds the utilization at 53% ±0.5%. Th
 Testbench
 ~~~~~~~~~
 
-The speed grade runs the testbench's twelve runs at 0.909 ns, with ``pclk`` at 10 ns. The last part of the clamp run programs flows over APB and then searches, in a copy of the reference model, for cell times at which a flow's finishing time lands 1 to 31 below or 1 to 2,047 above the clamp. Where no cell time serves, three cells of the flow in one cell time (a climb) raise its finishing time towards the clamp. How far below the clamp the flow starts depends on how many cell times the APB writes take, and so on the ratio of the two clocks. At 0.909 ns flow 10 starts four cell times lower than at 1.0 ns, and its first pattern needs a search after a twelfth climb. The search of release 1.1 made at most 12 climbs for a pattern and searched no more after the twelfth, so it placed 15 of 16 patterns at 0.92 ns and below (runs 21 and 23).
+The speed grade runs the testbench's runs at 0.909 ns, with ``pclk`` at 10 ns. The last part of the clamp run programs flows over APB and then searches, in a copy of the reference model, for cell times at which a flow's finishing time lands 1 to 31 below or 1 to 2,047 above the clamp. Where no cell time serves, three cells of the flow in one cell time (a climb) raise its finishing time towards the clamp. How far below the clamp the flow starts depends on how many cell times the APB writes take, and so on the ratio of the two clocks. At 0.909 ns flow 10 starts four cell times lower than at 1.0 ns, and its first pattern needs a search after a twelfth climb. The search of release 1.1 made at most 12 climbs for a pattern and searched no more after the twelfth, so it placed 15 of 16 patterns at 0.92 ns and below (runs 21 and 23).
 
 In release 1.2 the search climbs until the pattern finds a cell time or a climb meets the clamp. From the clamp every pattern of both flows finds a cell time within seven cell times, so the search places all 16 patterns at any ratio of the clocks; it was run from 0.5 to 3.0 ns (run 23). Nothing else in the testbench changed, and at 1.0 ns its stimulus is that of release 1.1.
 
 Compact outline
 ---------------
 
-The compact derivative ``eqm_compact`` is this block implemented again for a smaller slot in the chip's floorplan: 227.448 x 174.960 um (39,794 um², 83% of release 1.1's 48,043 um²), at the same 1.0 GHz, on the updated kit. The chip's 64 slices then take 2.55 mm² where they took 3.07 mm². The RTL is that of release 1.2 at NFLOWS 24, with the top module ``eqm`` as one flat level, and the testbench is release 1.2's, run at ``clk`` 1.0 ns. The pin places and the macro places are new; the edges, the pin order, the aspect ratio and the keep-out rule stay. Everything inside the slot is implemented again from synthesis: macro places, standard-cell placement, scan chains, clock tree, power grid and routing.
+The compact derivative ``eqm_compact`` is this block implemented again for a smaller slot in the chip's floorplan: 227.448 x 174.960 um (39,794 um², 83% of release 1.1's 48,043 um²), at the same 1.0 GHz, on the updated kit. The chip's 64 slices then take 2.55 mm² where they took 3.07 mm². The RTL and testbench are the project's at NFLOWS 24, with the top module ``eqm`` as one flat level, and the testbench runs at ``clk`` 1.0 ns. Release 1.3 laid it out from the RTL of release 1.2, and run 31 from the mended RTL (RTL freeze). The pin places and the macro places are new; the edges, the pin order, the aspect ratio and the keep-out rule stay. Everything inside the slot is implemented again from synthesis: macro places, standard-cell placement, scan chains, clock tree, power grid and routing.
 
 ``make eqm_compact-STAGE`` runs one stage of the flow for the derivative into ``build/eqm_compact`` at 8 threads (``make eqm_compact-place``, for example). The settings of flow/eqm_compact.tcl are read after the common ones. The sign-off configuration is signoff/eqm_compact.toml, with the locked limits of signoff/eqm_compact.limits.toml. The clocks, modes, constraints and port budgets are those of release 1.1 (constraints/eqm_func.sdc and eqm_shift.sdc).
 
@@ -882,7 +889,7 @@ The grid has the layers, straps and pitches of release 1.1 (Power grid above), b
 Clock tree
 ~~~~~~~~~~
 
-The denser placement left the tree builder's branches behind clock gates and its ungated leaves up to 29 ps from the registers' mean arrival, and the flow's moves of gates and leaves (Macro clock lead and Clock gating above) then left registers from -42 to +51 ps off the mean (run 26). The derivative therefore leaves the balancing to the tree tool (``clock_balance`` in flow/eqm_compact.tcl), which evens out the standing tree by its own moves, judged by skew alone and held to the tree's skew limit. The macro clock leads are then set as before. The own clock check holds the register farthest from the mean to 30 ps at each corner and the macro leads to 35 ps at FF, on the updated kit's RC values and the extracted wires.
+The denser placement left the tree builder's branches behind clock gates and its ungated leaves up to 29 ps from the registers' mean arrival, and the flow's moves of gates and leaves (Macro clock lead and Clock gating above) then left registers from -42 to +51 ps off the mean (run 26). The derivative therefore left the balancing to the tree tool, which evens out the standing tree by its own moves, judged by skew alone and held to the tree's skew limit. From the mended RTL every level does so (Timing, Clock tree). The macro clock leads are then set as before. The own clock check holds the register farthest from the mean to 30 ps at each corner and the macro leads to 35 ps at FF, on the updated kit's RC values and the extracted wires.
 
 Kept from the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
