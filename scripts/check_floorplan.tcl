@@ -492,7 +492,7 @@ if {$stage eq "floorplan"} {
         set master_name [[$inst getMaster] getName]
         if {[is_scan_flop $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
           lappend found $iterm
-        } elseif {[regexp {^(BUF|INV|HB)} $master_name] || [passes_in_test_mode $inst $iterm]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name] || [passes_in_test_mode $inst $iterm]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend nets [$output getNet]
@@ -532,10 +532,10 @@ if {$stage eq "floorplan"} {
           set driver [$candidate getInst]
         }
       }
-      if {$driver eq {} || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      if {$driver eq {} || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
         return 0
       }
-      if {[string match INV* [[$driver getMaster] getName]]} {
+      if {[regexp {^(CK)?INV} [[$driver getMaster] getName]]} {
         incr inverted
       }
       set net [[$driver findITerm A] getNet]

@@ -7,7 +7,8 @@ CHAINS = 16
 GATE = re.compile(r"^AND2x")
 BUFFER = re.compile(r"^BUF")
 # what may stand between the last flip-flop of a chain and its gate
-PATH = re.compile(r"^(BUF|INV|HB)")
+PATH = re.compile(r"^(BUF|INV|CKINV|HB)")
+INVERTER = re.compile(r"^(CK)?INV")
 # output pins of the kit cells and of the memory macros; all others are inputs
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 DIRECTIONS = {"input", "output", "inout"}
@@ -414,17 +415,17 @@ def check(netlist, chain, flop):
     data = {pin: netlist.trace(connections[pin][0], PATH) for pin in inputs}
     mode = data
     under = [pin for pin in inputs if mode[pin][0] == ("port", "test_mode", "test_mode")
-             and sum(step.startswith("INV") for step in mode[pin][1]) % 2 == 0]
+             and sum(1 for step in mode[pin][1] if INVERTER.match(step)) % 2 == 0]
     if not under:
         return False, "%s follows %s, but neither input reaches test_mode through buffers or inverter pairs: %s" % (
             port, gated, "; ".join("%s from %s through %s" % (pin, netlist.describe(mode[pin][0]),
-                                   count(sum(step.startswith("INV") for step in mode[pin][1]), "inverter"))
+                                   count(sum(1 for step in mode[pin][1] if INVERTER.match(step)), "inverter"))
                                    for pin in inputs))
     for pin in under:
         other = inputs[1 - inputs.index(pin)]
         end, path = data[other]
         if end == chain_end:
-            inverters = sum(step.startswith("INV") for step in path)
+            inverters = sum(1 for step in path if INVERTER.match(step))
             return True, "scan_out[%d] is %s of test_mode (%s, %s) and of QN of %s (%s, %s, %s)" % (
                 chain, gated, pin, count(len(mode[pin][1]), "repeater"), flop, other, count(len(path), "cell"),
                 count(inverters, "inverter"))
