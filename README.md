@@ -8,6 +8,12 @@ The routed layout of the frozen database (run 7: frozen RTL and outline of commi
 
 Release 1.1 signs off two databases. The frozen database is the block on the installed kit. The ECO database is the frozen one taken through the kit update by ECO (`eco/`): the updated kit bans SLVT sequential cells and inverting AND-OR and OR-AND gates of more than four inputs and adds 15% to the wire capacitance of M2 to M7, and the ECO replaced the frozen database's 12,452 banned gates and repaired timing on the new wires. Release 1.1 takes both through a functional ECO (`make gate`, run 15) that holds each `scan_out` at 0 while `test_mode` is 0, as the RTL states: an AND of the chain's end and `test_mode` stands in front of each scan output's port buffer.
 
+## State of this commit
+
+The tables below are the figures of release 1.3 (commit `9e32d1d`) and of the runs that they name. The commits after it mend three RTL faults against the interface document: the egress now grants room while at most six words are owed to the link, its output slice included; a cell dropped by bank behind a bank drop of its own flow no longer moves the link time with a stamp that counts that drop; and a short APB reset no longer repeats the held access (run 30, commit `9ceef0d`). The testbench has a case for each that fails on release 1.3's RTL, and all twelve runs pass on the mended RTL; the sign-off command's lock, design, bench, coverage and mutants checks passed on it (run 30). The placement stage's check for unconstrained endpoints now also stops on a single one.
+
+All four databases were laid out again from the mended RTL (run 31): release 1.1's installed-kit database with its kit ECO and both scan-out gate ECOs, the speed grade and the compact derivative, on the layout scripts of commit `03510d7` and the own checks of commit `1fe3841`. Every own check passed on them and every failing case failed (run 31). They have not been through the sign-off command, so this commit is not signed off: its databases are open until each gives SIGNOFF PASS, and release 1.3's figures below are not theirs. The own figures of run 31 are in its record.
+
 ## Targets and results
 
 Release 1.1, both databases after the scan-out gate ECO. Runs 16 and 17 are the whole sign-off runs of the two databases, and run 15 the ECO with the project's own checks.
@@ -134,7 +140,7 @@ The slot holds 48 bumps against 63, and the grid of release 1.1 kept the drop un
 
 ## Releases
 
-Release 1.3 is commit `9e32d1d`. It signs off four databases: both release 1.1 databases and the speed grade, rebuilt, and the compact derivative `eqm_compact`. Its release run (run 28), `make -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder and a bare environment, took 385 minutes and ended with exit code 0. Release 1.1's two databases and the speed grade came out byte for byte as release 1.2's commit `8509b09` builds them (netlists, DEFs and SPEF; GDS files but for their dates), built again on the same machine because the caches of run 25 were not kept, and all four databases gave SIGNOFF PASS with 30 checks passed, the record among them: every recorded figure of release 1.1 and the speed grade as in runs 16, 17 and 24, and the compact derivative's as in run 27. The commits after `9e32d1d` add the area recovery trial (run 29), which no release target reads, and documents and records. Record: `runs/28_release13.rst`.
+Release 1.3 is commit `9e32d1d`. It signs off four databases: both release 1.1 databases and the speed grade, rebuilt, and the compact derivative `eqm_compact`. Its release run (run 28), `make -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder and a bare environment, took 385 minutes and ended with exit code 0. Release 1.1's two databases and the speed grade came out byte for byte as release 1.2's commit `8509b09` builds them (netlists, DEFs and SPEF; GDS files but for their dates), built again on the same machine because the caches of run 25 were not kept, and all four databases gave SIGNOFF PASS with 30 checks passed, the record among them: every recorded figure of release 1.1 and the speed grade as in runs 16, 17 and 24, and the compact derivative's as in run 27. The commits after `9e32d1d` add the area recovery trial (run 29), which no release target reads, the RTL mends of run 30 and the layouts of run 31, which are not signed off. Record: `runs/28_release13.rst`.
 
 Release 1.2 is commit `8509b09`. It signs off three databases: both release 1.1 databases, rebuilt, and the speed grade `eqm_1100`. Its release run (run 25), `make -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder and a bare environment, took 182 minutes and ended with exit code 0. Both release 1.1 databases came out byte for byte as in run 18 (GDS files but for their dates) and gave SIGNOFF PASS with 30 checks passed, every figure as in run 18 but the RTL simulation time. The speed grade came out byte for byte as in run 20 and gave SIGNOFF PASS with 30 checks passed, every figure as in run 24. Record: `runs/25_release12.rst`.
 
@@ -146,11 +152,11 @@ Release 1.0 is commit `96ab702`. It signs off the frozen database on the install
 
 ## Status
 
-RTL freeze is declared at commit `84f585a`, with the frozen outline above (derivation in `doc/specification.rst`, Frozen outline). After it an RTL change needs a reason from a report, a review or a failing test. Neither the kit update nor the scan-out gate changed RTL or tests, other than the four-state bench, which now also requires `scan_out` at 0. Release 1.2 changes no RTL; in the testbench it changes only the clamp-edge search (run 23).
+RTL freeze is declared at commit `84f585a`, with the frozen outline above (derivation in `doc/specification.rst`, Frozen outline). After it an RTL change needs a reason from a report, a review or a failing test. Neither the kit update nor the scan-out gate changed RTL or tests, other than the four-state bench, which now also requires `scan_out` at 0. Release 1.2 changes no RTL; in the testbench it changes only the clamp-edge search (run 23). After release 1.3 the RTL changed for three faults found against the interface document, each with a testbench case that fails before the mend (run 30).
 
 Closed: the specification and interface with both design reviews (R1 to R17), the model checks of the list protocol, the RTL at full size, the self-checking testbench (twelve runs), synthesis and the placed netlist proved equal to the RTL, the frozen database to GDS and signed off, the kit update and the ECO database signed off on it, the scan-out gate on both databases with its proofs, the hand-off views of both release 1.1 databases with their own check, the speed grade `eqm_1100` at 0.909 ns signed off with its own checks and views (runs 24 and 25), the compact derivative `eqm_compact` in the chip's smaller slot signed off with its own checks and views (runs 26 to 28), the release run of release 1.3 with all four databases (run 28), and the project's own checks (floorplan and keep-out, floorplan of each ECO against its start, banned instances, the scan-out gate, scan shift on every routed netlist, four-state reset simulation of the RTL, the synthesized netlist and both routed netlists of release 1.1, SLVT share, clock skew and macro leads, pin sides).
 
-Open: the planned cell count (an estimate, in `signoff/pending`).
+Open: the sign-off of the four databases laid out again from the mended RTL (run 31): release 1.1's installed-kit and updated-kit databases, the speed grade and the compact derivative, none of which has been through the sign-off command yet; and the planned cell count (an estimate, in `signoff/pending`).
 
 Known weaknesses:
 - The bank that a cell takes is not visible at the ports, so the bench's worst link-write pattern reaches a queue level of 8, not the bound of 15; the bound is shown by the model check at its own size and asserted in every run of the project's bench builds (the sign-off command's bench reads only the ports and leaves it out).
@@ -165,6 +171,10 @@ Known weaknesses:
 - The compact derivative misses its standard-cell area aim of 12,800 um² by 48.3 um² (12,848.3 um², runs 27 and 28), under the 13,500 um² goal; half of its area is scan flip-flops, and the repair's power recovery gave no area (run 27). Downsizing after routing, tried outside the release on the released database (`make eqm_compact-downsize`, run 29), gave 12,752.6 um² at +11.0 ps of setup at SS and +11.3 ps of hold at FF by the flow's own extraction, 0.7 ps under the flow's hold margin; it is not signed off, and a later release can take it into the ECO stage.
 - In the release run the compact derivative's mutant draw kept mutant 102 (`rtl/eqm_sched.sv:219`, `u_sched.root_step` stuck at 1), which the other three databases' runs set aside by the sign-off command's rule and redrew, and it survived: control logic reads 85% (17 of 20) against 90% in run 27 and the 70% bar. The testbench is locked, so no test was added (run 28).
 - The compact derivative's worst hold ends keep +9.1 ps (ingress staging, FF), +9.7 ps (`apb_paddr[11]`) and +9.8 ps (`xb_data[21]`) against the 6 ps goal (run 27).
+- On the mended RTL the sign-off command's mutants check caught 29 of 30 mutants (96.7%) and 17 of 20 in control logic (85%); survivors 2 (`rtl/eqm_buffer.sv:59`), 93 (`rtl/eqm_desc.sv:68`), 98 (`rtl/eqm_alloc.sv:23`) and 102 (`rtl/eqm_sched.sv:219`) (run 30).
+- The egress room case reads only the ports: in the patterns of one low cycle in 2 to 5 the skipped cell times of release 1.3 gave the same words in the same cycles, so the case fails only in the patterns where they can be seen (run 30).
+- The short APB reset case found its 15 ns pulse taken by the synchronizer in every repetition, so a missed pulse was not exercised (run 30).
+- The timing repair may place the kit's clock inverter CKINVDC on a data or scan net; the own scan trace follows it since commit `1fe3841` (run 31).
 - The congestion map that chose the compact derivative's macro places is OpenROAD's global route of the placed DEF, on its own grid and capacities; it ranks regions and arrangements, and the flow's own global route gives the usage per layer (run 26).
 - A stage's stamp holds its inputs' paths as well as their SHA-256 sums, so a stage runs again when `BUILD` is spelled another way (a link, or the folder it names), with the same result.
 
@@ -198,7 +208,7 @@ The placed count is 83,058 cells at NFLOWS 24, the smallest size in range, again
 | `make compact-bumps` | the compact slot's bump list, `signoff/bumps_compact.toml` |
 | `make eqm_compact-downsize` | the area recovery trial on the compact derivative's routed database, into `build/eqm_compact/5_downsize.odb`; no release target reads it (run 29) |
 
-The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `9e32d1d` with an empty environment it passed every part, the speed grade's and the compact derivative's included, in 23 minutes 9 seconds, all of it beside the build steps of the release run (run 28); from a clean clone of `cc8c660` it took 18 minutes 47 seconds beside a sign-off run (run 27). The commits after `9e32d1d` add one make rule that the landing check does not run, the trial's script and documents. Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
+The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `9e32d1d` with an empty environment it passed every part, the speed grade's and the compact derivative's included, in 23 minutes 9 seconds, all of it beside the build steps of the release run (run 28); from a clean clone of `cc8c660` it took 18 minutes 47 seconds beside a sign-off run (run 27). From a clean clone of `1fe3841`, with the mended RTL and the rebuilt layouts' flow, it passed in 12 minutes 32 seconds (run 31). Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
 
 ## Documents
 
