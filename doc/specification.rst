@@ -396,7 +396,7 @@ The time on the bank read path is the 1,000 ps period less 30 ps of uncertainty,
 Clock tree
 ~~~~~~~~~~
 
-The tree tool builds the register tree by skew alone, within a limit of 20 ps on estimated wires, and evens out the standing tree by its own moves. The SRAM clock pins are taken off the clock net while it works and hung on afterwards (Macro clock offset below). After routing, the flow moves each clock gate whose registers stray more than 8 ps from the mean to another tree net by the extracted arrivals, and then each macro's clock buffer that leads by less than 35 ps at FF. The project's clock check holds every register within 30 ps of its clock's mean arrival at SS, TT and FF, on the extracted wires. The layouts up to release 1.3 also moved gates and leaf buffers on the tree's estimated wires. On the mended netlists those moves left registers up to 51 ps off the mean once routed, and the tool's balancing with the tree built by skew alone kept them within 23 ps (run 31).
+The tree tool builds the register tree by skew alone, within a limit of 20 ps on estimated wires, and evens out the standing tree by its own moves. The SRAM clock pins are taken off the clock net while it works and hung on afterwards (Macro clock offset below). After routing, the flow moves each clock gate whose registers stray more than 8 ps from the mean to another tree net by the extracted arrivals, and then each macro's clock buffer that leads by less than 35 ps at FF. The project's clock check holds every register within 30 ps of its clock's mean arrival at SS, TT and FF, on the extracted wires. The layouts up to release 1.3 also moved gates and leaf buffers on the tree's estimated wires. On the mended netlists those moves left registers up to 51 ps off the mean once routed, and the tool's balancing with the tree built by skew alone kept them within 22.9 ps in the installed-kit database and 21.4 ps in the speed grade at SS (run 31).
 
 Macro clock offset
 ~~~~~~~~~~~~~~~~~~
