@@ -290,7 +290,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call check_sdc_mode,$(mode))))
 # keep-out, on the fast Liberty model handed in for the slow one, and on
 # functional constraints with a misspelt port, a crossbar budget 10 ps short
 # and a variable.
-check-views-bad: $(HANDOFF_DATABASE)/check_views.log
+check-views-bad: $(HANDOFF_DATABASE)/check_views.log $(HANDOFF_DATABASE)/handoff/eqm_fast.lib
 	@rm -rf $(HANDOFF_DATABASE)/check_views_bad && mkdir -p $(HANDOFF_DATABASE)/check_views_bad
 	python3 scripts/check_views_bad.py $(HANDOFF_DATABASE)/handoff/eqm.lef $(HANDOFF_DATABASE)/check_views_bad/eqm.lef
 	sed -e 's/{eg_ready}/{eg_redy}/' -e 's/-max 550 /-max 540 /' -e '2i set crossbar_budget 550' \
