@@ -3,12 +3,12 @@ Integration notes
 
 These notes are for the chip team that places 64 copies of the EQM, one at each fabric output link. The behaviour at the ports is given in the interface document, and the block's floorplan and clocking in the specification.
 
-Two databases are handed over. The frozen database is the block as signed off on the installed kit. The ECO database is the same block after the kit update, signed off on the updated kit, and it is the one to integrate with that kit. In release 1.1 both carry a gate on each scan output (Kit update and the ECO database below).
+Release 1.1's two databases are handed over. The frozen database is the block as signed off on the installed kit. The ECO database is the same block after the kit update, signed off on the updated kit, and it is the one to integrate with that kit. Both carry a gate on each scan output (Kit update and the ECO database below). The speed grade and the compact derivative have sections of their own below.
 
 Views
 -----
 
-``make gate-handoff`` writes and checks the views of both release 1.1 databases, in ``build/gate_frozen/handoff`` and ``build/gate_eco/handoff``. ``make handoff`` and ``make check-views`` do the same for one database folder, ``HANDOFF_DATABASE``, which is the release 1.1 frozen database unless set. The views of the release 1.0 databases come from ``make handoff HANDOFF_DATABASE=build/eqm`` and ``make eco-handoff``. The speed grade's views come from ``make eqm_1100-all`` (or ``make eqm_1100-handoff``), in ``build/eqm_1100/handoff``, with the Liberty views on the updated kit. The views are built, not committed.
+``make gate-handoff`` writes and checks the views of both release 1.1 databases, in ``build/gate_frozen/handoff`` and ``build/gate_eco/handoff``. ``make handoff`` and ``make check-views`` do the same for one database folder, ``HANDOFF_DATABASE``, which is the release 1.1 frozen database unless set. The views of the two databases before the scan-out gate come from ``make handoff HANDOFF_DATABASE=build/eqm`` and ``make eco-handoff``. The speed grade's views come from ``make eqm_1100-all`` (or ``make eqm_1100-handoff``), in ``build/eqm_1100/handoff``, and the compact derivative's from ``make eqm_compact-all``, in ``build/eqm_compact/handoff``, each with the Liberty views on the updated kit. The views are built, not committed.
 
 ======================  ==========================================================================================
 file                    contents
@@ -51,7 +51,7 @@ supply                             VDD and VSS on M9 straps of 10.8 um pitch, fe
 
 The keep-out holds no cell, row or M1 to M4 shape, so the chip can route the process monitor's and thermal sensor's sense lines through it on M1 to M4. The block's own signals cross it on M5 to M7.
 
-The static drop was analysed with the supply entering at the bump points that the floorplan stage writes (``signoff/bumps.toml``, 128 points on VDD and 124 on VSS) and with each bank at 2.5 mW and each descriptor macro at 1.2 mW, as the macro power of the requirements states. The macros have no power views, so the drop is an estimate: 1.41% on VDD and 1.33% on VSS in the frozen database (run 9), 1.42% on VDD in the ECO database (run 13). A chip grid that feeds the block other than at these points needs its own analysis.
+The static drop was analysed with the supply entering at the bump points that the floorplan stage writes (``signoff/bumps.toml``, 128 points on VDD and 124 on VSS) and with each bank at 2.5 mW and each descriptor macro at 1.2 mW, as the macro power of the requirements states. The macros have no power views, so the drop is an estimate: 1.41% on VDD and 1.33% on VSS in the frozen database (run 32), and the same to 0.01% in the ECO database (run 33). A chip grid that feeds the block other than at these points needs its own analysis.
 
 Clocks
 ------
@@ -61,11 +61,11 @@ Clocks
 =========  ==================  ==================  ==================  ========================
 clock      frozen, SS          frozen, TT          frozen, FF          ECO, SS / TT / FF
 =========  ==================  ==================  ==================  ========================
-clk        316.6 ps            239.4 ps            196.6 ps            331.8 / 250.8 / 205.7 ps
-pclk       121.1 ps            89.6 ps             71.8 ps             123.9 / 91.4 / 73.2 ps
+clk        314.4 ps            244.3 ps            205.5 ps            329.9 / 256.8 / 216.1 ps
+pclk       103.7 ps            77.4 ps             62.3 ps             106.0 / 78.9 / 63.4 ps
 =========  ==================  ==================  ==================  ========================
 
-Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. In the plain constraints each port delay names a reference register (``-reference_pin``), the register nearest the mean arrival at all three corners, so the block's insertion delay is part of each constraint. Seen from the clock pin, a crossbar input may arrive up to 550 ps after the edge plus the insertion delay of the corner (866.6 ps at SS and 746.6 ps at FF in the frozen database), and an output is valid at the pin by the insertion delay plus the period less its budget. The chip's tree must therefore deliver ``clk`` to the block's pin ahead of the crossbar's and the PCS's registers by the block's insertion delay, as if the pin were a register, for them to see the budgets below.
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. In the plain constraints each port delay names a reference register (``-reference_pin``), the register nearest the mean arrival at all three corners, so the block's insertion delay is part of each constraint. Seen from the clock pin, a crossbar input may arrive up to 550 ps after the edge plus the insertion delay of the corner (864.4 ps at SS and 755.5 ps at FF in the frozen database), and an output is valid at the pin by the insertion delay plus the period less its budget. The chip's tree must therefore deliver ``clk`` to the block's pin ahead of the crossbar's and the PCS's registers by the block's insertion delay, as if the pin were a register, for them to see the budgets below.
 
 =======================================  =======================  =============================
 ports                                    clock                    budget (max, from mean arrival)
@@ -88,21 +88,41 @@ Every minimum delay is 0. ``rst_n`` and ``presetn`` are bounded to one ``clk`` p
 Worst port timing
 ~~~~~~~~~~~~~~~~~
 
-The sign-off runs of release 1.1 read the scan ports from their per-endpoint tables. The records give no figure of their own for the other ports, so their slack is given as the bound that the database's worst setup and hold set. Run 18 rebuilt both databases byte for byte and read the same figures.
+Worst slack of each port class, read from the per-endpoint tables of the sign-off runs (``timing/MODE/CORNER/sta.tsv``): setup at SS in functional mode, and for the scan outputs in shift mode, where they alone have a timed path.
 
-==================================  ===============================  ===============================  ===============================
-slack                               release 1.1, installed kit       release 1.1, updated kit         speed grade ``eqm_1100``
-                                    (run 16)                         (run 17)                         (run 21)
-==================================  ===============================  ===============================  ===============================
-scan_in hold at FF, both modes      +2.6 ps at scan_in[7]            +10.4 ps at scan_in[10]          +13.1 ps at scan_in[8]
-scan_out setup at SS, shift         +5,113.7 ps                      +5,096.9 ps                      +5,123.1 ps at scan_out[10]
-scan_out hold at FF, shift          +73.5 ps                         +77.5 ps                         +57.4 ps at scan_out[11]
-scan_out in func                    no timed path                    no timed path                    no timed path
-other ports, setup at SS            +37.6 ps or more                 +25.4 ps or more                 +93.5 ps at xb_valid[0]
-other ports, hold at FF             +2.6 ps or more                  +4.6 ps or more                  +10.0 ps at xb_valid[2]
-==================================  ===============================  ===============================  ===============================
+=================  ===============================  ===============================  ===============================
+setup at SS        release 1.1, installed kit       release 1.1, updated kit         speed grade ``eqm_1100``
+                   (run 32)                         (run 33)                         (run 34)
+=================  ===============================  ===============================  ===============================
+xb_valid, xb_soc   +146.9 ps at xb_valid[1]         +127.5 ps at xb_valid[1]         +84.0 ps at xb_soc[0]
+xb_data            +192.1 ps at xb_data[1]          +180.2 ps at xb_data[1]          +97.9 ps at xb_data[468]
+xb_credit          +188.8 ps at xb_credit[0]        +169.5 ps at xb_credit[0]        +146.4 ps at xb_credit[0]
+eg_ready           +189.2 ps                        +165.6 ps                        +137.5 ps
+eg outputs         +342.2 ps at eg_data[92]         +318.5 ps at eg_data[92]         +292.7 ps at eg_data[72]
+apb inputs         +5,350.2 ps at apb_pwdata[12]    +5,349.8 ps at apb_pwdata[12]    +5,328.9 ps at apb_psel
+apb outputs        +5,323.7 ps at apb_pready        +5,320.0 ps at apb_pready        +5,313.7 ps at apb_prdata[9]
+scan_in            +279.1 ps at scan_in[6]          +281.1 ps at scan_in[6]          +249.0 ps at scan_in[8]
+scan_out, shift    +5,127.1 ps at scan_out[8]       +5,100.7 ps at scan_out[8]       +5,115.7 ps at scan_out[6]
+=================  ===============================  ===============================  ===============================
 
-The speed grade's figures are read from the per-endpoint tables of its sign-off run. Its worst port path in setup at SS is the crossbar input ``xb_valid[0]``, and ``eg_ready`` keeps +167.0 ps. The +2.6 ps at the first flip-flop of ``scan_in[7]`` is the worst hold end of the installed-kit database. Flat chip timing reads hold inside a block 4 to 6 ps worse than the block alone, so the chip's timing can find this end short of hold.
+Hold at FF is the same in both modes but for the scan outputs, which have a timed path only in shift mode.
+
+=================  ===============================  ===============================  ===============================
+hold at FF         release 1.1, installed kit       release 1.1, updated kit         speed grade ``eqm_1100``
+                   (run 32)                         (run 33)                         (run 34)
+=================  ===============================  ===============================  ===============================
+xb_valid, xb_soc   +12.6 ps at xb_soc[3]            +15.3 ps at xb_soc[2]            +11.7 ps at xb_soc[1]
+xb_data            +7.8 ps at xb_data[452]          +9.1 ps at xb_data[9]            +9.0 ps at xb_data[466]
+xb_credit          +58.6 ps at xb_credit[3]         +61.4 ps at xb_credit[3]         +73.3 ps at xb_credit[2]
+eg_ready           +17.7 ps                         +17.9 ps                         +11.7 ps
+eg outputs         +46.0 ps at eg_data[64]          +47.4 ps at eg_data[64]          +48.9 ps at eg_data[49]
+apb inputs         +4.5 ps at apb_pwdata[8]         +4.4 ps at apb_pwdata[8]         +12.6 ps at apb_paddr[6]
+apb outputs        +41.8 ps at apb_prdata[18]       +42.1 ps at apb_prdata[18]       +47.3 ps at apb_prdata[10]
+scan_in            +7.6 ps at scan_in[2]            +8.4 ps at scan_in[5]            +13.2 ps at scan_in[15]
+scan_out, shift    +60.3 ps at scan_out[15]         +62.2 ps at scan_out[15]         +55.1 ps at scan_out[15]
+=================  ===============================  ===============================  ===============================
+
+The scan outputs are constant in functional mode and have no timed path there. The worst hold end of release 1.1's databases lies inside the block: +4.2 ps at FF in the installed-kit database and +2.6 ps in the updated-kit database, both on scan paths. The speed grade's worst hold end is a port, +9.0 ps at FF from ``xb_data[466]`` into its input flip-flop. Flat chip timing reads hold inside a block 4 to 6 ps worse than the block alone, so the chip's timing can find the release 1.1 databases' APB input ``apb_pwdata[8]`` and their worst inner ends short of hold; the speed grade keeps its locked goal of 6 ps.
 
 Crossbar
 --------
@@ -157,29 +177,29 @@ The bank and descriptor macros have typical-only timing views and no power views
 Kit update and the ECO database
 -------------------------------
 
-The updated kit bans SLVT flip-flops, latches and clock gates, and inverting AND-OR and OR-AND gates of more than four inputs, and raises the wire capacitance of M2 to M7 by 15%. The frozen database held 12,452 banned gates and no banned sequential cell. In the ECO database each is replaced by two allowed cells, and setup and hold were repaired on the new parasitics (runs 10 and 11).
+The updated kit bans SLVT flip-flops, latches and clock gates, and inverting AND-OR and OR-AND gates of more than four inputs, and raises the wire capacitance of M2 to M7 by 15%. The frozen database holds 11,947 banned gates and no banned sequential cell. In the ECO database each is replaced by two allowed cells, and setup and hold were repaired on the new parasitics (run 31).
 
 =====================================  =========================================================================
 what                                   in the ECO database
 =====================================  =========================================================================
 outline, rows, pins and their order    as frozen
 macros, keep-out, blockages            as frozen
-clock tree and flip-flops              as frozen; ``clk`` insertion 331.8 ps at SS against 316.6 ps, from the
+clock tree and flip-flops              as frozen; ``clk`` insertion 329.9 ps at SS against 314.4 ps, from the
                                        new wire capacitance
 scan chains                            as frozen, same order
-standard cells                         95,424, of which 13,112 new, 2,292 resized and 426 moved; 58.50% of the
-                                       core less the keep-out, against 56.10% frozen
-SLVT share                             1.62%
+standard cells                         96,143 before the scan-out gate: 11,955 added, 13,448 with another
+                                       master, 10 moved, none removed
+SLVT share                             1.92%
 netlist                                proved equal to the frozen routed netlist, scan included
 scan outputs                           gated by ``test_mode`` from release 1.1, as in the frozen database
 =====================================  =========================================================================
 
-Release 1.1 holds two databases, ``build/gate_frozen`` on the installed kit and ``build/gate_eco`` on the updated kit, each with its hand-off views from ``make gate-handoff``. The scan-out gate ECO (``make gate``) makes them from the release 1.0 databases, the frozen database in ``build/eqm`` and the ECO database in ``build/eco``. It places a gate in front of the port buffer of each scan output on sites that held fill, fills the gaps beside it and routes the 33 nets of the gates again. No other cell is moved and no other net's wires change. Outside the scan outputs, the timing measured after the ECO is within 1 ps of release 1.0 on both kits. The updated-kit netlist of release 1.1 is proved equal to its installed-kit netlist, scan included.
+Release 1.1 holds two databases, ``build/gate_frozen`` on the installed kit and ``build/gate_eco`` on the updated kit, each with its hand-off views from ``make gate-handoff``. The scan-out gate ECO (``make gate``) makes them from the routed databases before the gate, the frozen database in ``build/eqm`` and the ECO database in ``build/eco``. It places a gate in front of the port buffer of each scan output on sites that held fill, fills the gaps beside it and routes the nets of the gates again (35 in the installed-kit database, 34 in the updated-kit one, runs 32 and 33). No other cell is moved and no other net's wires change. Outside the scan outputs, the timing measured after the gate equals that before it on both kits (run 31). The updated-kit netlist of release 1.1 is proved equal to its installed-kit netlist, scan included.
 
 Speed grade
 -----------
 
-The speed grade ``eqm_1100`` is the same block for a ``clk`` of 0.909 ns (1.1 GHz), implemented again from synthesis on the updated kit. It has no database on the installed kit. It keeps the outline, the pins with their order, the keep-out and the macro places of release 1.1's updated-kit database, so it drops into the slot of release 1.1 without a change to the chip's floorplan or pin connections. The specification gives its design (Speed grade). It is signed off in release 1.2 (runs 24 and 25).
+The speed grade ``eqm_1100`` is the same block for a ``clk`` of 0.909 ns (1.1 GHz), implemented again from synthesis on the updated kit. It has no database on the installed kit. It keeps the outline, the pins with their order, the keep-out and the macro places of release 1.1's updated-kit database, so it drops into the slot of release 1.1 without a change to the chip's floorplan or pin connections. The specification gives its design (Speed grade). This commit's speed grade is signed off by run 34.
 
 ===============================  =======================================  =======================================
 item                             release 1.1                              speed grade
@@ -200,13 +220,13 @@ The external delays that the crossbar, the PCS and the APB see are those of rele
 =========  =================  =================  =================
 clock      SS                 TT                 FF
 =========  =================  =================  =================
-clk        350.9 ps           270.2 ps           224.8 ps
-pclk       133.1 ps           98.9 ps            79.5 ps
+clk        332.3 ps           248.3 ps           202.6 ps
+pclk       101.1 ps           74.2 ps            59.1 ps
 =========  =================  =================  =================
 
-These are the mean arrivals at the registers from the clock pins in the speed grade's sign-off runs (runs 21, 24 and 25 read the same).
+These are the mean arrivals at the registers from the clock pins in the speed grade's sign-off run (run 34).
 
-A grid analysis of the chip takes the speed grade's macros at the power in the table, which is that of release 1.1 scaled with the access rate. With the same bump points the block's own static drop is 1.54% on VDD and 1.46% on VSS (run 21, an estimate), and its power at TT is 90.0 mW, of which 64.3 mW is the macros (run 21, against 82.2 mW for release 1.1's updated-kit database).
+A grid analysis of the chip takes the speed grade's macros at the power in the table, which is that of release 1.1 scaled with the access rate. With the same bump points the block's own static drop is 1.54% on VDD and 1.45% on VSS (run 34, an estimate), and its power at TT is 89.7 mW, of which 64.3 mW is the macros (run 34, against 81.9 mW for release 1.1's updated-kit database, run 33).
 
 Each ``scan_out`` is 0 while ``test_mode`` is 0, as in release 1.1, through the same AND of the chain's end and ``test_mode`` in front of the port buffer. The chains are stitched again on the speed grade's own placement, so their order, lengths and inversions must be taken from its own chain file and not from that of release 1.1.
 
@@ -234,7 +254,7 @@ macros                           bank row from x 25.968, descriptor       bank r
 Pin map
 ~~~~~~~
 
-Positions are the pin centers along their edge, in um from the die's south-west corner, as ``make eqm_compact-pin-map`` reads them from the routed DEF (``scripts/pin_map.py``, run 26). Each group is ordered along its edge as in release 1.1; the abstract and the DEF give every pin's shape.
+Positions are the pin centers along their edge, in um from the die's south-west corner, as ``make eqm_compact-pin-map`` reads them from the routed DEF (``scripts/pin_map.py``; run 26, and the same on the database of run 31). Each group is ordered along its edge as in release 1.1; the abstract and the DEF give every pin's shape.
 
 ======  ======================================  ========  ====  ==========================
 edge    group                                   layers    pins  from, to (um)
@@ -279,35 +299,35 @@ The grid is continued over the keep-out on M5 to M9, and the last row's bumps at
 Clocks and port timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The external delays that the crossbar, the PCS and the APB see are those of release 1.1 (Clocks above), counted from the mean clock arrival at the block's registers. The derivative has its own tree, so the chip's tree delivers ``clk`` to the block's pin ahead of the neighbours' registers by these insertion delays, the mean arrivals at the registers from the clock pins in the derivative's sign-off run (run 27):
+The external delays that the crossbar, the PCS and the APB see are those of release 1.1 (Clocks above), counted from the mean clock arrival at the block's registers. The derivative has its own tree, so the chip's tree delivers ``clk`` to the block's pin ahead of the neighbours' registers by these insertion delays, the mean arrivals at the registers from the clock pins in the derivative's sign-off run (run 35):
 
 =========  =================  =================  =================
 clock      SS                 TT                 FF
 =========  =================  =================  =================
-clk        301.3 ps           225.2 ps           184.0 ps
-pclk       112.6 ps           83.6 ps            67.1 ps
+clk        317.5 ps           238.8 ps           195.8 ps
+pclk       143.2 ps           106.8 ps           86.1 ps
 =========  =================  =================  =================
 
-Worst port timing by class, from the per-endpoint tables of run 27. Shift mode keeps the functional port delays against the 10 ns clock, so its hold figures are the functional ones but for the APB inputs (+9.9 ps), and it adds the scan outputs.
+Worst port timing by class, from the per-endpoint tables of run 35. Shift mode keeps the functional port delays against the 10 ns clock, and adds the scan outputs; hold at FF is the worse of the two modes.
 
 =================  ===============================  ===============================
 port class         setup at SS, func                hold at FF, both modes
 =================  ===============================  ===============================
-xb_valid, xb_soc   +100.5 ps at xb_valid[0]         +19.8 ps at xb_valid[2]
-xb_data            +150.4 ps at xb_data[5]          +9.8 ps at xb_data[21]
-xb_credit          +169.9 ps at xb_credit[0]        +59.6 ps at xb_credit[3]
-eg_ready           +216.3 ps                        +36.8 ps
-eg outputs         +268.0 ps at eg_data[29]         +70.6 ps at eg_data[79]
-apb inputs         +5,315.1 ps at apb_paddr[4]      +9.7 ps at apb_paddr[11]
-apb outputs        +5,255.4 ps at apb_prdata[0]     +66.8 ps at apb_pready
-scan_in            +317.3 ps at scan_in[11]         +12.0 ps at scan_in[14]
-scan_out           +5,171.4 ps at scan_out[12],     +43.4 ps at scan_out[1], shift
+xb_valid, xb_soc   +143.8 ps at xb_valid[0]         +16.6 ps at xb_soc[2]
+xb_data            +183.3 ps at xb_data[47]         +10.0 ps at xb_data[95]
+xb_credit          +173.9 ps at xb_credit[0]        +67.6 ps at xb_credit[3]
+eg_ready           +161.8 ps                        +24.7 ps
+eg outputs         +204.9 ps at eg_data[9]          +93.5 ps at eg_data[71]
+apb inputs         +5,292.9 ps at apb_penable       +11.9 ps at apb_paddr[5]
+apb outputs        +5,261.8 ps at apb_prdata[26]    +57.9 ps at apb_prdata[0]
+scan_in            +294.8 ps at scan_in[11]         +12.1 ps at scan_in[15]
+scan_out           +5,128.0 ps at scan_out[9],      +49.9 ps at scan_out[1], shift
                    shift; no timed path in func
 =================  ===============================  ===============================
 
-Every port keeps more than the 6 ps of hold that flat chip timing needs beside the block's own. The block's worst setup is +32.3 ps at SS in the stamping, and its worst hold +9.1 ps at FF on an ingress staging path (run 27).
+Every port keeps more than the 6 ps of hold that flat chip timing needs beside the block's own. The block's worst setup is +53.4 ps at SS in the stamping (``u_stamp.rate[48]`` to ``u_stamp.arithmetic[3].multiple[1].excess[5]``), and its worst hold end is the port above, +10.0 ps at FF from ``xb_data[95]`` into its input flip-flop (run 35).
 
-A grid analysis of the chip takes the macros at the power of the requirements, 2.5 mW for each bank and 1.2 mW for each descriptor macro. With the bump points above the block's own static drop is 1.38% on VDD and 1.45% on VSS (run 27, an estimate), and its power at TT is 81.6 mW, of which 58.6 mW is the macros (run 27, against 82.2 mW for release 1.1's updated-kit database).
+A grid analysis of the chip takes the macros at the power of the requirements, 2.5 mW for each bank and 1.2 mW for each descriptor macro. With the bump points above the block's own static drop is 1.38% on VDD and 1.44% on VSS (run 35, an estimate), and its power at TT is 82.2 mW, of which 58.6 mW is the macros (run 35, against 81.9 mW for release 1.1's updated-kit database, run 33).
 
 The chains are stitched again on the derivative's own placement, 15 on ``clk`` and one on ``pclk``, each ``scan_out`` gated by ``test_mode`` in the scan stage, so their order, lengths and inversions must be taken from the derivative's own chain file (``build/eqm_compact/4_cts_scan_chains.txt``) and not from that of release 1.1.
 

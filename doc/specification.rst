@@ -442,7 +442,7 @@ RTL freeze
 
 The RTL is frozen at the commit that sets the frozen outline, after the second design review (R13 to R17) and a pass of its netlist to GDS with setup, hold and the flow's clock checks met. From then on an RTL change needs a reason from a report, a review or a failing test, and is recorded in the run records with it.
 
-After release 1.3 three faults were mended this way, each with a testbench case that fails before the mend (run 30): the egress room rule, the jump of a cell dropped by bank behind a bank drop of its flow, and the reset order of the APB crossing. Every database was laid out again from the mended RTL (run 31). The frozen outline, pins and macro places are unchanged.
+After release 1.3 three faults were mended this way, each with a testbench case that fails before the mend (run 30): the egress room rule, the jump of a cell dropped by bank behind a bank drop of its flow, and the reset order of the APB crossing. Every database was laid out again from the mended RTL (run 31) and signed off (runs 32 to 35). The frozen outline, pins and macro places are unchanged.
 
 Bank row
 ~~~~~~~~
@@ -909,7 +909,7 @@ IR drop             drop on each rail at the first routed database              
 hold                hold at FF in both modes, scan inputs and chain paths            +12.0 ps at FF (chain), own extraction
 ==================  ===============================================================  ==========================================
 
-Of the plan's levers the first two served: synthesis on the updated kit with area recovery, and the floorplan chosen at placement, closed timing and routing with the flow's placement density and repair as they stand; the clock tree needed the change above. Sign-off (run 27, and the release run, run 28) read setup +32.3 ps at SS, hold +9.1 ps at FF, +14.9 ps at TT and +22.9 ps at SS, and 12,848.3 um² of standard cells, under the 13,500 um² goal and 48.3 um² over the aim of 12,800 um². The flow's power recovery after setup repair gave no area (run 27). Downsizing after routing (the fourth lever), tried on the released database outside the release (``make eqm_compact-downsize``, run 29), stepped 5,372 cells down to the next smaller master and gave 12,752.6 um², 47.4 um² under the aim, at +11.0 ps of setup at SS and +11.3 ps of hold at FF by the flow's own extraction, after 9,104 nets were routed again. It is not signed off and not in release 1.3; a later release can take it into the ECO stage ahead of the hold pass.
+Of the plan's levers the first two served: synthesis on the updated kit with area recovery, and the floorplan chosen at placement, closed timing and routing with the flow's placement density and repair as they stand; the clock tree needed the change above. Sign-off (run 27, and the release run, run 28) read setup +32.3 ps at SS, hold +9.1 ps at FF, +14.9 ps at TT and +22.9 ps at SS, and 12,848.3 um² of standard cells, under the 13,500 um² goal and 48.3 um² over the aim of 12,800 um². The flow's power recovery after setup repair gave no area (run 27). Downsizing after routing (the fourth lever), tried on the released database outside the release (``make eqm_compact-downsize``, run 29), stepped 5,372 cells down to the next smaller master and gave 12,752.6 um², 47.4 um² under the aim, at +11.0 ps of setup at SS and +11.3 ps of hold at FF by the flow's own extraction, after 9,104 nets were routed again. It is not signed off and not in release 1.3; a later release can take it into the ECO stage ahead of the hold pass. Laid out again from the mended RTL (run 31), the derivative read setup +53.4 ps at SS, hold +10.0 ps at FF, +16.5 ps at TT and +21.2 ps at SS, and 12,981.3 um² of standard cells at sign-off (run 35).
 
 Verification
 ------------
@@ -996,6 +996,13 @@ accepted cells per cell time            4.0                         4.0         
 sent cells per cell time                1.0                         1.0                 1.00 (bench)
 worst-pattern accepted rate             4.0                                             4.00 (bench)
 empty-buffer latency                    12 to 15 cycles             16 cycles           12 to 15 (bench)
+placed cells, mended RTL                                                                84,204 frozen (32), 96,159 ECO (33)
+buses and read chain, mended RTL        30 ps or more at SS                             +98.6 and +351.6 ps frozen, +59.0
+                                                                                        and +311.3 ps ECO (31)
+banned instances, mended RTL                                        0                   11,947 frozen, 0 ECO (31)
+SLVT share, mended RTL                  22%                         28%                 2.20% frozen, 1.92% ECO (31)
+macro clock offset, mended RTL          35 ps at FF                 35 ps at FF         43.6 ps frozen, 44.0 ps ECO (31)
+static IR drop, mended RTL                                          2% on each rail     1.41% VDD, 1.33% VSS (32, 33)
 ======================================  ==========================  ==================  ==============================
 
 References

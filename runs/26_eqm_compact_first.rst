@@ -159,4 +159,4 @@ Seen along the way
 
 A call of the pin-order target through ``make eqm_compact-compact-floorplan`` before its reference was named by absolute path made the derivative's make build the default reference, release 1.1's updated-kit database, with the derivative's settings. That carried the first database through routing and stopped in the gate ECO script with an error. No file of release 1.1's databases changed (its DEF compared equal to run 25's). The targets now take the reference by absolute path, so it is never rebuilt from the derivative's make.
 
-.. image:: eqm_compact_route.png
+.. image:: eqm_compact_route_run26.png
