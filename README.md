@@ -206,7 +206,7 @@ The placed count is 84,204 cells at NFLOWS 24, the smallest size in range, again
 | `make compact-bumps` | the compact slot's bump list, `signoff/bumps_compact.toml` |
 | `make eqm_compact-downsize` | the area recovery trial on the compact derivative's routed database, into `build/eqm_compact/5_downsize.odb`; no release target reads it; run 29 ran it at commit `0fe0573` on release 1.3's database |
 
-The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `9e32d1d` with an empty environment it passed every part, the speed grade's and the compact derivative's included, in 23 minutes 9 seconds, all of it beside the build steps of the release run (run 28); from a clean clone of `cc8c660` it took 18 minutes 47 seconds beside a sign-off run (run 27). From a clean clone of `1fe3841`, with the mended RTL and the rebuilt layouts' flow, it passed in 12 minutes 32 seconds (run 31). Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
+The test command is `make ci`, which `.ci/run` calls. From a clean clone of commit `9a0c88e` with an empty environment (no `HOME` contents, `PATH` and `TMPDIR` only) it passed every part, the speed grade's and the compact derivative's included, in 24 minutes 12 seconds, with nothing beside it (after runs 32 to 35). Build products go to `build/`, which may be a link to a cache folder. The tools, their versions and the step each one runs are listed in `tools/README.rst`. The sign-off command `signoff` is needed for the bench and the sign-off, and only its SIGNOFF PASS signs the design off.
 
 ## Documents
 
